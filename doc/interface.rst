@@ -221,11 +221,11 @@ A fill and a command accepted in the same cycle count as the fill first.
    * - requests
      - outcome
    * - fill of entry E for leaf L, accepted before or with a TLBI that covers L
-     - E is named (by an entry beat or a VMID-wide beat for its VMID) before the completion of the next CMD_SYNC, unless E's evict was accepted before the TLBI
+     - E is named (by an entry beat or a VMID-wide beat for its VMID) before the completion of the next CMD_SYNC, unless E's evict is accepted before that completion
    * - fill of E for L, accepted after the TLBI
      - free: E may or may not be named
-   * - evict of E accepted before the TLBI
-     - free: E may still be named once
+   * - evict of E accepted before that completion
+     - free: E may be named once more or not at all, because the TLB no longer holds E. Evicts carry no stamp, so a walk can find E already unlinked.
    * - two fills to one bucket
      - both are tracked; the order of a chain is not visible
    * - evict and fill on one bucket, in either order

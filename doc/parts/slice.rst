@@ -1,0 +1,406 @@
+Slice
+=====
+
+A slice keeps the map for one eighth of the leaves. It holds 1,024 bucket heads in one 256x64 macro (``u_head``, four 16-bit heads a word) and 1,024 node records in four 256x64 banks (``u_node0`` to ``u_node3``, node index ``{bank, word}``). Probes arrive on one queue and fills and evicts on another. A chain walker reads the bucket chains and an update pipeline inserts and unlinks records. Every write, head or node, passes through a small forwarding buffer on its way to its macro, and every read looks there first.
+
+Every input is captured in a register at the west edge and every output leaves from a register on the east edge. All flops use a synchronous reset, and ``rst_n`` arrives already synchronised and pipelined by the top.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 48
+
+   * - module
+     - instance
+     - job
+   * - ``hilo_slice_ingress``
+     - ``u_probe_ingress``, ``u_fill_ingress``
+     - boundary register, queue with bypass, credit return
+   * - ``hilo_walker``
+     - ``u_walker``
+     - probe walks, evict searches, fallback and sync beats
+   * - ``hilo_update``
+     - ``u_update``
+     - fills, unlinks, deferred freeing, overflow and error counts
+   * - ``hilo_free_list``
+     - ``u_free_list``
+     - free list head, two-node prefetch queue
+   * - ``hilo_fwd_buffer``
+     - ``u_fwd_buffer``
+     - pending head and node writes, lookups, drains
+   * - ``hilo_mem_arb``
+     - ``u_mem_arb``
+     - port selection of the five macros, forwarded read data
+   * - ``hilo_out_queue``
+     - ``u_out_queue``
+     - beat queue, output register, merge credits
+   * - ``hilo_init``
+     - ``u_init``
+     - initialiser
+   * - ``hilo_bist``
+     - ``u_bist``
+     - March C- memory test
+   * - ``hilo_sram_256x64``
+     - ``u_head``, ``u_node0`` to ``u_node3``
+     - macro wrapper, macro instance ``u_macro``
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 8 68
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``probe_valid``, ``probe_data``
+     - in
+     - 1, 56
+     - one probe word: {marker, stamp[7:0], bucket[9:0], tag[18:0], vmid[15:0], size[1:0]}, MSB first. With the marker set the other fields are ignored.
+   * - ``fill_valid``, ``fill_data``
+     - in
+     - 1, 64
+     - one fill word: {evict, entry[15:0], bucket[9:0], tag[18:0], vmid[15:0], size[1:0]}
+   * - ``probe_credit``, ``fill_credit``
+     - out
+     - 1 each
+     - one pulse for every word taken from that queue
+   * - ``out_valid``, ``out_kind``
+     - out
+     - 1, 2
+     - one beat: ``INV_ENTRY``, ``INV_VMID`` or ``INV_SYNC``
+   * - ``out_entry``, ``out_vmid``
+     - out
+     - 16 each
+     - entry index of an entry beat, VMID of a VMID beat
+   * - ``out_credit``
+     - in
+     - 1
+     - one pulse for every beat that the top's merge queue has freed
+   * - ``track_enable``
+     - in
+     - 1
+     - level, tracking requested
+   * - ``bist_start``
+     - in
+     - 1
+     - pulse, start the memory test
+   * - ``status``
+     - out
+     - 33
+     - see below
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 6, 6
+     - ``scan_out`` is low in the RTL, and chains are stitched after synthesis
+
+Both ``out_entry`` and ``out_vmid`` are driven from one 16-bit output register. The field that ``out_kind`` does not select carries the same value and has no meaning. The slice has no clock gates of its own, so ``scan_en`` and ``scan_in`` have no load before scan insertion.
+
+Queues and credits
+------------------
+
+Each input queue has a boundary register and a FIFO (8 entries for probes, 8 for fills). When the FIFO is empty its reader sees the boundary register directly, so a word can be used in the cycle after it crosses the port. The top's credit counters start at zero, so after reset each queue sends eight credit pulses, one a cycle. After that a pulse follows every word that the slice takes, one cycle later.
+
+The output queue holds 8 beats behind the output register. The output register loads a beat only while the slice holds a merge credit. The credit count starts at 8 after reset, falls with each beat sent and rises with each ``out_credit`` pulse. An empty queue passes the beat stage straight into the output register.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - mode
+     - when
+     - queues
+   * - off
+     - ``track_enable`` low, and after reset
+     - fills and evicts are taken and dropped, each probe gives one VMID beat
+   * - initialising
+     - from a rising edge of ``track_enable`` until the initialiser ends
+     - fills and probes wait
+   * - tracking
+     - ``track_enable`` high and the initialiser done
+     - normal operation
+   * - memory test
+     - from an accepted ``bist_start`` until the test ends
+     - as in off, since tracking is low
+
+A rising edge of ``track_enable`` marks the initialiser pending. It starts once no walk runs, the update pipeline is idle, the forwarding buffer is empty and no memory test is pending or running. If ``track_enable`` falls before the initialiser has started, the request is dropped. A running initialiser always finishes. Falling ``track_enable`` ends tracking in the next cycle. A walk or an update already under way finishes on the old map, so a probe that has been taken always gives either its walk's beats or a VMID beat.
+
+Probe path
+----------
+
+A probe is taken from its queue when the walker is idle and one of these holds:
+
+* it is a marker, and the output queue has room,
+* tracking is off and the slice is not initialising, and the output queue has room,
+* the slice tracks, and the count of completed fills has reached the probe's stamp.
+
+A marker becomes one sync beat. Note that the walker only ever holds one probe, and its beats reach the beat stage before the next item, so a marker leaves after every beat of every earlier probe of this slice. With tracking off, or with the overflow flag set when the probe is taken, the probe becomes one VMID beat for its VMID. Otherwise the walk starts.
+
+The stamp is the count, modulo 256, of fill words (evict bit clear) that the top sent to this slice before the probe. The slice counts every fill word that it completes: its head write entered the forwarding buffer, it was dropped for lack of a free node, it had size 3, or it arrived while tracking was off. A probe may start when ``completed - stamp``, taken as a signed 8-bit number, is zero or more. This is safe while fewer than 128 fills wait ahead of any probe. The comparison sits on the boundary register path, because an idle slice must start a probe in the cycle after it arrives.
+
+The walk of an uncontended probe whose first node matches, with cycle numbers as in the plan's first-invalidation path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - what happens
+   * - 4
+     - probe in the boundary register, stamp compared, head read issued to ``u_head``
+   * - 5
+     - head word returns, the bucket's head is selected, node read issued to its bank
+   * - 6
+     - node record returns, compared with size, VMID and tag, result registered
+   * - 7
+     - entry beat in the beat stage, passed to the output register
+   * - 8
+     - ``out_valid`` high
+
+The unit bench measures exactly 4 cycles from the boundary register to the output register.
+
+Walker loop
+-----------
+
+From cycle 5 on, the walker reads one node a cycle. The data returning in a cycle selects the next node address in the same cycle:
+
+``rd_out`` of the four banks, bank select, forwarded-data select, next pointer, walker/update address select, macro address pins.
+
+Every select on this path comes from a register. The bank select uses the bank of last cycle's read, the forwarded-data select is a buffer hit computed from last cycle's read address while the macro access runs, and the choice between head data, node data and a resumed pointer is set by the walker's stage register. The compare is registered with the node address and never gates the next read. Because of that a search reads one node past its victim, and the walker ignores that data.
+
+A probe issues a node read only while the output queue holds at most 5 beats. A read issued now can still be followed by three beats (the one in the beat stage, the one whose data returns now, and its own), so an 8-beat queue never overflows. When the rule stops a read, the walker keeps the next pointer in a register and resumes from it once there is room. A search produces no beats and never waits.
+
+A walk ends when a next pointer or a head is null, and a search also ends when its compare has found the victim.
+
+Fill path
+---------
+
+A fill uses the free node at the front of the prefetch queue and needs two free slots in the forwarding buffer, plus one for each write that the current cycle makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - what happens
+   * - 0
+     - head read of the bucket's word, fill word taken from its queue
+   * - 1
+     - head word returns (forwarded if pending). The new node ``{valid, old head, entry, vmid, size, tag}`` and the head word with the bucket's head set to ``{1, 5'b0, node}`` enter the forwarding buffer. The node leaves the prefetch queue, and the fill is complete.
+   * - 2
+     - earliest head read of the next fill
+
+Fills alone therefore run at one every two cycles. The head port then alternates between a fill's read and the drain of the previous fill's head write, and the node writes drain to banks that the walker leaves idle. The bench measures 494 fills in 1,000 cycles over 1,024 fills, bench start and end included.
+
+The prefetch queue holds two free nodes. When it has room and no read ahead is in flight, the free list reads the node at its head to learn the next pointer, one read every two cycles at most. That keeps pace with the fills. A freed node enters the prefetch queue directly if there is room, and otherwise is written at the head of the list in memory.
+
+A fill that finds no free node and no read ahead in flight, an empty list in memory and no freed node waiting is dropped. The overflow flag is set and the drop count rises.
+
+Evict path
+----------
+
+Fills and evicts are taken strictly in order, and an evict holds the update pipeline until its unlink is written. That gives both rules at once. Every earlier fill's head write is already in the forwarding buffer when the search reads the head, and no later fill or evict, to its bucket or any other, starts before the unlink is written.
+
+The search is a walk that compares entry index, size, VMID and tag, and keeps the record of the node before the one it reads. It returns the victim, its next pointer and its predecessor. The unlink depends on where the victim was found:
+
+* First in its chain: a head read in the cycle that the search ends, and in the next cycle the head word with the bucket's head set to the victim's next pointer.
+* Later in the chain: the predecessor's record, with its next pointer replaced by the victim's, is written in the cycle that the search ends. Nothing in a predecessor changes while an evict waits, because only unlinks rewrite records and they run one at a time.
+
+If the search finds no node, the drop count falls by one when it is above zero, and the overflow flag clears when it reaches zero. At zero the protocol error count rises instead, saturating at 65,535. A drop count that has saturated at 2,047 no longer falls, so the flag then holds until the next initialisation rather than clearing while dropped entries are alive.
+
+An evict and the next operation overlap where the ports allow it. A search may start in the data cycle of a fill, and a fill may start in the data cycle of a head unlink. For a victim that is node ``k`` of its chain (``k = 1`` for the first), a fill with an evict takes ``k + 4`` cycles when free nodes are available:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - cycle
+     - what happens (victim first in a one-node chain)
+   * - 0
+     - search head read
+   * - 1
+     - node read
+   * - 2
+     - victim's record returns and is compared
+   * - 3
+     - search ends, unlink head read
+   * - 4
+     - head write of the unlink, victim freed, fill head read
+   * - 5
+     - fill data cycle, next evict's search head read
+
+The bench measures 5.0 cycles a pair in this case, and 6.0 when the map is full and each fill must wait for the node that its evict frees. The head port carries three to five accesses a pair (search read, unlink read and write, fill read and write), so a probe stream to the same slice slows pairs by one cycle per head read.
+
+Deferred freeing
+----------------
+
+An unlinked node must not be reused while a walk may still reach it. When the unlink is written and no walk is running (or the only one ends in that cycle), the node is freed at once. A walk that starts in the unlink's own cycle counts as running, although it already reads the new chain, to keep the rule simple. Otherwise the node waits in a single holding register until the walk that was running ends, and is then freed. A new evict does not start while a node waits, and a fill that finds the free list empty waits rather than being dropped.
+
+In the usual timing no walk can be running at the unlink, because the unlink follows the end of its search within a cycle. A walk can overlap when the unlink waits for space in the forwarding buffer and a probe starts meanwhile. The unit bench forces that case and shows the reused node would otherwise send the probe into another bucket's chain.
+
+Forwarding buffer
+-----------------
+
+The buffer has ``FWD_DEPTH`` slots (8, and any value from 4 to 12 works). Each slot holds a valid bit, a target (head table or one of the four banks), an 8-bit word address and 64 bits of data.
+
+* A write to a word that already has a slot overwrites that slot, so each word has at most one slot and a lookup hits at most once. A head write takes the lowest free slot and a node write the highest, so the two writes of a fill never collide.
+* Each target drains its lowest valid slot in any cycle that no read uses its port. A slot written in the cycle that it drains stays valid with the new data.
+* A read's lookup runs in the cycle after the read, against registered slots, in parallel with the macro access. It sees every write made up to and including the read's own cycle. A slot that matches can not have drained in the read's cycle, because the read held the port, so it is still there for the lookup.
+
+Three lookups run every cycle: the head word read last cycle, the walker's node and the free list's node.
+
+Memory schedule
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - macro
+     - priority in each cycle
+   * - ``u_head``
+     - initialiser or memory test, walker head read, update head read, buffer drain
+   * - ``u_node0`` to ``u_node3``
+     - initialiser or memory test, walker read, free-list read ahead, buffer drain
+
+The walker always gets its port. An update head read that loses to a walker head read waits one cycle. The fill's head write never needs a cycle of its own, since it drains when the port is idle, for example in the data cycle of the next fill. A node write waits only for the cycles that the walker and the read ahead spend in its bank.
+
+Initialiser
+-----------
+
+The initialiser writes one word of all five macros per cycle for 256 cycles. Every head word becomes zero (null heads). Node ``{bank, word}`` links to ``{bank + 1, word}`` for banks 0 to 2, and node ``{3, word}`` to ``{0, word + 1}``, with the last node's next-valid bit clear. The free list then starts at node 0, so consecutive fills take nodes from banks 0, 1, 2, 3, 0 and so on. When it starts, the initialiser also clears the overflow flag, the drop count, the protocol error count, the prefetch queue and a waiting freed node. The completed-fill count is not cleared, because it must keep step with the top's stamps.
+
+Memory test
+-----------
+
+``bist_start`` is accepted when ``track_enable`` is low and no test is pending or running. It clears ``bist_done`` and ``bist_fail`` and sets ``bist_busy``. The test waits until no walk, update or buffered write uses a macro and no initialiser runs, and then runs March C- on all five macros in parallel with the same address and data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 30 40
+
+   * - element
+     - order
+     - operations
+     - cycles
+   * - 0
+     - up
+     - write 0
+     - 256
+   * - 1
+     - up
+     - read 0, write 1
+     - 512
+   * - 2
+     - up
+     - read 1, write 0
+     - 512
+   * - 3
+     - down
+     - read 0, write 1
+     - 512
+   * - 4
+     - down
+     - read 1, write 0
+     - 512
+   * - 5
+     - up
+     - read 0
+     - 256
+
+Each read is compared in the next cycle, as 64-bit words of all zeros or all ones, against all five macros. Any mismatch sets ``bist_fail``. ``bist_done`` rises and ``bist_busy`` falls together after the last compare, and the flags hold until the next accepted start or reset. The test takes 2,560 cycles and leaves every word zero, so the map must be rebuilt by the initialiser before tracking.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - bits
+     - field
+     - meaning
+   * - 32:17
+     - ``proto_errors``
+     - evicts that found no node at a drop count of zero, saturating
+   * - 16:6
+     - ``drops``
+     - dropped fills not yet matched by a missing evict, saturating
+   * - 5
+     - ``overflow``
+     - set by a drop, cleared when ``drops`` returns to zero
+   * - 4
+     - ``bist_fail``
+     - the last test found a mismatch
+   * - 3
+     - ``bist_done``
+     - the last test finished
+   * - 2
+     - ``bist_busy``
+     - a test is pending or running
+   * - 1
+     - ``init_busy``
+     - the initialiser is pending or running
+   * - 0
+     - ``tracking``
+     - the slice tracks
+
+The status word is registered and reaches the port one cycle after the state it shows.
+
+Order between probes and evicts
+-------------------------------
+
+The slice orders a probe only against earlier fills. Evicts are not stamped, so an evict that the top sent after a probe can unlink its record before the probe's walk passes it, and that entry is then not named. An entry whose evict has been sent is already gone from the TLB, so the miss can not leave a stale entry. An entry can also be named after its evict, once, when its walk read the record before the unlink.
+
+Verification
+------------
+
+The unit bench in ``tests/unit/slice`` drives the slice ports with a Verilator model of the macro whose read data is unknown in every cycle that does not follow a read. It checks every probe against a reference map, between the sync beats that follow each probe. It runs at ``FWD_DEPTH`` 4, 8 and 12 from a patched copy of the package, and covers the cases in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - check
+   * - credits after reset
+     - eight pulses on each queue
+   * - tracking off
+     - fill dropped, one VMID beat
+   * - fills then probes on one bucket
+     - every entry of each key, none of others
+   * - idle probe
+     - 4 cycles from boundary register to output register
+   * - evicts of the first two nodes back to back, then a probe
+     - the chain stays intact
+   * - evict and fill on one bucket, both orders
+     - results in arrival order
+   * - unlink under a stalled walk
+     - freed node not reused until the walk ends
+   * - probe ahead of 60 fills
+     - probe waits for its stamp
+   * - 40-node chain with merge credits withheld
+     - walker stalls and resumes, no beat lost
+   * - enable toggled
+     - fallback while off, empty map and cleared counts after the initialiser
+   * - 1,024 fills
+     - every entry found, free list empty
+   * - overflow
+     - VMID beats, recovery by missing evicts, one protocol error
+   * - every entry evicted
+     - all 1,024 nodes back on the free list
+   * - random fills, evicts and probes on eight buckets
+     - reference map at every probe
+   * - long walks against fills and evicts
+     - reference map at every probe
+   * - fill and evict pairs
+     - rate, map intact
+   * - memory test, with and without a corrupted word, then enable
+     - ``bist_done``, ``bist_fail``, zero words, start refused while tracking

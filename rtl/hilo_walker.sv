@@ -1,0 +1,258 @@
+// Chain walker. It takes a probe or an evict search, reads the bucket head and
+// then one node a cycle, following next pointers until the chain ends. For a
+// probe each node whose size, VMID and tag match gives an entry beat. For a
+// search the walk stops at the node with the evict's entry index and returns it
+// with its predecessor. The compare is registered, so the loop from node read
+// data to the next node address holds only the data and address selects.
+
+module hilo_walker
+  import hilo_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // slice state
+  input  logic                  tracking,
+  input  logic                  hold,
+  input  logic                  overflow,
+  input  logic [STAMP_W-1:0]    fills_done,
+
+  // probe queue
+  input  logic                  probe_valid,
+  input  logic [PROBE_W-1:0]    probe_data,
+  output logic                  probe_pop,
+
+  // evict search
+  input  logic                  search_request,
+  input  logic [BUCKET_W-1:0]   search_bucket,
+  input  logic [52:0]           search_key,
+  output logic                  search_accept,
+  output logic                  search_done,
+  output logic                  search_found,
+  output logic                  search_first,
+  output logic [NODE_W-1:0]     search_victim,
+  output logic [NODE_W:0]       search_victim_next,
+  output logic [NODE_W-1:0]     search_previous,
+  output logic [52:0]           search_previous_record,
+
+  // memory
+  output logic                  head_read,
+  output logic [7:0]            head_word,
+  input  logic [63:0]           head_data,
+  output logic                  node_read,
+  output logic [NODE_W-1:0]     node,
+  input  logic [63:0]           node_data,
+
+  // beats
+  input  logic                  room,
+  output logic                  beat_valid,
+  output logic [1:0]            beat_kind,
+  output logic [15:0]           beat_payload,
+
+  output logic                  busy,
+  output logic                  walk_end
+);
+
+  // probe word fields
+  logic                probe_marker;
+  logic [STAMP_W-1:0]  probe_stamp;
+  logic [BUCKET_W-1:0] probe_bucket;
+  logic [15:0]         probe_vmid;
+  logic [36:0]         probe_key;
+
+  assign probe_marker = probe_data[PROBE_W-1];
+  assign probe_stamp = probe_data[PROBE_W-2 -: STAMP_W];
+  assign probe_bucket = probe_data[TAG_W+18 +: BUCKET_W];
+  assign probe_vmid = probe_data[17:2];
+  assign probe_key = {probe_data[17:2], probe_data[1:0], probe_data[TAG_W+17:18]};
+
+  typedef enum logic [1:0] {
+    STAGE_HEAD,
+    STAGE_NODE,
+    STAGE_STALL,
+    STAGE_FINISH
+  } stage_t;
+
+  logic              active;
+  logic              searching;
+  stage_t            stage;
+  logic [1:0]        lane;
+  logic [52:0]       key;
+  logic [NODE_W-1:0] current;
+  logic [NODE_W-1:0] resume;
+  logic              previous_valid;
+  logic              search_turn;
+
+  // next pointer
+  logic [15:0]       head_entry;
+  logic              data_stage;
+  logic              pointer_valid;
+  logic [NODE_W-1:0] pointer;
+  logic              advance;
+  logic              stop;
+  logic              issue_from_data;
+  logic              issue_from_resume;
+
+  assign head_entry = head_data[lane*16 +: 16];
+  assign data_stage = active && ((stage == STAGE_HEAD) || (stage == STAGE_NODE));
+  assign pointer_valid = (stage == STAGE_HEAD) ? head_entry[HEAD_VALID_BIT] : node_data[REC_NEXT_VALID_BIT];
+  assign pointer = (stage == STAGE_HEAD) ? head_entry[NODE_W-1:0] : node_data[REC_NEXT_LSB +: NODE_W];
+
+  // A probe reads on only while the output queue has room for what is in flight.
+  assign advance = searching || room;
+  assign stop = searching && search_found;
+  assign issue_from_data = data_stage && pointer_valid && !stop && advance;
+  assign issue_from_resume = active && (stage == STAGE_STALL) && advance;
+
+  assign node_read = issue_from_data || issue_from_resume;
+  assign node = (stage == STAGE_STALL) ? resume : pointer;
+
+  // registered compare
+  logic node_stage;
+  logic leaf_match;
+  logic entry_match;
+  logic match;
+
+  assign node_stage = active && (stage == STAGE_NODE);
+  assign leaf_match = (node_data[36:0] == key[36:0]);
+  assign entry_match = (node_data[52:37] == key[52:37]);
+  assign match = leaf_match && (!searching || entry_match);
+
+  // walk end
+  logic finish;
+
+  assign search_done = active && searching && ((stage == STAGE_FINISH) || ((stage == STAGE_NODE) && search_found));
+  assign finish = search_done || (data_stage && !pointer_valid && !searching);
+  assign walk_end = finish;
+  assign busy = active;
+
+  // start of a walk or a single beat
+  logic [STAMP_W-1:0] stamp_distance;
+  logic               stamp_reached;
+  logic               probe_ready;
+  logic               take_probe;
+  logic               take_search;
+  logic               probe_walk;
+
+  // Stamps are modular, and far fewer than 128 fills are ever outstanding.
+  assign stamp_distance = fills_done - probe_stamp;
+  assign stamp_reached = !stamp_distance[STAMP_W-1];
+
+  always_comb begin
+    probe_ready = 1'b0;
+    probe_walk = 1'b0;
+    if (probe_valid) begin
+      if (probe_marker) begin
+        probe_ready = room;
+      end else if (tracking) begin
+        probe_walk = !overflow;
+        probe_ready = stamp_reached && (!overflow || room);
+      end else if (!hold) begin
+        probe_ready = room;
+      end
+    end
+  end
+
+  assign take_search = !active && search_request && (!probe_ready || search_turn);
+  assign take_probe = !active && probe_ready && !take_search;
+  assign probe_pop = take_probe;
+  assign search_accept = take_search;
+
+  assign head_read = take_search || (take_probe && probe_walk);
+  assign head_word = take_search ? search_bucket[BUCKET_W-1:2] : probe_bucket[BUCKET_W-1:2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_turn <= 1'b0;
+    end else if (!active && search_request && probe_ready) begin
+      search_turn <= !take_search;
+    end
+  end
+
+  // walk state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      stage <= STAGE_HEAD;
+    end else if (head_read) begin
+      active <= 1'b1;
+      stage <= STAGE_HEAD;
+    end else if (finish) begin
+      active <= 1'b0;
+    end else if (data_stage) begin
+      if (!pointer_valid) begin
+        stage <= STAGE_FINISH;
+      end else if (issue_from_data) begin
+        stage <= STAGE_NODE;
+      end else begin
+        stage <= STAGE_STALL;
+      end
+    end else if (issue_from_resume) begin
+      stage <= STAGE_NODE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_read) begin
+      searching <= take_search;
+      lane <= take_search ? search_bucket[1:0] : probe_bucket[1:0];
+      key <= take_search ? search_key : {16'd0, probe_key};
+    end
+    if (node_read) begin
+      current <= node;
+    end
+    if (data_stage && !issue_from_data) begin
+      resume <= pointer;
+    end
+  end
+
+  // search result
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      search_found <= 1'b0;
+      previous_valid <= 1'b0;
+    end else if (head_read) begin
+      search_found <= 1'b0;
+      previous_valid <= 1'b0;
+    end else if (node_stage && searching && !search_found) begin
+      if (match) begin
+        search_found <= 1'b1;
+      end else begin
+        previous_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_stage && searching && !search_found) begin
+      if (match) begin
+        search_victim <= current;
+        search_victim_next <= node_data[REC_NEXT_VALID_BIT:REC_NEXT_LSB];
+        search_first <= !previous_valid;
+      end else begin
+        search_previous <= current;
+        search_previous_record <= node_data[52:0];
+      end
+    end
+  end
+
+  // beat stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= (node_stage && !searching && match) || (take_probe && !probe_walk);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_stage && !searching) begin
+      beat_kind <= INV_ENTRY;
+      beat_payload <= node_data[REC_ENTRY_LSB +: 16];
+    end else if (take_probe) begin
+      beat_kind <= probe_marker ? INV_SYNC : INV_VMID;
+      beat_payload <= probe_vmid;
+    end
+  end
+
+endmodule

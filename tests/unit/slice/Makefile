@@ -1,0 +1,28 @@
+# Slice unit bench: make [FWD_DEPTH=n]. A depth other than the package's is
+# built from a patched copy of the package under build/slice-rtl.
+
+ROOT := ../../..
+FWD_DEPTH ?=
+BUILD := $(ROOT)/build/slice-rtl/unit$(FWD_DEPTH)
+RTL := $(filter-out $(ROOT)/rtl/hilo_pkg.sv $(ROOT)/rtl/hilo_top.sv,$(wildcard $(ROOT)/rtl/hilo_slice*.sv $(ROOT)/rtl/hilo_walker.sv $(ROOT)/rtl/hilo_update.sv $(ROOT)/rtl/hilo_fwd_buffer.sv $(ROOT)/rtl/hilo_mem_arb.sv $(ROOT)/rtl/hilo_free_list.sv $(ROOT)/rtl/hilo_out_queue.sv $(ROOT)/rtl/hilo_bist.sv $(ROOT)/rtl/hilo_init.sv $(ROOT)/rtl/hilo_sram_256x64.sv))
+
+ifeq ($(FWD_DEPTH),)
+PKG := $(ROOT)/rtl/hilo_pkg.sv
+else
+PKG := $(BUILD)/hilo_pkg.sv
+endif
+
+run: $(BUILD)/Vhilo_slice_unit_tb
+	$(BUILD)/Vhilo_slice_unit_tb
+
+$(BUILD)/hilo_pkg.sv: $(ROOT)/rtl/hilo_pkg.sv
+	mkdir -p $(BUILD)
+	sed 's/FWD_DEPTH = [0-9]*;/FWD_DEPTH = $(FWD_DEPTH);/' $< > $@
+
+$(BUILD)/Vhilo_slice_unit_tb: $(PKG) $(RTL) hilo_slice_unit_tb.sv $(ROOT)/tb/models/fakeram_256x64.sv
+	mkdir -p $(BUILD)
+	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-INITIALDLY --x-assign unique --x-initial unique \
+	  --top-module hilo_slice_unit_tb -Mdir $(BUILD) \
+	  $(PKG) $(RTL) $(ROOT)/tb/models/fakeram_256x64.sv hilo_slice_unit_tb.sv
+
+.PHONY: run
