@@ -317,7 +317,7 @@ Resets
      - Every queue, command, fill and beat inside the block is lost, ``ENABLE`` clears, a memory test stops and the counts clear. An APB access waiting for the core completes with ``apb_pslverr``. ``cmd_ready`` and ``fill_ready`` are low from the first ``clk`` edge after ``rst_n`` falls until the slices are ready, at most 64 cycles after the release; ``inv_valid`` is low over the same time.
    * - ``apb_presetn``
      - 40 ns, with ``clk`` and ``apb_pclk`` running
-     - The APB side returns to idle and an access in progress is abandoned. ``ENABLE`` clears, so tracking stops and probes give VMID-wide beats, and a memory test stops. Command, fill and invalidation traffic goes on.
+     - The APB side returns to idle and an access in progress is abandoned. ``ENABLE`` clears, so tracking stops and probes give VMID-wide beats. A memory test that runs goes on to its end, and its result stays readable. Command, fill and invalidation traffic goes on.
 
 Both resets may be asserted together, in any order and overlap. Accesses may start in the first cycle after a reset ends; they wait on ``*_ready`` or ``apb_pready``.
 
