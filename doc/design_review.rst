@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements and the plan alone. Each finding below was shown with a concrete failing case. Findings DR-1 to DR-13 came from the first review and are fixed in the plan. DR-14 to DR-19 came from a second review of the plan and are fixed in the interface specification and the package.
+
+A coverage entry marked *planned* names a test or run that has not been run yet. The two Murphi models have run, and their results are in the protocol and ordering section of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 28 28
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - A fill for leaf L waits in the top for slice credit, and a TLBI for L accepted a cycle later reaches the slice first. The walk misses the fill and the next CMD_SYNC completes with the entry still valid.
+     - Per-slice fill queues in the top. Each probe carries its slice's count of fills accepted before it (same cycle: fill first) and starts only when the slice has completed that many.
+     - Message model (a probe that ignores its stamp leaves a stale entry at the sync). Planned: bench run that saturates one slice with fills, then a TLBI for the last fill's leaf and a sync.
+   * - DR-2
+     - serious
+     - An evict search reads a head before an earlier fill's head write and misses the node, so the drop count falls and can clear the overflow flag while a dropped entry lives. Or a first-node unlink writes back a head that a fill has just changed, and the new node is lost.
+     - Fills and evicts in arrival order, one evict at a time. A search sees every earlier fill's head write, and a later fill to the same bucket waits for the unlink (bucket hold).
+     - Slice pipeline model, evict and fill on one bucket in both orders (faults without the hold and with reads that miss their own cycle's writes are both found). Planned: bench run with evict and fill pairs on one bucket in both orders.
+   * - DR-3
+     - serious
+     - Evicts of the first two nodes A and B back to back. The second search reads head A before A's unlink is written, unlinks B behind the freed A, and leaves B as the head after it is freed. A later fill makes B point to itself and a probe never ends.
+     - One evict at a time until its unlink is written, with the bucket hold.
+     - Slice pipeline model, whose search includes evicts of both nodes of a two-node chain back to back (chains stay loop-free). Planned: bench run evicting the first two records of a chain back to back, then probing and refilling it.
+   * - DR-4
+     - serious
+     - With the TLB full every fill brings an evict. The single-port head macro then needs three to five cycles a pair, so a slice takes about one fill every four cycles, not two.
+     - The specification states both the fill-alone rate (one every two cycles) and the pair rate, and the bench reports both.
+     - Planned: fill-rate run with fills alone, then evict and fill pairs, printing both figures.
+   * - DR-5
+     - minor
+     - A probe waits for a fill that is then dropped, or reads the overflow flag on arrival and walks without the dropped entry.
+     - A drop counts as the fill's completion, and the flag is sampled when the probe starts.
+     - Slice pipeline model (sampling on arrival misses the entry). Planned: bench overflow run that fills a slice past 1,024 records and probes a dropped leaf.
+   * - DR-6
+     - serious
+     - APB clears the overflow flag and count while dropped entries are still in the TLB, so a later TLBI misses them or the count goes negative. A core reset alone leaves entries in the TLB that the map lacks.
+     - Flag and counts are read-only. Tracking starts only when software sets ``ENABLE`` with the TLB empty, and until then every probe gives a VMID-wide beat. An evict miss at a count of zero is counted as a protocol error.
+     - Planned: bench overflow run with recovery by evicts, register run with refused writes, reset run with probes before ``ENABLE``.
+   * - DR-7
+     - serious
+     - ``apb_presetn`` alone returns a toggle synchroniser's source to 0, the core side sees a change and starts BIST in mid-traffic. A core reset alone replays the last command or held data.
+     - Both ends of every crossing are reset by either reset, each synchronised into its own clock. Each reset's minimum length covers the other domain's synchroniser.
+     - Planned: bench reset runs, each reset alone in mid-traffic and in each cycle of a transfer between the clocks, at minimum length from a random start.
+   * - DR-8
+     - serious
+     - ``scan_en`` has no valid window at the change from shift to capture, because any 2.5 ns window against one phase holds two of the four phase edges.
+     - ``scan_en`` is retimed on ``test_clk``, every SE pin and clock-gate test enable is driven from the retimed copy, and the phase gates stay closed for a frame after it changes.
+     - Planned: scan shift simulation on the final netlist across a shift, capture, shift sequence, and shift-mode timing of the retimed net.
+   * - DR-9
+     - serious
+     - A TLBI on a 300-entry chain gives 300 beats and the TLB answers with 300 evicts to one slice. Fill credit runs out, and a TLB that lowers ``inv_ready`` while its evicts wait deadlocks the block.
+     - Interface rules: ``inv_ready`` never depends on ``fill_ready``, and the TLB sends exactly one evict per filled entry.
+     - Message model (a TLB that breaks the rule deadlocks it, one that keeps it does not). Planned: bench run of a long-chain TLBI with all its evicts and ``inv_ready`` backpressure.
+   * - DR-10
+     - serious
+     - Node banks turned to face a horizontal channel put their M4 pins on a horizontal edge, reachable only by wrong-way M4, and turn their M4 supply stripes parallel to the M5 straps. Unturned, a 2 x 2 block is 84 um tall in a 79 um slice.
+     - Macros stay upright (R0 or MY) in one row on the south core edge, in facing pairs across 10 um pin channels, address pins north next to the walker.
+     - Planned: slice floorplan run and its picture, floorplan check script (orientation, edge, keep-outs), walker-loop path at placement.
+   * - DR-11
+     - serious
+     - M7 is vertical, so no west-to-east wire can cross a slice. Through the south band the clock branch to the east spine is about 915 um (up to 635 ps of insertion) and slice 7's credit return about 1,195 um, over a cycle.
+     - West-to-east wires cross in the channels on M4 and M6, and the clock branch takes the channel between ``u_slice3`` and ``u_slice4``.
+     - Planned: top floorplan and global route, insertion-delay script on the first clocked top, credit-path timing at placement.
+   * - DR-12
+     - serious
+     - ``test_clk`` enters on the south edge, so the ``scan_ph3`` trunk to ``u_slice7`` is about 650 um. With a phase gate, a mux and a 250 ps slice tree, shift insertion reaches about 760 ps against 700 ps.
+     - Budgets of 200 ps for a slice tree, 350 ps from ``clk`` to a slice pin and 450 ps from ``test_clk`` to a slice pin. Phase trunks on M7 with strong repeaters.
+     - Planned: insertion-delay script in both modes at every top run, slice clock tree report.
+   * - DR-13
+     - minor
+     - A chain crossing from an earlier phase to a later one makes the receiving flop take the value launched 1.25 ns before in the same frame, so a bit is lost, and timing still passes.
+     - Chains cross only from a later phase to an earlier one, through a ``DLLx1`` clocked by the launching phase. The chain check rejects the other direction.
+     - Planned: chain check script shown failing on a wrong-direction crossing, scan shift simulation through every chain.
+   * - DR-14
+     - serious
+     - With ``test_clk`` stopped, the retimed ``scan_en`` can stay high and hold the block in shift in functional mode.
+     - The retimed ``scan_en`` is ANDed with ``test_mode`` before any SE pin or clock-gate test enable.
+     - Planned: bench scan run with ``test_clk`` and ``scan_en`` moving while ``test_mode`` is low, then functional traffic.
+   * - DR-15
+     - serious
+     - A fill still waiting at the port escapes a TLBI accepted before it, leaving a stale translation after CMD_SYNC.
+     - Interface rule 4: the command processor offers a TLBI only after every fill from a walk that may have read the old leaf has been accepted or discarded.
+     - Message model (a TLBI offered while the fill waits leaves a stale entry at the sync, one offered after it does not). Planned: the bench's TLB model keeps the rule.
+   * - DR-16
+     - serious
+     - Tracking is enabled on a map that BIST has overwritten or that an APB-only reset has left stale.
+     - The initialiser runs at every rising of ``ENABLE``, holding fills and probes until it ends, and BIST is refused while ``ENABLE`` is set.
+     - Planned: register run that starts BIST while enabled (refused) and enables after BIST with exact tracking. Reset run with ``apb_presetn`` alone, followed by a full slice of fills.
+   * - DR-17
+     - serious
+     - The node record had no end-of-chain code, so either node 0 could never follow another node or a null pointer read as node 0 and a walk ran on.
+     - 19-bit tag and a next-valid bit (bit 63) end every chain and the free list.
+     - Slice pipeline model (taking node 0 as the end of a chain loses a record). Planned: bench overflow run that places the first and last records given out inside chains.
+   * - DR-18
+     - serious
+     - ``scan_en`` changing in mid-frame loses or corrupts the last shift in some phases.
+     - ``scan_en`` is sampled only after ``scan_ph3`` fires, and all four phase gates stay closed for the whole next frame.
+     - Planned: scan shift simulation with ``scan_en`` changed at each ``test_clk`` edge of a frame.
+   * - DR-19
+     - minor
+     - The tester could not see the scan phase, and the phase counter had no start value.
+     - ``scan_phase[1:0]`` output, counter cleared while ``test_mode`` is low.
+     - Planned: bench scan run reading ``scan_phase`` low in functional mode and 0 to 3 on successive ``test_clk`` edges.
+
+Findings of the models
+----------------------
+
+Writing and running the two Murphi models raised two more points, which are recorded with the protocol rules. The stamp comparison made only when a probe starts wraps once 128 fills complete past a waiting probe's stamp, and the probe can then wait for fills that never come (found by the message model). The specification therefore requires the top to stamp a probe when it sends it to the slice, and every queued probe to latch its ready bit. The interface's first outcome row also promises more than the slice gives when an evict accepted after a TLBI is processed before the probe, which is harmless for the TLB (found by the slice pipeline model).
