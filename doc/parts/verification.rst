@@ -1,0 +1,163 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``hilo_tb``. It was written from the interface specification and the package of formats and hash functions, without reference to the RTL behind the ports, so it checks what a user of the block relies on. The slices are exercised where they stand, inside the top.
+
+Structure
+---------
+
+The bench holds one ``hilo_top`` as ``dut`` and drives it the way its neighbours would. It contains the following parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - part
+     - what it does
+   * - clocks and resets
+     - ``clk`` at ``+period_ns``, ``apb_pclk`` at 10 ns, ``test_clk`` at 1.25 ns only in the scan run. Resets are asserted and released away from clock edges.
+   * - TLB model
+     - Holds every entry that it has sent a fill for and sends exactly one evict for each, whatever removes it. It reuses an index only after the index's evict was accepted, evicts every entry that an entry beat names and every entry of the VMID in a VMID-wide beat, and sends fills and evicts in one stream in the order they were created.
+   * - fill and command drivers
+     - Offer items from their queues with random idle cycles between them and hold valid and data until the transfer.
+   * - ``inv_ready`` driver
+     - Random backpressure at a rate that each run sets. It never looks at ``fill_ready``.
+   * - APB3 master
+     - Setup and access phases on ``apb_pclk``, inputs changed 1 ns after the edge. An access that is not complete after 64 cycles is an error, and one that meets ``apb_presetn`` is abandoned.
+   * - monitor
+     - Samples every handshake at the rising edge of ``clk``, the fill stream before the command stream, and passes them to the TLB model and the reference model.
+
+Every wait in the bench is bounded, and every run has a watchdog, so a deadlock ends as a failure with a message saying what had not drained. A run ends with ``BENCH PASS`` only when no check failed. Each failed check prints ``BENCH ERROR`` and the run then ends with ``BENCH FAIL``.
+
+Reference model
+---------------
+
+The reference model (``hilo_ref_model``) keeps every incarnation of every entry index, from the cycle its fill was accepted to the cycle its evict was accepted, and every command that may still cause beats. It decodes commands the way the interface describes. A CMD_TLBI_S2_IPA with ``TG`` 0 gives one probe per leaf size. With ``TG`` 1 and at most 16 pages it gives a 4 KB probe per page and one probe per 2 MB and 1 GB block touched. Every other range, and CMD_TLBI_S12_VMALL, is VMID-wide.
+
+When a command is accepted, the model lists the entries that the command must have named before the next sync completes. These are the entries whose fill was accepted before the command or in the same cycle and whose evict was not, for a leaf that one of the command's probes names exactly, or any entry of the VMID for a VMID-wide command.
+
+An entry may be named at a beat when some incarnation of that index was filled before the beat and some open command covers it. A command covers an entry when it is VMID-wide for the entry's VMID, or when one of its probes shares size, VMID and the whole 32-bit hash with the entry's leaf, because such aliases share slice, bucket and tag. Entries filled after the command and entries evicted before it are therefore allowed, as the interface leaves them free.
+
+The open commands at a beat are those accepted after the last completed sync and before the oldest sync still open. This follows the ordering row of the interface, where a completion follows every beat of earlier commands and precedes every beat of later ones.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - required entries
+     - At each sync completion, every entry that a command before that sync had to name was named by an entry beat, or covered by a VMID-wide beat for its VMID, after the command was accepted.
+   * - no stray names
+     - Every named index and every VMID-wide beat is covered by an open command.
+   * - sync order
+     - Every sync completion matches the oldest open CMD_SYNC, so completions are one per CMD_SYNC and in order.
+   * - exact tracking
+     - Where a run sets it, a VMID-wide beat is allowed only for a VMID-wide command. Set while tracking is on and no slice has overflowed.
+   * - fallback
+     - Where a run sets it, each command must give a VMID-wide beat for its VMID before its sync completes. Set while tracking is off, and for a probe of a dropped leaf.
+   * - beat format
+     - ``inv_kind`` is 0, 1 or 2. An entry beat has lane valids 0001, 0011, 0111 or 1111. A beat that is not taken stays the same until it is.
+   * - core reset
+     - From the second ``clk`` edge of ``rst_n`` low, both readies and ``inv_valid`` are low. After the release both readies are high within 64 cycles, and ``inv_valid`` stays low until they are. A command taken at the first edge of a reset is counted as lost.
+   * - scan ports
+     - ``scan_out`` and ``scan_phase`` are low in every functional cycle.
+   * - unknown values
+     - No control output and no field of a taken beat is unknown after the first reset. Verilator has two states, so this check only acts in a four-state simulator.
+   * - registers
+     - Read values, ``apb_pslverr`` and completion within 64 cycles as the register table gives them.
+
+Runs
+----
+
+The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both resets asserted together and released at random offsets. The numbers that the specification sets are printed as ``FIGURE`` lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - what it covers
+     - review finding
+   * - ``workload``
+     - Each slice holds a chain of 448 records in one bucket, of another VMID than the two target entries at its head. Eight rounds of a TLBI per slice make every slice walk its whole chain eight times while a fill stream of other keys keeps ``fill_valid`` high. A sync follows the first round and another the last. ``walk_nodes_per_100_cycles`` is 100 times the nodes walked per slice in rounds two to eight (7 times 448) over the cycles between the two sync completions, so the pipeline latency at both ends cancels. ``workload_from_ns`` and ``workload_to_ns`` give that window for power.
+     -
+   * - ``fill_rate``
+     - 900 fills into slice 0 without gaps. ``slice_fills_per_1000_cycles`` counts from the 100th to the last acceptance. Then 300 evict and fill pairs, as a full TLB sends them, give ``slice_pairs_per_1000_cycles``.
+     - DR-4
+   * - ``latency``
+     - One entry of each leaf size in slice 0 and in slice 7, each alone in its bucket, at an address whose other two probes go to other slices. ``first_inv_cycles`` is the worst count of ``clk`` edges from the TLBI's acceptance to the first entry beat with ``inv_valid`` high and ``inv_ready`` held high. A 4 KB leaf is probed first, so its count is the one the specification bounds, and the 2 MB and 1 GB counts include the one or two cycles their probes follow it.
+     -
+   * - ``ordering``
+     - 150 fills queued for slice 3, then a TLBI for the last one, accepted after it and also offered with it. Evict and fill back to back on one bucket in both orders, and a fill followed by its own evict. Evicts of the two records at the head of a chain back to back, then probes and refills of that chain. A TLBI of a 300-entry chain with ``inv_ready`` at 60% while all 300 evicts come back. Last, with the TLB emptied, four rounds of the ``workload`` walks over chains of 448 records while fills stream in.
+     - DR-1, DR-2, DR-3, DR-9
+   * - ``overflow``
+     - Slice 0 filled with exactly 1,024 records, shuffled by evicts and refills so that the first and last records given out sit inside chains, and every entry named. Then 1,044 fills, so the last 20 are dropped. ``OVERFLOW``, ``STATUS`` and ``DROPS`` are read, writes to them are refused, a probe of a dropped leaf gives a VMID-wide beat, and the evicts that follow bring the count and the flag back to zero.
+     - DR-5, DR-6
+   * - ``commands``
+     - Ranges of 1, 16 (``NUM`` 15 and ``SCALE`` 4) and 17 pages across a 2 MB boundary, ``TG`` 2, CMD_TLBI_S12_VMALL, ``TG`` 0 with ``NUM`` and ``SCALE`` set, an unknown opcode, two syncs back to back, entries of a second VMID and a 4 KB alias. Then 300 random commands and fills with ``inv_ready`` at 15%.
+     -
+   * - ``registers``
+     - Every register, writes to read-only and unmapped offsets, byte address bits 1:0. The memory test started, refused while it runs and while ``ENABLE`` is set, and passed. ENABLE after the test with exact tracking across all slices. Clearing ENABLE gives VMID-wide beats. An evict of an entry that is not in the map counts a protocol error, and the next ENABLE clears it. Fills of size 3 have no effect.
+     - DR-6
+   * - ``resets``
+     - ``rst_n`` held while registers are read (``ID`` succeeds, others fail). Each reset alone and both together, 40 ns each from random starts, in mid-traffic with a register read under way, with commands, fills and register reads offered in the first cycle after. VMID-wide beats until ENABLE is set again with the TLB empty. ``apb_presetn`` alone while slice 0 holds 600 records, then 1,024 fills into slice 0 without overflow.
+     - DR-6, DR-7
+   * - ``crossing``
+     - Each reset alone started at every 5 ns step across a write of ``CTRL``, a read of ``STATUS`` and a write of ``BIST_CTRL``. Afterwards ``ENABLE`` is clear and no memory test runs. A finished memory test does not start again when either reset is pulsed alone.
+     - DR-7
+   * - ``scan``
+     - ``scan_phase`` and ``scan_out`` stay low with ``test_clk`` running and ``test_mode`` low. With ``test_mode`` high, ``scan_phase`` reads 0, 1, 2, 3 before successive ``test_clk`` edges. Then functional traffic with ``test_clk`` and ``scan_en`` still moving.
+     -
+   * - ``random``
+     - 2,500 random fills, evicts, TLBIs, ranges, VMID-wide and unknown commands and syncs on a small pool of colliding leaves and aliases, with gap and backpressure rates changed every 500 steps.
+     -
+
+The ``workload`` run's chain length is bounded by capacity, because the chain and the fills of the stream must fit in the 1,024 records of a slice together. Each TLBI sends three probes, and the 2 MB and 1 GB probes of the targets are placed in buckets without a chain, so every slice also starts two short probes a round. A slice that spends c cycles starting each probe reaches at best 100 times 448 over (448 + 3c) nodes per 100 cycles, which is 98 for c of 3.
+
+The record numbers that the slices give out cannot be seen at the ports. The ``overflow`` run therefore frees the first four and last four entries it filled and refills the slice, so that whichever end of the free list the initialiser starts from, those records come back inside chains.
+
+Results
+-------
+
+The table gives the runs as listed for sign-off, on the RTL as it stood when this page was written. The runs that fail are listed as open items of sign-off with their figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - run
+     - result
+     - figures and findings
+   * - ``test=workload,seed=1``
+     - pass
+     - ``walk_nodes_per_100_cycles`` 96.6 against a goal of at least 98. Each round costs 464 cycles for 448 nodes. With 10 of the seeds 1 to 12 the second sync never completes, and with most of them ``cmd_ready`` also stays low. No slice has overflowed, and without the fill stream every seed passes.
+   * - ``test=fill_rate,seed=2``
+     - pass
+     - ``slice_fills_per_1000_cycles`` 500.0, ``slice_pairs_per_1000_cycles`` 170.7
+   * - ``test=latency,seed=3``
+     - pass
+     - ``first_inv_cycles`` 12 (4 KB 10, 2 MB 11, 1 GB 12)
+   * - ``test=ordering,seed=4``
+     - fail
+     - The walks under fills stop as in the ``workload`` run, with every seed from 1 to 12. The cases before them pass.
+   * - ``test=overflow,seed=5``, ``test=registers,seed=7``, ``test=scan,seed=10``
+     - pass
+     -
+   * - ``test=commands,seed=6``
+     - pass
+     - 8 of the seeds 1 to 12 fail as the ``resets`` run does.
+   * - ``test=resets,seed=8``, ``test=random,seed=11``
+     - fail
+     - Entries not named before the next sync completes. Every such entry was filled before the TLBI and had its evict accepted after the TLBI but before the sync. The interface excuses only an evict accepted before the TLBI. Because the TLB sends the evict only once it has dropped the entry, the miss is harmless, so the rule in the interface could be widened instead of the RTL changed.
+   * - ``test=crossing,seed=9``
+     - fail
+     - ``BIST_BUSY`` is still set after ``apb_presetn`` is pulsed 24 ns or more into a ``BIST_CTRL`` write, and the next ``BIST_CTRL`` write is refused. The APB reset alone must stop a memory test.
+
+Building and running
+--------------------
+
+The bench is built by Verilator with ``--binary --timing`` from the project root, with ``rtl/hilo_pkg.sv`` first, then the rest of ``rtl/``, ``model/``, ``tb/models/fakeram_256x64.sv`` and ``tb/``, and top module ``hilo_tb``. Each run is the binary with its plusargs and ``+period_ns=1.111``.

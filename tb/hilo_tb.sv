@@ -1,0 +1,1704 @@
+// Self-checking top-level testbench of Hilo-RMAP.
+
+module hilo_tb;
+
+  import hilo_pkg::*;
+  import hilo_ref_model::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_BIST_CTRL = 12'h00c;
+  localparam logic [11:0] REG_BIST_RESULT = 12'h010;
+  localparam logic [11:0] REG_OVERFLOW = 12'h014;
+  localparam logic [11:0] REG_DROPS = 12'h020;
+  localparam logic [11:0] REG_ERRORS = 12'h040;
+  localparam logic [31:0] ID_VALUE = 32'h484c5201;
+
+  localparam int STATUS_TRACKING = 0;
+  localparam int STATUS_INIT_BUSY = 1;
+  localparam int STATUS_BIST_BUSY = 2;
+  localparam int STATUS_BIST_DONE = 3;
+  localparam int STATUS_BIST_FAIL = 4;
+  localparam int STATUS_OVERFLOW = 5;
+
+  // clocks and resets
+  real period_ns = 1.111;
+  logic clk = 0;
+  logic apb_pclk = 0;
+  logic test_clk = 0;
+  bit test_clock_on = 0;
+  logic rst_n = 0;
+  logic apb_presetn = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial forever #5.0 apb_pclk = ~apb_pclk;
+
+  initial forever begin
+    #0.625;
+    if (test_clock_on)
+      test_clk = ~test_clk;
+    else
+      test_clk = 0;
+  end
+
+  // ports
+  logic         cmd_valid = 0;
+  logic         cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic         fill_valid = 0;
+  logic         fill_ready;
+  logic [71:0]  fill_data = '0;
+  logic         inv_valid;
+  logic         inv_ready = 0;
+  logic [1:0]   inv_kind;
+  logic [3:0]   inv_lane_valid;
+  logic [63:0]  inv_entry;
+  logic [15:0]  inv_vmid;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [1:0]   scan_phase;
+
+  hilo_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cmd_valid      (cmd_valid),
+    .cmd_ready      (cmd_ready),
+    .cmd_data       (cmd_data),
+    .fill_valid     (fill_valid),
+    .fill_ready     (fill_ready),
+    .fill_data      (fill_data),
+    .inv_valid      (inv_valid),
+    .inv_ready      (inv_ready),
+    .inv_kind       (inv_kind),
+    .inv_lane_valid (inv_lane_valid),
+    .inv_entry      (inv_entry),
+    .inv_vmid       (inv_vmid),
+    .apb_pclk       (apb_pclk),
+    .apb_presetn    (apb_presetn),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .test_clk       (test_clk),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .scan_phase     (scan_phase)
+  );
+
+  reference_model model = new();
+
+  // TLB model state
+  typedef enum int {FILLING, LIVE, EVICTING} tlb_state_e;
+
+  typedef struct {
+    bit evict;
+    int index;
+    leaf_key_t key;
+  } fill_item_t;
+
+  tlb_state_e tlb_state[int];
+  leaf_key_t tlb_key[int];
+  fill_item_t fill_queue[$];
+  logic [127:0] cmd_queue[$];
+  int next_index = 0;
+  bit tlb_evicts = 1;
+
+  int fill_gap_pct = 0;
+  int cmd_gap_pct = 0;
+  int inv_ready_pct = 100;
+
+  // monitor state
+  longint cycle = 0;
+  bit record_fills = 0;
+  longint fill_cycles[$];
+  bit monitor_off = 0;
+  longint sync_cycles[$];
+  real sync_times[$];
+
+  bit latency_armed = 0;
+  longint latency_cmd_cycle = 0;
+  int latency_result = 0;
+
+  int edges_in_reset = 0;
+  bit post_reset = 0;
+  int edges_since_release = 0;
+  bit cmd_ready_seen = 0;
+  bit fill_ready_seen = 0;
+  bit outputs_known = 0;
+  bit held_valid = 0;
+  logic [1:0] held_kind = '0;
+  logic [3:0] held_lanes = '0;
+  logic [63:0] held_entry = '0;
+  logic [15:0] held_vmid = '0;
+
+  string test_name;
+  int seed = 0;
+
+  function automatic void fail(string text);
+    model.error(text);
+  endfunction
+
+  // drivers
+
+  always @(posedge clk) begin
+    fill_item_t item;
+    if (!fill_valid || fill_ready) begin
+      if (fill_queue.size() > 0 && $urandom_range(99) >= fill_gap_pct) begin
+        item = fill_queue.pop_front();
+        fill_valid <= 1;
+        fill_data <= fill_word(item.evict, item.index, item.key);
+      end else begin
+        fill_valid <= 0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!cmd_valid || cmd_ready) begin
+      if (cmd_queue.size() > 0 && $urandom_range(99) >= cmd_gap_pct) begin
+        cmd_valid <= 1;
+        cmd_data <= cmd_queue.pop_front();
+      end else begin
+        cmd_valid <= 0;
+      end
+    end
+  end
+
+  // The TLB's readiness never looks at fill_ready, as the interface's rule 3 demands.
+  always @(posedge clk)
+    inv_ready <= $urandom_range(99) < inv_ready_pct;
+
+  // TLB model
+
+  function automatic int tlb_fill(leaf_key_t key);
+    fill_item_t item;
+    int index;
+    for (int tries = 0; tries < 65536; tries++) begin
+      index = next_index;
+      next_index = (next_index + 1) % 65536;
+      if (!tlb_state.exists(index))
+        break;
+    end
+    tlb_state[index] = FILLING;
+    tlb_key[index] = key;
+    item.evict = 0;
+    item.index = index;
+    item.key = key;
+    fill_queue.push_back(item);
+    return index;
+  endfunction
+
+  function automatic void tlb_evict(int index);
+    fill_item_t item;
+    if (!tlb_state.exists(index) || tlb_state[index] == EVICTING)
+      return;
+    tlb_state[index] = EVICTING;
+    item.evict = 1;
+    item.index = index;
+    item.key = tlb_key[index];
+    fill_queue.push_back(item);
+  endfunction
+
+  function automatic void tlb_invalidate_vmid(logic [15:0] vmid);
+    foreach (tlb_state[index])
+      if (tlb_state[index] != EVICTING && tlb_key[index].vmid == vmid)
+        tlb_evict(index);
+  endfunction
+
+  // Fills not yet offered are withdrawn as if the walks were discarded.
+  function automatic void cancel_queued_fills();
+    fill_item_t kept[$];
+    foreach (fill_queue[position]) begin
+      if (fill_queue[position].evict)
+        kept.push_back(fill_queue[position]);
+      else
+        tlb_state.delete(fill_queue[position].index);
+    end
+    fill_queue = kept;
+  endfunction
+
+  function automatic int tlb_count(logic [15:0] vmid);
+    tlb_count = 0;
+    foreach (tlb_state[index])
+      if (tlb_key[index].vmid == vmid)
+        tlb_count++;
+  endfunction
+
+  // monitor
+
+  always @(posedge clk) begin
+    bit lost;
+    bit watching;
+    cycle++;
+    watching = !test_mode && !monitor_off;
+
+    // core reset
+    if (!rst_n) begin
+      edges_in_reset++;
+      post_reset = 1;
+      edges_since_release = 0;
+      cmd_ready_seen = 0;
+      fill_ready_seen = 0;
+      held_valid = 0;
+      if (edges_in_reset >= 2 && watching) begin
+        if (cmd_ready || fill_ready)
+          fail($sformatf("cycle %0d: ready high during core reset", cycle));
+        if (inv_valid)
+          fail($sformatf("cycle %0d: inv_valid high during core reset", cycle));
+      end
+    end else if (post_reset && watching) begin
+      edges_in_reset = 0;
+      edges_since_release++;
+      if (cmd_ready)
+        cmd_ready_seen = 1;
+      if (fill_ready)
+        fill_ready_seen = 1;
+      if (cmd_ready_seen && fill_ready_seen) begin
+        post_reset = 0;
+        outputs_known = 1;
+      end else begin
+        if (inv_valid)
+          fail($sformatf("cycle %0d: inv_valid high before the block is ready after reset", cycle));
+        if (edges_since_release > 65) begin
+          fail($sformatf("cycle %0d: readies still low 64 cycles after core reset", cycle));
+          post_reset = 0;
+        end
+      end
+    end
+    lost = !rst_n && edges_in_reset <= 1;
+
+    if (watching && outputs_known) begin
+      if (scan_out != '0 || scan_phase != 2'd0)
+        fail($sformatf("cycle %0d: scan_out or scan_phase not low in functional mode", cycle));
+      if (rst_n && $isunknown({cmd_ready, fill_ready, inv_valid, apb_pready}))
+        fail($sformatf("cycle %0d: unknown control output", cycle));
+    end
+
+    // fill stream first: a fill and a command of one cycle count fill first
+    if (fill_valid && fill_ready) begin
+      int index;
+      leaf_key_t key;
+      index = int'(fill_data[FILL_ENTRY_LSB +: 16]);
+      key.ipa = fill_data[FILL_IPA_LSB +: 36];
+      key.vmid = fill_data[FILL_VMID_LSB +: 16];
+      key.size = fill_data[FILL_SIZE_LSB +: 2];
+      if (fill_data[FILL_OP_BIT]) begin
+        model.evict(cycle, index);
+        tlb_state.delete(index);
+        tlb_key.delete(index);
+      end else begin
+        model.fill(cycle, index, key);
+        if (tlb_state.exists(index) && tlb_state[index] == FILLING)
+          tlb_state[index] = LIVE;
+        if (record_fills)
+          fill_cycles.push_back(cycle);
+      end
+    end
+
+    if (cmd_valid && cmd_ready && !lost) begin
+      void'(model.command(cycle, cmd_data));
+      if (latency_armed && cmd_data[7:0] == OP_TLBI_S2_IPA)
+        latency_cmd_cycle = cycle;
+    end
+
+    if (latency_armed && latency_cmd_cycle >= 0 && latency_cmd_cycle < cycle && inv_valid && inv_kind == INV_ENTRY) begin
+      latency_result = int'(cycle - latency_cmd_cycle);
+      latency_armed = 0;
+    end
+
+    // invalidation stream
+    if (held_valid && watching) begin
+      if (!inv_valid || inv_kind != held_kind
+          || (held_kind == INV_ENTRY && (inv_lane_valid != held_lanes || inv_entry != held_entry))
+          || (held_kind == INV_VMID && inv_vmid != held_vmid))
+        fail($sformatf("cycle %0d: invalidation beat changed before it was taken", cycle));
+    end
+    held_valid = rst_n && inv_valid && !inv_ready;
+    held_kind = inv_kind;
+    held_lanes = inv_lane_valid;
+    held_entry = inv_entry;
+    held_vmid = inv_vmid;
+
+    if (inv_valid && inv_ready && watching) begin
+      if (rst_n && $isunknown({inv_kind, inv_lane_valid, inv_entry, inv_vmid}))
+        fail($sformatf("cycle %0d: unknown bits in an invalidation beat", cycle));
+      case (inv_kind)
+        INV_ENTRY: begin
+          if (!(inv_lane_valid inside {4'b0001, 4'b0011, 4'b0111, 4'b1111}))
+            fail($sformatf("cycle %0d: entry beat with lane valids %b", cycle, inv_lane_valid));
+          for (int lane = 0; lane < 4; lane++) begin
+            if (inv_lane_valid[lane]) begin
+              int index;
+              index = int'(inv_entry[16 * lane +: 16]);
+              if (!lost)
+                model.entry_beat(cycle, index);
+              if (tlb_evicts && tlb_state.exists(index) && tlb_state[index] == LIVE)
+                tlb_evict(index);
+            end
+          end
+        end
+        INV_VMID: begin
+          if (!lost)
+            model.vmid_beat(cycle, inv_vmid);
+          if (tlb_evicts)
+            tlb_invalidate_vmid(inv_vmid);
+        end
+        INV_SYNC: begin
+          if (!lost) begin
+            model.sync_beat(cycle);
+            sync_cycles.push_back(cycle);
+            sync_times.push_back($realtime);
+          end
+        end
+        default: fail($sformatf("cycle %0d: invalidation kind %0d", cycle, inv_kind));
+      endcase
+    end
+  end
+
+  // commands inside the block are lost
+  always @(negedge rst_n)
+    model.core_reset();
+
+  // waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_fills(int limit, string label = "fills");
+    int waited;
+    waited = 0;
+    while (fill_queue.size() > 0 || fill_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: fill stream not drained after %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Waits until every command is accepted, every sync completed and every fill and evict taken.
+  task automatic drain(int limit, string label = "drain");
+    int waited;
+    int quiet;
+    waited = 0;
+    quiet = 0;
+    while (quiet < 8) begin
+      @(posedge clk);
+      waited++;
+      if (fill_queue.size() > 0 || fill_valid || cmd_queue.size() > 0 || cmd_valid || model.open_syncs() > 0)
+        quiet = 0;
+      else
+        quiet++;
+      if (waited > limit) begin
+        fail($sformatf("%s: not drained after %0d cycles (fills %0d, commands %0d, syncs %0d, ready %b%b, inv_valid %b)",
+                       label, limit, fill_queue.size(), cmd_queue.size(), model.open_syncs(), cmd_ready, fill_ready, inv_valid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic sync_and_drain(int limit, string label = "sync");
+    cmd_queue.push_back(cmd_sync());
+    drain(limit, label);
+  endtask
+
+  task automatic wait_commands(int limit = 2000);
+    for (int waited = 0; cmd_queue.size() > 0 || cmd_valid; waited++) begin
+      @(posedge clk);
+      if (waited > limit) begin
+        fail("commands not accepted");
+        return;
+      end
+    end
+  endtask
+
+  task automatic tlbi(leaf_key_t key);
+    cmd_queue.push_back(tlbi_ipa(key.vmid, key.ipa, 2'd0, 0, 0));
+  endtask
+
+  // keys
+
+  function automatic logic [63:0] random64();
+    random64 = {$urandom, $urandom};
+  endfunction
+
+  function automatic leaf_key_t key_in(logic [1:0] size, logic [15:0] vmid, int slice, int bucket);
+    key_in = steer_key(size, vmid, slice, bucket, random64());
+  endfunction
+
+  function automatic leaf_key_t random_key(logic [1:0] size, logic [15:0] vmid);
+    leaf_key_t key;
+    key.size = size;
+    key.vmid = vmid;
+    key.ipa = random64();
+    random_key = key;
+  endfunction
+
+  // APB master
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit slverr, output bit completed);
+    int waits;
+    completed = 0;
+    slverr = 0;
+    rdata = '0;
+    // Inputs change 1 ns after the edge, since a task started from an initial block
+    // drives them with blocking assignments.
+    @(posedge apb_pclk);
+    #1;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(posedge apb_pclk);
+      if (!apb_presetn)
+        break;
+      if (apb_pready) begin
+        completed = 1;
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        break;
+      end
+      waits++;
+      if (waits > 64) begin
+        fail($sformatf("APB access to %h not complete after 64 cycles", address));
+        break;
+      end
+    end
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] rdata);
+    bit slverr;
+    bit completed;
+    apb_access(0, address, '0, rdata, slverr, completed);
+    if (completed && slverr)
+      fail($sformatf("APB read of %h failed with pslverr", address));
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    apb_access(1, address, wdata, rdata, slverr, completed);
+    if (completed && slverr)
+      fail($sformatf("APB write of %h to %h failed with pslverr", wdata, address));
+  endtask
+
+  task automatic apb_expect(bit write, logic [11:0] address, logic [31:0] wdata, bit want_error, logic [31:0] want_data, logic [31:0] mask);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    apb_access(write, address, wdata, rdata, slverr, completed);
+    if (!completed)
+      fail($sformatf("APB %s of %h abandoned", write ? "write" : "read", address));
+    else if (slverr != want_error)
+      fail($sformatf("APB %s of %h: pslverr %0d, expected %0d", write ? "write" : "read", address, slverr, want_error));
+    else if (!write && ((rdata & mask) != (want_data & mask)))
+      fail($sformatf("APB read of %h: %h, expected %h under mask %h", address, rdata, want_data, mask));
+  endtask
+
+  task automatic read_expect(logic [11:0] address, logic [31:0] want_data, logic [31:0] mask = '1);
+    apb_expect(0, address, '0, 0, want_data, mask);
+  endtask
+
+  // Sets ENABLE and waits for every slice to track.
+  task automatic start_tracking();
+    logic [31:0] status;
+    apb_write(REG_CTRL, 32'd1);
+    for (int poll = 0; poll < 40; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_TRACKING] && !status[STATUS_INIT_BUSY])
+        return;
+    end
+    fail("tracking did not start within 40 status reads after ENABLE");
+  endtask
+
+  task automatic check_slice_counts(int slice, int drops, int errors);
+    read_expect(REG_DROPS + 12'(4 * slice), drops, 32'h7ff);
+    read_expect(REG_ERRORS + 12'(4 * slice), errors, 32'hffff);
+  endtask
+
+  task automatic check_all_counts_zero();
+    for (int slice = 0; slice < SLICES; slice++)
+      check_slice_counts(slice, 0, 0);
+    read_expect(REG_OVERFLOW, 0, 32'hff);
+  endtask
+
+  // Invalidates every entry the TLB holds with VMID-wide commands, as software does before
+  // it sets ENABLE, and waits until the TLB has sent every evict.
+  task automatic flush_tlb(int limit);
+    bit vmids[int];
+    int waited;
+    foreach (tlb_key[index])
+      vmids[int'(tlb_key[index].vmid)] = 1;
+    foreach (vmids[vmid])
+      cmd_queue.push_back(tlbi_vmall(16'(vmid)));
+    sync_and_drain(limit, "flush");
+    waited = 0;
+    while (tlb_state.size() > 0 || fill_queue.size() > 0 || fill_valid) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("flush: TLB still holds %0d entries", tlb_state.size()));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.1f", name, value);
+  endfunction
+
+  // background traffic for the reset runs
+
+  bit traffic_on = 0;
+  leaf_key_t traffic_keys[$];
+
+  task automatic traffic();
+    while (traffic_on) begin
+      int choice;
+      @(posedge clk);
+      if (fill_queue.size() > 6 || cmd_queue.size() > 3)
+        continue;
+      choice = $urandom_range(99);
+      if (choice < 45) begin
+        void'(tlb_fill(traffic_keys[$urandom_range(traffic_keys.size() - 1)]));
+      end else if (choice < 65) begin
+        int live[$];
+        foreach (tlb_state[index])
+          if (tlb_state[index] == LIVE)
+            live.push_back(index);
+        if (live.size() > 0)
+          tlb_evict(live[$urandom_range(live.size() - 1)]);
+      end else if (choice < 85) begin
+        tlbi(traffic_keys[$urandom_range(traffic_keys.size() - 1)]);
+      end else if (choice < 95) begin
+        cmd_queue.push_back(cmd_sync());
+      end
+    end
+  endtask
+
+  function automatic void make_traffic_keys(int count, logic [15:0] vmid);
+    traffic_keys.delete();
+    for (int k = 0; k < count; k++)
+      traffic_keys.push_back(random_key(2'($urandom_range(2)), vmid + 16'($urandom_range(1))));
+  endfunction
+
+  // runs
+
+  // Every slice walks a long chain of colliding records in one bucket while fills stream
+  // in. Chain records use another VMID, so only the target entries at the head of each
+  // chain match, and every probe walks the whole chain. The window runs between a sync
+  // after the first round and one after the last, so the pipeline latency at both ends
+  // cancels. It is 0 when the syncs do not complete.
+  task automatic walk_chains(input int chain, input int rounds, input string label, output longint window);
+    localparam logic [15:0] TARGET_VMID = 16'h0100;
+    localparam logic [15:0] CHAIN_VMID = 16'h0200;
+    localparam logic [15:0] STREAM_VMID = 16'h0300;
+    int bucket[SLICES];
+    leaf_key_t target[SLICES];
+    int first_sync;
+
+    window = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      bucket[slice] = $urandom_range(BUCKETS - 1);
+
+    // The 2 MB and 1 GB probes of each target must miss every chain, or they would walk one too.
+    // They still cost each slice two short probes a round, as they would in use.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      bit clash;
+      do begin
+        target[slice] = key_in(SIZE_4K, TARGET_VMID, slice, bucket[slice]);
+        clash = 0;
+        for (int size = 1; size < 3; size++) begin
+          leaf_key_t probe;
+          probe = target[slice];
+          probe.size = size[1:0];
+          if (key_bucket(probe) == bucket[key_slice(probe)])
+            clash = 1;
+        end
+      end while (clash);
+    end
+
+    // chains, then two target entries at each head
+    for (int node = 0; node < chain; node++)
+      for (int slice = 0; slice < SLICES; slice++)
+        void'(tlb_fill(key_in(SIZE_4K, CHAIN_VMID, slice, bucket[slice])));
+    for (int copy = 0; copy < 2; copy++)
+      for (int slice = 0; slice < SLICES; slice++)
+        void'(tlb_fill(target[slice]));
+    wait_fills(4 * chain * SLICES, label);
+    wait_cycles(50);
+
+    // fill stream, kept out of the chain buckets
+    for (int count = 0; count < rounds * chain + 400; count++) begin
+      leaf_key_t key;
+      do
+        key = random_key(SIZE_4K, STREAM_VMID);
+      while (key_bucket(key) == bucket[key_slice(key)]);
+      void'(tlb_fill(key));
+    end
+
+    // walks
+    first_sync = model.syncs_done;
+    for (int round = 0; round < rounds; round++) begin
+      for (int slice = 0; slice < SLICES; slice++)
+        tlbi(target[slice]);
+      if (round == 0)
+        cmd_queue.push_back(cmd_sync());
+    end
+    cmd_queue.push_back(cmd_sync());
+    for (int waited = 0; model.syncs_done < first_sync + 2; waited++) begin
+      @(posedge clk);
+      if (waited > 4 * rounds * chain) begin
+        fail($sformatf("%s: %0d of 2 syncs completed, %0d commands waiting", label, model.syncs_done - first_sync, cmd_queue.size()));
+        break;
+      end
+    end
+    cancel_queued_fills();
+    if (model.syncs_done >= first_sync + 2)
+      window = sync_cycles[$] - sync_cycles[$ - 1];
+  endtask
+
+  task automatic run_workload();
+    localparam int CHAIN = 448;
+    localparam int ROUNDS = 8;
+    longint window;
+
+    start_tracking();
+    model.exact = 1;
+    fill_gap_pct = 0;
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    walk_chains(CHAIN, ROUNDS, "workload", window);
+    if (window > 0) begin
+      $display("workload: %0d rounds over chains of %0d records in %0d cycles", ROUNDS - 1, CHAIN, window);
+      figure("walk_nodes_per_100_cycles", 100.0 * (ROUNDS - 1) * CHAIN / window);
+      figure("workload_from_ns", sync_times[$ - 1]);
+      figure("workload_to_ns", sync_times[$]);
+    end
+  endtask
+
+  // Fill rate of one saturated slice, fills alone and then fills paired with evicts
+  // as a full TLB sends them.
+  task automatic run_fill_rate();
+    localparam int FILLS = 900;
+    localparam int SKIP = 100;
+    localparam int PAIRS = 300;
+    localparam logic [15:0] VMID = 16'h0040;
+    int oldest[$];
+    real fill_rate;
+    real pair_rate;
+    leaf_key_t keys[$];
+
+    start_tracking();
+    model.exact = 1;
+    fill_gap_pct = 0;
+
+    // fills alone
+    fill_cycles.delete();
+    record_fills = 1;
+    for (int count = 0; count < FILLS; count++) begin
+      leaf_key_t key;
+      key = key_in(SIZE_4K, VMID, 0, $urandom_range(BUCKETS - 1));
+      keys.push_back(key);
+      oldest.push_back(tlb_fill(key));
+    end
+    wait_fills(6 * FILLS, "fill rate");
+    if (fill_cycles.size() == FILLS) begin
+      fill_rate = 1000.0 * (FILLS - 1 - SKIP) / (fill_cycles[FILLS - 1] - fill_cycles[SKIP]);
+      figure("slice_fills_per_1000_cycles", fill_rate);
+    end else begin
+      fail($sformatf("fill rate: %0d fills seen, %0d sent", fill_cycles.size(), FILLS));
+    end
+
+    // pairs: evict the oldest entry, fill a new one
+    fill_cycles.delete();
+    for (int count = 0; count < PAIRS; count++) begin
+      leaf_key_t key;
+      tlb_evict(oldest.pop_front());
+      key = key_in(SIZE_4K, VMID, 0, $urandom_range(BUCKETS - 1));
+      keys.push_back(key);
+      oldest.push_back(tlb_fill(key));
+    end
+    wait_fills(20 * PAIRS, "pair rate");
+    record_fills = 0;
+    if (fill_cycles.size() == PAIRS) begin
+      pair_rate = 1000.0 * (PAIRS - 1 - SKIP) / (fill_cycles[PAIRS - 1] - fill_cycles[SKIP]);
+      figure("slice_pairs_per_1000_cycles", pair_rate);
+    end else begin
+      fail($sformatf("pair rate: %0d fills seen, %0d sent", fill_cycles.size(), PAIRS));
+    end
+
+    // the map still holds exactly the live entries
+    for (int count = keys.size() - 64; count < keys.size(); count++)
+      tlbi(keys[count]);
+    sync_and_drain(20000, "fill rate check");
+    check_slice_counts(0, 0, 0);
+    read_expect(REG_OVERFLOW, 0, 32'hff);
+  endtask
+
+  // First invalidation latency for a TLBI whose first probed record matches, with
+  // nothing else in flight, in the lowest and highest slice and for each leaf size.
+  task automatic run_latency();
+    localparam logic [15:0] VMID = 16'h0077;
+    int worst;
+    int slices[2] = '{0, SLICES - 1};
+
+    start_tracking();
+    model.exact = 1;
+    inv_ready_pct = 100;
+    worst = 0;
+    foreach (slices[position]) begin
+      for (int size = 0; size < 3; size++) begin
+        leaf_key_t key;
+        bit shared;
+
+        // the command's other two probes must go to other slices, or they contend with it
+        do begin
+          key = key_in(size[1:0], VMID, slices[position], $urandom_range(BUCKETS - 1));
+          shared = 0;
+          for (int other = 0; other < 3; other++) begin
+            leaf_key_t probe;
+            probe = key;
+            probe.size = other[1:0];
+            if (other != size && key_slice(probe) == slices[position])
+              shared = 1;
+          end
+        end while (shared);
+        void'(tlb_fill(key));
+        drain(2000, "latency fill");
+        wait_cycles(40);
+        latency_result = -1;
+        latency_cmd_cycle = -1;
+        latency_armed = 1;
+        tlbi(key);
+        for (int waited = 0; latency_armed && waited < 200; waited++)
+          @(posedge clk);
+        latency_armed = 0;
+        sync_and_drain(2000, "latency sync");
+        if (latency_result < 0) begin
+          fail($sformatf("latency: no entry beat for slice %0d size %0d", slices[position], size));
+        end else begin
+          $display("latency: slice %0d size %0d: %0d cycles", slices[position], size, latency_result);
+          if (latency_result > worst)
+            worst = latency_result;
+        end
+      end
+    end
+    $display("FIGURE first_inv_cycles %0d", worst);
+  endtask
+
+  // Ordering cases: a TLBI behind a saturated slice, evicts and fills meeting on one
+  // bucket, back-to-back evicts of neighbouring records, and a long chain whose evicts
+  // all come back while invalidations are still leaving.
+  task automatic run_ordering();
+    start_tracking();
+    model.exact = 1;
+    inv_ready_pct = 80;
+    order_saturated_slice();
+    order_bucket_meetings();
+    order_neighbour_evicts();
+    order_long_chain();
+    check_all_counts_zero();
+    order_walks_under_fills();
+  endtask
+
+  // Four rounds over chains of 448 records with fills streaming in, the workload in short.
+  task automatic order_walks_under_fills();
+    longint window;
+    flush_tlb(20000);
+    fill_gap_pct = 0;
+    cmd_gap_pct = 0;
+    walk_chains(448, 4, "walks under fills", window);
+    if (window > 0)
+      $display("walks under fills: 3 rounds over chains of 448 records in %0d cycles", window);
+  endtask
+
+  task automatic order_saturated_slice();
+    localparam logic [15:0] VMID = 16'h0011;
+    leaf_key_t key;
+    int index;
+    command_record record;
+    bit covered;
+
+    fill_gap_pct = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      // the TLBI follows the last fill's acceptance
+      for (int count = 0; count < 150; count++) begin
+        key = key_in(SIZE_4K, VMID, 3, $urandom_range(BUCKETS - 1));
+        index = tlb_fill(key);
+      end
+      while (tlb_state.exists(index) && tlb_state[index] == FILLING)
+        @(posedge clk);
+      tlbi(key);
+      while (cmd_queue.size() > 0 || cmd_valid)
+        @(posedge clk);
+      record = model.pending[$];
+      covered = 0;
+      foreach (record.must[position])
+        if (record.must[position].index == index)
+          covered = 1;
+      if (!covered)
+        fail("ordering: the last fill was not among the entries its TLBI must name");
+      sync_and_drain(5000, "saturated slice");
+
+      // the TLBI offered together with the last fill, either may be taken first
+      for (int count = 0; count < 60; count++) begin
+        key = key_in(SIZE_4K, VMID, 3, $urandom_range(BUCKETS - 1));
+        index = tlb_fill(key);
+      end
+      while (fill_queue.size() > 0)
+        @(posedge clk);
+      tlbi(key);
+      sync_and_drain(5000, "saturated slice, same cycle");
+    end
+    fill_gap_pct = 0;
+  endtask
+
+  task automatic order_bucket_meetings();
+    localparam logic [15:0] VMID = 16'h0022;
+    for (int trial = 0; trial < 6; trial++) begin
+      int slice;
+      int bucket;
+      leaf_key_t keys[6];
+      int entry[6];
+
+      slice = $urandom_range(SLICES - 1);
+      bucket = $urandom_range(BUCKETS - 1);
+      foreach (keys[k])
+        keys[k] = key_in(SIZE_4K, VMID, slice, bucket);
+      for (int k = 0; k < 3; k++)
+        entry[k] = tlb_fill(keys[k]);
+      drain(2000, "bucket setup");
+
+      // back to back on the fill port: evict then fill, fill then evict, fill then its own evict
+      fill_gap_pct = 0;
+      tlb_evict(entry[0]);
+      entry[3] = tlb_fill(keys[3]);
+      entry[4] = tlb_fill(keys[4]);
+      tlb_evict(entry[1]);
+      entry[5] = tlb_fill(keys[5]);
+      tlb_evict(entry[5]);
+      wait_fills(2000, "bucket meetings");
+
+      foreach (keys[k])
+        tlbi(keys[k]);
+      sync_and_drain(4000, "bucket meetings");
+      check_slice_counts(slice, 0, 0);
+    end
+  endtask
+
+  task automatic order_neighbour_evicts();
+    localparam logic [15:0] VMID = 16'h0033;
+    for (int trial = 0; trial < 6; trial++) begin
+      int slice;
+      int bucket;
+      leaf_key_t keys[5];
+      int entry[5];
+
+      slice = $urandom_range(SLICES - 1);
+      bucket = $urandom_range(BUCKETS - 1);
+      foreach (keys[k]) begin
+        keys[k] = key_in(SIZE_4K, VMID, slice, bucket);
+        entry[k] = tlb_fill(keys[k]);
+      end
+      drain(2000, "chain setup");
+
+      // the last two fills sit at the head of the chain
+      fill_gap_pct = 0;
+      tlb_evict(entry[4]);
+      tlb_evict(entry[3]);
+      wait_fills(2000, "neighbour evicts");
+      foreach (keys[k])
+        tlbi(keys[k]);
+      sync_and_drain(4000, "neighbour evicts");
+
+      // freed records come back into the same bucket and the chain must still end
+      for (int k = 3; k < 5; k++)
+        entry[k] = tlb_fill(keys[k]);
+      void'(tlb_fill(key_in(SIZE_4K, VMID, slice, bucket)));
+      drain(2000, "chain refill");
+      foreach (keys[k])
+        tlbi(keys[k]);
+      sync_and_drain(4000, "chain refill");
+      check_slice_counts(slice, 0, 0);
+    end
+  endtask
+
+  task automatic order_long_chain();
+    localparam int ENTRIES = 300;
+    localparam logic [15:0] VMID = 16'h0044;
+    leaf_key_t key;
+
+    key = key_in(SIZE_4K, VMID, 2, $urandom_range(BUCKETS - 1));
+    fill_gap_pct = 10;
+    for (int count = 0; count < ENTRIES; count++)
+      void'(tlb_fill(key));
+    drain(4 * ENTRIES, "long chain fills");
+    inv_ready_pct = 60;
+    tlbi(key);
+    sync_and_drain(40 * ENTRIES, "long chain");
+    if (tlb_count(VMID) != 0)
+      fail($sformatf("long chain: %0d entries still in the TLB", tlb_count(VMID)));
+    tlbi(key);
+    sync_and_drain(4000, "long chain after evicts");
+    inv_ready_pct = 80;
+  endtask
+
+  // All records of slice 0 in use, then overflow and recovery by evicts.
+  task automatic run_overflow();
+    localparam int LEAVES = 64;
+    localparam int COPIES = 16;
+    localparam logic [15:0] FULL_VMID = 16'h0060;
+    localparam logic [15:0] MASS_VMID = 16'h0061;
+    localparam logic [15:0] LATE_VMID = 16'h0062;
+    localparam int DROPPED = 20;
+    leaf_key_t leaves[LEAVES];
+    int order[$];
+    leaf_key_t mass[$];
+    leaf_key_t late[$];
+    logic [31:0] value;
+
+    start_tracking();
+    model.exact = 1;
+    fill_gap_pct = 0;
+    inv_ready_pct = 90;
+
+    // every record in use, with record numbers shuffled by evicts and refills
+    for (int leaf = 0; leaf < LEAVES; leaf++)
+      leaves[leaf] = key_in(SIZE_4K, FULL_VMID, 0, $urandom_range(BUCKETS - 1));
+    for (int copy = 0; copy < COPIES; copy++)
+      for (int leaf = 0; leaf < LEAVES; leaf++)
+        order.push_back(tlb_fill(leaves[leaf]));
+    drain(4 * NODES, "full slice");
+    read_expect(REG_OVERFLOW, 0, 32'hff);
+    for (int k = 0; k < 4; k++) begin
+      tlb_evict(order[k]);
+      tlb_evict(order[NODES - 1 - k]);
+    end
+    for (int k = 0; k < 56; k++)
+      tlb_evict(order[4 + $urandom_range(NODES - 9)]);
+    wait_fills(2000, "full slice evicts");
+    while (tlb_state.size() < NODES)
+      void'(tlb_fill(leaves[$urandom_range(LEAVES - 1)]));
+    drain(2000, "full slice refill");
+    read_expect(REG_OVERFLOW, 0, 32'hff);
+    check_slice_counts(0, 0, 0);
+    foreach (leaves[leaf])
+      tlbi(leaves[leaf]);
+    sync_and_drain(8 * NODES, "full slice walks");
+    drain(8 * NODES, "full slice evicts back");
+    if (tlb_count(FULL_VMID) != 0)
+      fail($sformatf("full slice: %0d entries not named", tlb_count(FULL_VMID)));
+    check_slice_counts(0, 0, 0);
+
+    // overflow: the last fills find no free record
+    for (int count = 0; count < NODES - 24; count++) begin
+      mass.push_back(key_in(SIZE_4K, MASS_VMID, 0, $urandom_range(BUCKETS - 1)));
+      void'(tlb_fill(mass[$]));
+    end
+    for (int count = 0; count < 24 + DROPPED; count++) begin
+      late.push_back(key_in(SIZE_4K, LATE_VMID, 0, $urandom_range(BUCKETS - 1)));
+      void'(tlb_fill(late[$]));
+    end
+    drain(4 * NODES, "overflow fills");
+    read_expect(REG_OVERFLOW, 32'h1, 32'hff);
+    read_expect(REG_STATUS, 32'h1 << STATUS_OVERFLOW, 32'h1 << STATUS_OVERFLOW);
+    check_slice_counts(0, DROPPED, 0);
+
+    // flag and counts are read-only
+    apb_expect(1, REG_OVERFLOW, 32'h0, 1, 0, 0);
+    apb_expect(1, REG_DROPS, 32'h0, 1, 0, 0);
+    apb_expect(1, REG_ERRORS, 32'h0, 1, 0, 0);
+    read_expect(REG_OVERFLOW, 32'h1, 32'hff);
+    check_slice_counts(0, DROPPED, 0);
+
+    // a dropped leaf falls back to its VMID, and the TLB's evicts bring the count back
+    model.exact = 0;
+    model.fallback = 1;
+    tlbi(late[$]);
+    wait_commands();
+    model.fallback = 0;
+    sync_and_drain(8 * NODES, "dropped leaf");
+    drain(8 * NODES, "dropped leaf evicts");
+    if (tlb_count(LATE_VMID) != 0)
+      fail("overflow: entries of the dropped leaf's VMID were not invalidated");
+    wait_cycles(100);
+    check_slice_counts(0, 0, 0);
+    read_expect(REG_OVERFLOW, 0, 32'hff);
+    read_expect(REG_STATUS, 0, 32'h1 << STATUS_OVERFLOW);
+
+    // exact again once the flag is clear
+    model.exact = 1;
+    for (int k = 0; k < 16; k++)
+      tlbi(mass[$urandom_range(mass.size() - 1)]);
+    sync_and_drain(8 * NODES, "after recovery");
+    apb_read(REG_ERRORS, value);
+    if (value[15:0] != 0)
+      fail($sformatf("overflow: protocol errors %0d", value[15:0]));
+  endtask
+
+  // Ranges, VMID-wide commands and syncs while the TLB holds back inv_ready.
+  task automatic run_commands();
+    localparam logic [15:0] VMID = 16'h0033;
+    localparam logic [15:0] OTHER_VMID = 16'h0034;
+    logic [35:0] base;
+    leaf_key_t keys[$];
+
+    start_tracking();
+    model.exact = 1;
+    inv_ready_pct = 30;
+    fill_gap_pct = 20;
+    cmd_gap_pct = 20;
+
+    // 4 KB pages around a 2 MB boundary, the blocks around them, and an alias
+    base = {$urandom, $urandom} & 36'hf_ffff_fe00;
+    base = base + 36'h1f8;
+    for (int page = -2; page < 20; page++) begin
+      leaf_key_t key;
+      key.size = SIZE_4K;
+      key.vmid = VMID;
+      key.ipa = base + 36'(page);
+      keys.push_back(key);
+    end
+    for (int block = -1; block < 3; block++) begin
+      leaf_key_t key;
+      key.size = SIZE_2M;
+      key.vmid = VMID;
+      key.ipa = ((base >> 9) + 36'(block)) << 9;
+      keys.push_back(key);
+    end
+    begin
+      leaf_key_t key;
+      key.size = SIZE_1G;
+      key.vmid = VMID;
+      key.ipa = base + 36'h7;
+      keys.push_back(key);
+      keys.push_back(alias_key(keys[2]));
+    end
+
+    for (int step = 0; step < 9; step++) begin
+      // top up both VMIDs, since each step invalidates some of them
+      foreach (keys[k]) begin
+        leaf_key_t other;
+        void'(tlb_fill(keys[k]));
+        other = keys[k];
+        other.vmid = OTHER_VMID;
+        void'(tlb_fill(other));
+      end
+      drain(4000, "commands refill");
+      case (step)
+        0: cmd_queue.push_back(tlbi_ipa(VMID, base, 2'd1, 0, 0));
+        1: cmd_queue.push_back(tlbi_ipa(VMID, base, 2'd1, 15, 0));
+        2: cmd_queue.push_back(tlbi_ipa(VMID, base, 2'd1, 0, 4));
+        3: cmd_queue.push_back(tlbi_ipa(VMID, base, 2'd1, 16, 0));
+        4: cmd_queue.push_back(tlbi_ipa(VMID, base, 2'd2, 0, 0));
+        5: cmd_queue.push_back(tlbi_vmall(VMID));
+        6: cmd_queue.push_back(tlbi_ipa(VMID, base + 36'd3, 2'd0, 7, 3));
+        7: begin
+          logic [127:0] word;
+          word = tlbi_ipa(VMID, base, 2'd0, 0, 0);
+          word[7:0] = OP_PREFETCH_CONFIG;
+          cmd_queue.push_back(word);
+        end
+        default: begin
+          tlbi(keys[0]);
+          cmd_queue.push_back(cmd_sync());
+          cmd_queue.push_back(cmd_sync());
+          tlbi(keys[1]);
+        end
+      endcase
+      sync_and_drain(8000, $sformatf("commands step %0d", step));
+    end
+    if (model.syncs_done < 10)
+      fail($sformatf("commands: %0d syncs completed", model.syncs_done));
+
+    // a random mix of commands and fills, syncs among them
+    inv_ready_pct = 15;
+    for (int count = 0; count < 300; count++) begin
+      int choice;
+      while (cmd_queue.size() > 4 || fill_queue.size() > 8)
+        @(posedge clk);
+      choice = $urandom_range(99);
+      if (choice < 30)
+        void'(tlb_fill(keys[$urandom_range(keys.size() - 1)]));
+      else if (choice < 55)
+        tlbi(keys[$urandom_range(keys.size() - 1)]);
+      else if (choice < 65)
+        cmd_queue.push_back(tlbi_ipa(VMID, base + 36'($urandom_range(24)), 2'd1, $urandom_range(15), 0));
+      else if (choice < 68)
+        cmd_queue.push_back(tlbi_vmall($urandom_range(1) ? VMID : OTHER_VMID));
+      else
+        cmd_queue.push_back(cmd_sync());
+    end
+    inv_ready_pct = 50;
+    sync_and_drain(20000, "command mix");
+    check_all_counts_zero();
+  endtask
+
+  // Register map, access errors and the memory test.
+  task automatic run_registers();
+    logic [31:0] status;
+    logic [11:0] unmapped[7] = '{12'h018, 12'h01c, 12'h060, 12'h07c, 12'h100, 12'h800, 12'hffc};
+    logic [11:0] read_only[$];
+    leaf_key_t keys[$];
+    leaf_key_t stray;
+    int stray_index;
+    bit done;
+
+    // map with tracking off
+    read_expect(REG_ID, ID_VALUE);
+    read_expect(REG_ID | 12'h3, ID_VALUE);
+    read_expect(REG_CTRL, 0, 32'h1);
+    read_expect(REG_STATUS, 0, 32'h3f);
+    read_expect(REG_OVERFLOW, 0, 32'hff);
+    for (int slice = 0; slice < SLICES; slice++)
+      check_slice_counts(slice, 0, 0);
+
+    read_only = '{REG_ID, REG_STATUS, REG_BIST_RESULT, REG_OVERFLOW};
+    for (int slice = 0; slice < SLICES; slice++) begin
+      read_only.push_back(REG_DROPS + 12'(4 * slice));
+      read_only.push_back(REG_ERRORS + 12'(4 * slice));
+    end
+    foreach (read_only[k])
+      apb_expect(1, read_only[k], 32'hffff_ffff, 1, 0, 0);
+    read_expect(REG_ID, ID_VALUE);
+    foreach (unmapped[k]) begin
+      apb_expect(0, unmapped[k], 0, 1, 0, 32'hffff_ffff);
+      apb_expect(1, unmapped[k], 32'h1, 1, 0, 0);
+    end
+    read_expect(REG_CTRL, 0, 32'h1);
+    apb_write(REG_CTRL, 32'h1);
+    read_expect(REG_CTRL, 32'h1, 32'h1);
+    apb_write(REG_CTRL, 32'h0);
+    read_expect(REG_CTRL, 0, 32'h1);
+
+    // memory test: started, refused while it runs, done and passed
+    begin
+      logic [31:0] rdata;
+      bit slverr;
+      bit completed;
+      apb_access(1, REG_BIST_CTRL, 32'h0, rdata, slverr, completed);
+    end
+    read_expect(REG_STATUS, 0, 32'h1c);
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE])
+      fail("memory test neither running nor done after BIST_CTRL was written");
+    if (status[STATUS_BIST_BUSY])
+      apb_expect(1, REG_BIST_CTRL, 32'h1, 1, 0, 0);
+    done = 0;
+    for (int poll = 0; poll < 400 && !done; poll++) begin
+      apb_read(REG_STATUS, status);
+      done = status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY];
+    end
+    if (!done)
+      fail("memory test did not finish");
+    read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1c);
+    read_expect(REG_BIST_RESULT, 32'h0000_ff00, 32'hffff);
+
+    // refused while tracking, and DONE stays set because no test started
+    start_tracking();
+    apb_expect(1, REG_BIST_CTRL, 32'h1, 1, 0, 0);
+    read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1c);
+
+    // after the test the map is rebuilt by ENABLE, so tracking is exact
+    model.exact = 1;
+    inv_ready_pct = 70;
+    fill_gap_pct = 10;
+    for (int count = 0; count < 200; count++) begin
+      keys.push_back(random_key(2'($urandom_range(2)), 16'h0070 + 16'($urandom_range(3))));
+      repeat ($urandom_range(1, 3))
+        void'(tlb_fill(keys[$]));
+    end
+    drain(4000, "after memory test");
+    foreach (keys[k])
+      tlbi(keys[k]);
+    sync_and_drain(8000, "after memory test");
+    check_all_counts_zero();
+
+    // clearing ENABLE stops tracking at once
+    apb_write(REG_CTRL, 32'h0);
+    read_expect(REG_STATUS, 0, 32'h1);
+    model.exact = 0;
+    model.fallback = 1;
+    for (int k = 0; k < 4; k++)
+      tlbi(keys[k]);
+    wait_commands();
+    model.fallback = 0;
+    sync_and_drain(4000, "tracking off");
+    flush_tlb(8000);
+
+    // An evict of an entry filled while tracking was off is a protocol error. The TLB
+    // breaks the rule for ENABLE on purpose here, and no TLBI covers the entry.
+    stray = key_in(SIZE_4K, 16'h007f, 6, $urandom_range(BUCKETS - 1));
+    stray_index = tlb_fill(stray);
+    drain(1000, "stray fill");
+    start_tracking();
+    tlb_evict(stray_index);
+    drain(1000, "stray evict");
+    wait_cycles(50);
+    check_slice_counts(6, 0, 1);
+    apb_write(REG_CTRL, 32'h0);
+    start_tracking();
+    check_slice_counts(6, 0, 0);
+
+    // size 3 is consumed without effect, its evict included
+    stray.size = 2'd3;
+    stray_index = tlb_fill(stray);
+    drain(1000, "size 3 fill");
+    tlb_evict(stray_index);
+    drain(1000, "size 3 evict");
+    wait_cycles(50);
+    check_all_counts_zero();
+  endtask
+
+  // Each reset alone and both together in mid-traffic, at the minimum length, from a
+  // random start. Tracking must fall back to VMID-wide beats until ENABLE is set again.
+  task automatic run_resets();
+    make_traffic_keys(48, 16'h0050);
+    inv_ready_pct = 70;
+    fill_gap_pct = 20;
+    cmd_gap_pct = 20;
+
+    core_reset_long();
+    for (int trial = 0; trial < 6; trial++)
+      reset_in_traffic(trial % 3);
+    reset_in_traffic($urandom_range(2));
+    rebuild_after_apb_reset();
+  endtask
+
+  // An access started while the core is in reset fails, except for ID.
+  task automatic core_reset_long();
+    start_tracking();
+    #($urandom_range(1000) / 100.0 + 0.013);
+    rst_n = 0;
+    #30;
+    apb_expect(0, REG_CTRL, 0, 1, 0, 32'hffff_ffff);
+    apb_expect(0, REG_STATUS, 0, 1, 0, 32'hffff_ffff);
+    apb_expect(1, REG_CTRL, 32'h1, 1, 0, 0);
+    read_expect(REG_ID, ID_VALUE);
+    rst_n = 1;
+    read_expect(REG_CTRL, 0, 32'h1);
+    wait_cycles(80);
+  endtask
+
+  task automatic pulse_resets(int which);
+    real core_start;
+    real apb_start;
+    core_start = $urandom_range(3000) / 100.0 + 0.013;
+    apb_start = $urandom_range(3000) / 100.0 + 0.013;
+    fork
+      if (which != 1) begin
+        #(core_start);
+        rst_n = 0;
+        #40;
+        rst_n = 1;
+      end
+      if (which != 0) begin
+        #(apb_start);
+        apb_presetn = 0;
+        #40;
+        apb_presetn = 1;
+      end
+    join
+  endtask
+
+  task automatic reset_in_traffic(int which);
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    real fall_ns;
+    real done_ns;
+
+    start_tracking();
+    model.exact = 1;
+    traffic_on = 1;
+    fork
+      traffic();
+    join_none
+    wait_cycles($urandom_range(50, 600));
+
+    // reset while a register read is under way
+    model.exact = 0;
+    fall_ns = $realtime;
+    fork
+      pulse_resets(which);
+      begin
+        apb_access(0, REG_STATUS, 0, rdata, slverr, completed);
+        done_ns = $realtime;
+      end
+    join
+    if (which == 0 && completed && done_ns > fall_ns + 40.0 && !(slverr && rdata == 0))
+      fail("core reset during a register read: no pslverr");
+
+    // accesses in the first cycle after the reset
+    read_expect(REG_CTRL, 0, 32'h1);
+    wait_cycles($urandom_range(20, 200));
+    traffic_on = 0;
+    drain(6000, "reset traffic");
+
+    // VMID-wide beats until ENABLE
+    read_expect(REG_STATUS, 0, 32'h1);
+    model.fallback = 1;
+    for (int k = 0; k < 6; k++)
+      tlbi(traffic_keys[$urandom_range(traffic_keys.size() - 1)]);
+    wait_commands();
+    model.fallback = 0;
+    sync_and_drain(4000, "fallback");
+    flush_tlb(8000);
+  endtask
+
+  // ENABLE cleared by the APB reset alone while slice 0 holds many records, then set
+  // again: the initialiser must return every record, so a full slice does not overflow.
+  task automatic rebuild_after_apb_reset();
+    leaf_key_t keys[$];
+    start_tracking();
+    fill_gap_pct = 0;
+    for (int count = 0; count < 600; count++)
+      void'(tlb_fill(key_in(SIZE_4K, 16'h0058, 0, $urandom_range(BUCKETS - 1))));
+    drain(3000, "before APB reset");
+    pulse_resets(1);
+    read_expect(REG_CTRL, 0, 32'h1);
+    flush_tlb(8000);
+    start_tracking();
+    model.exact = 1;
+    for (int count = 0; count < NODES; count++) begin
+      keys.push_back(key_in(SIZE_4K, 16'h0059, 0, $urandom_range(BUCKETS - 1)));
+      void'(tlb_fill(keys[$]));
+    end
+    drain(4 * NODES, "full slice after rebuild");
+    read_expect(REG_OVERFLOW, 0, 32'hff);
+    check_slice_counts(0, 0, 0);
+    for (int k = 0; k < 64; k++)
+      tlbi(keys[$urandom_range(keys.size() - 1)]);
+    sync_and_drain(8000, "after rebuild");
+  endtask
+
+  // A reset of either domain in each cycle of a register transfer between the clocks.
+  task automatic run_crossing();
+    real start_ns;
+    logic [31:0] rdata;
+    bit slverr;
+    bit completed;
+    real fall_ns;
+    real done_ns;
+    logic [31:0] status;
+
+    for (int which = 0; which < 2; which++) begin
+      for (int access = 0; access < 3; access++) begin
+        for (int step = 0; step < 16; step++) begin
+          int errors_before;
+          errors_before = model.errors;
+          apb_write(REG_CTRL, 32'h0);
+          read_expect(REG_STATUS, 0, 32'h1 << STATUS_BIST_BUSY);
+          start_ns = $realtime;
+          fork
+            begin
+              case (access)
+                0: apb_access(1, REG_CTRL, 32'h1, rdata, slverr, completed);
+                1: apb_access(0, REG_STATUS, 0, rdata, slverr, completed);
+                default: apb_access(1, REG_BIST_CTRL, 32'h1, rdata, slverr, completed);
+              endcase
+              done_ns = $realtime;
+            end
+            begin
+              #(5.0 * step + $urandom_range(400) / 100.0 + 0.013);
+              fall_ns = $realtime;
+              if (which == 0)
+                rst_n = 0;
+              else
+                apb_presetn = 0;
+              #40;
+              rst_n = 1;
+              apb_presetn = 1;
+            end
+          join
+          if (which == 0 && completed && done_ns > fall_ns + 20.0 && !slverr)
+            fail($sformatf("crossing: access %0d completed without pslverr after the core reset began", access));
+          wait_cycles(60);
+
+          // nothing replayed: ENABLE clear and no memory test running
+          read_expect(REG_CTRL, 0, 32'h1);
+          for (int poll = 0; poll < 3; poll++)
+            read_expect(REG_STATUS, 0, 32'h1 << STATUS_BIST_BUSY | 32'h1 << STATUS_TRACKING);
+          if (model.errors > errors_before)
+            $display("crossing: the failures above are from %s during access %0d, reset %0.1f ns after it began, access %s at %0.1f ns",
+                     which == 0 ? "rst_n" : "apb_presetn", access, fall_ns - start_ns,
+                     completed ? (slverr ? "failed" : "completed") : "abandoned", done_ns - start_ns);
+        end
+        start_tracking();
+        apb_write(REG_CTRL, 32'h0);
+      end
+    end
+
+    // a finished memory test must not start again when the APB side alone is reset
+    apb_write(REG_BIST_CTRL, 32'h1);
+    for (int poll = 0; poll < 400; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_BIST_DONE])
+        break;
+    end
+    pulse_resets(1);
+    for (int poll = 0; poll < 6; poll++)
+      read_expect(REG_STATUS, 0, 32'h1 << STATUS_BIST_BUSY);
+    pulse_resets(0);
+    wait_cycles(80);
+    for (int poll = 0; poll < 6; poll++)
+      read_expect(REG_STATUS, 0, 32'h1 << STATUS_BIST_BUSY);
+
+    // and the block still tracks exactly afterwards
+    start_tracking();
+    model.exact = 1;
+    make_traffic_keys(24, 16'h005a);
+    foreach (traffic_keys[k])
+      void'(tlb_fill(traffic_keys[k]));
+    drain(2000, "after crossing");
+    foreach (traffic_keys[k])
+      tlbi(traffic_keys[k]);
+    sync_and_drain(4000, "after crossing");
+  endtask
+
+  // Scan phase counter and the functional-mode hold of the scan ports.
+  task automatic run_scan();
+    monitor_off = 1;
+    test_clock_on = 1;
+    for (int edge_count = 0; edge_count < 24; edge_count++) begin
+      @(negedge test_clk);
+      if (scan_phase != 0 || scan_out != '0)
+        fail("scan: scan_phase or scan_out not low with test_mode low");
+      scan_en = $urandom_range(1);
+      scan_in = {$urandom, $urandom};
+    end
+
+    // phase 0 fires at the first edge after test_mode rises
+    @(negedge test_clk);
+    scan_en = 1;
+    test_mode = 1;
+    for (int edge_count = 0; edge_count < 16; edge_count++) begin
+      #0.3;
+      if (scan_phase != 2'(edge_count % 4))
+        fail($sformatf("scan: scan_phase %0d before test_clk edge %0d", scan_phase, edge_count));
+      scan_in = {$urandom, $urandom};
+      @(negedge test_clk);
+    end
+    test_mode = 0;
+    rst_n = 0;
+    apb_presetn = 0;
+    monitor_off = 0;
+    repeat (2)
+      @(negedge test_clk);
+    if (scan_phase != 0 || scan_out != '0)
+      fail("scan: scan_phase or scan_out not cleared after test_mode fell");
+
+    // functional traffic with test_clk and scan_en still moving
+    power_on();
+    fork
+      while (!monitor_off && test_clock_on) begin
+        @(posedge test_clk);
+        scan_en = $urandom_range(1);
+        scan_in = {$urandom, $urandom};
+      end
+    join_none
+    start_tracking();
+    model.exact = 1;
+    make_traffic_keys(32, 16'h005c);
+    foreach (traffic_keys[k])
+      void'(tlb_fill(traffic_keys[k]));
+    drain(2000, "after scan");
+    foreach (traffic_keys[k])
+      tlbi(traffic_keys[k]);
+    sync_and_drain(4000, "after scan");
+    test_clock_on = 0;
+  endtask
+
+  // Random mix of every kind of request on a small pool of colliding leaves.
+  task automatic run_random();
+    localparam int STEPS = 2500;
+    leaf_key_t pool[$];
+    int slice;
+    int bucket;
+
+    start_tracking();
+    model.exact = 1;
+    for (int k = 0; k < 12; k++) begin
+      slice = $urandom_range(SLICES - 1);
+      bucket = $urandom_range(BUCKETS - 1);
+      repeat (3)
+        pool.push_back(key_in(2'($urandom_range(2)), 16'h0090 + 16'($urandom_range(1)), slice, bucket));
+    end
+    for (int k = 0; k < 6; k++)
+      pool.push_back(alias_key(key_in(SIZE_4K, 16'h0090, $urandom_range(SLICES - 1), $urandom_range(BUCKETS - 1))));
+    for (int k = 0; k < 6; k++)
+      if (pool[k].size == SIZE_4K)
+        pool.push_back(alias_key(pool[k]));
+
+    for (int step = 0; step < STEPS; step++) begin
+      int choice;
+      if (step % 500 == 0) begin
+        inv_ready_pct = $urandom_range(20, 100);
+        fill_gap_pct = $urandom_range(0, 60);
+        cmd_gap_pct = $urandom_range(0, 60);
+      end
+      while (cmd_queue.size() > 4 || fill_queue.size() > 8)
+        @(posedge clk);
+      if ($urandom_range(3) == 0)
+        @(posedge clk);
+      choice = $urandom_range(99);
+      if (choice < 40 && tlb_state.size() < 800) begin
+        void'(tlb_fill(pool[$urandom_range(pool.size() - 1)]));
+      end else if (choice < 60) begin
+        int live[$];
+        foreach (tlb_state[index])
+          if (tlb_state[index] == LIVE)
+            live.push_back(index);
+        if (live.size() > 0)
+          tlb_evict(live[$urandom_range(live.size() - 1)]);
+      end else if (choice < 78) begin
+        tlbi(pool[$urandom_range(pool.size() - 1)]);
+      end else if (choice < 83) begin
+        leaf_key_t key;
+        key = pool[$urandom_range(pool.size() - 1)];
+        cmd_queue.push_back(tlbi_ipa(key.vmid, key.ipa, 2'd1, $urandom_range(3), $urandom_range(2)));
+      end else if (choice < 85) begin
+        cmd_queue.push_back(tlbi_vmall(16'h0090 + 16'($urandom_range(1))));
+      end else if (choice < 87) begin
+        cmd_queue.push_back(128'($urandom_range(255)));
+      end else begin
+        cmd_queue.push_back(cmd_sync());
+      end
+    end
+    inv_ready_pct = 60;
+    sync_and_drain(20000, "random");
+    check_all_counts_zero();
+  endtask
+
+  // top sequence
+
+  int watchdog_ns = 0;
+  int errors_before_drain = 0;
+
+  // register state for a run that did not drain
+  task automatic show_registers();
+    logic [31:0] status;
+    logic [31:0] overflow;
+    logic [31:0] drops[SLICES];
+    apb_read(REG_STATUS, status);
+    apb_read(REG_OVERFLOW, overflow);
+    for (int slice = 0; slice < SLICES; slice++)
+      apb_read(REG_DROPS + 12'(4 * slice), drops[slice]);
+    $display("registers: STATUS %h OVERFLOW %h DROPS %p", status, overflow, drops);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    next_index = $urandom_range(4095);
+    latency_cmd_cycle = -1;
+
+    case (test_name)
+      "workload": watchdog_ns = 60000;
+      "ordering", "overflow", "resets", "crossing": watchdog_ns = 80000;
+      default: watchdog_ns = 40000;
+    endcase
+
+    power_on();
+
+    case (test_name)
+      "workload": run_workload();
+      "fill_rate": run_fill_rate();
+      "latency": run_latency();
+      "ordering": run_ordering();
+      "overflow": run_overflow();
+      "commands": run_commands();
+      "registers": run_registers();
+      "resets": run_resets();
+      "crossing": run_crossing();
+      "scan": run_scan();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    errors_before_drain = model.errors;
+    drain(20000, "end of run");
+    if (model.errors > errors_before_drain)
+      show_registers();
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    #(watchdog_ns * 1.0);
+    fail($sformatf("watchdog: run %s still going at %0d ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("checked %0d commands, %0d syncs, %0d entry names, %0d VMID beats, %0d required entries",
+             model.commands, model.syncs_done, model.entry_names, model.vmid_beats, model.must_checked);
+    if (model.errors > 0)
+      $display("BENCH FAIL %0d errors", model.errors);
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    apb_presetn = 0;
+    #(40.0 + $urandom_range(2000) / 100.0);
+    fork
+      begin
+        #($urandom_range(700) / 100.0 + 0.013);
+        rst_n = 1;
+      end
+      begin
+        #($urandom_range(700) / 100.0 + 0.013);
+        apb_presetn = 1;
+      end
+    join
+    wait_cycles(80);
+  endtask
+
+endmodule
