@@ -20,6 +20,7 @@ module hilo_mem_arb
 
   // walker
   input  logic                      walker_head_read,
+  input  logic                      walker_probe_read,
   input  logic [7:0]                walker_head_word,
   input  logic                      walker_node_read,
   input  logic [NODE_W-1:0]         walker_node,
@@ -63,7 +64,7 @@ module hilo_mem_arb
   logic [7:0]  head_word;
   logic [63:0] head_write_data;
 
-  assign update_head_grant = update_head_read && !walker_head_read && !test_active;
+  assign update_head_grant = update_head_read && !walker_probe_read && !test_active;
   assign head_drain = drain_valid[HEAD] && !walker_head_read && !update_head_read && !test_active;
 
   always_comb begin
@@ -150,30 +151,26 @@ module hilo_mem_arb
   assign drain_grant = {head_drain, bank_drain};
 
   // read return
-  logic [7:0]        head_word_read;
-  logic [NODE_W-1:0] walker_node_read_id;
-  logic [NODE_W-1:0] refill_node_read_id;
+  // Lookups take the address read in this cycle, and the buffer answers with
+  // the read data in the next.
+  logic [1:0] walker_bank_read;
+  logic [1:0] refill_bank_read;
 
   always_ff @(posedge clk) begin
-    if (walker_head_read) begin
-      head_word_read <= walker_head_word;
-    end else if (update_head_grant) begin
-      head_word_read <= update_head_word;
-    end
     if (walker_node_read) begin
-      walker_node_read_id <= walker_node;
+      walker_bank_read <= walker_bank_index;
     end
     if (refill_grant) begin
-      refill_node_read_id <= refill_node;
+      refill_bank_read <= refill_node[9:8];
     end
   end
 
-  assign lookup_key[0] = {3'd4, head_word_read};
-  assign lookup_key[1] = {1'b0, walker_node_read_id};
-  assign lookup_key[2] = {1'b0, refill_node_read_id};
+  assign lookup_key[0] = {3'd4, walker_head_read ? walker_head_word : update_head_word};
+  assign lookup_key[1] = {1'b0, walker_node};
+  assign lookup_key[2] = {1'b0, refill_node};
 
   assign head_data = lookup_hit[0] ? lookup_data[0] : macro_read_data[HEAD];
-  assign walker_node_data = lookup_hit[1] ? lookup_data[1] : macro_read_data[walker_node_read_id[9:8]];
-  assign refill_node_data = lookup_hit[2] ? lookup_data[2] : macro_read_data[refill_node_read_id[9:8]];
+  assign walker_node_data = lookup_hit[1] ? lookup_data[1] : macro_read_data[walker_bank_read];
+  assign refill_node_data = lookup_hit[2] ? lookup_data[2] : macro_read_data[refill_bank_read];
 
 endmodule

@@ -7,6 +7,7 @@ module hilo_out_queue
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        beat_valid,
   input  logic [1:0]  beat_kind,
@@ -67,10 +68,27 @@ module hilo_out_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {beat_kind, beat_payload};
+  // storage
+  // Every beat is written at the write pointer, and one that goes straight to
+  // the output register leaves the pointer where it was. The walker's room
+  // rule keeps the queue from being full when a beat arrives, so that entry
+  // is free.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic        entry_clk;
+    logic [17:0] beat;
+
+    hilo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && (write_pointer == PTR_W'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat <= {beat_kind, beat_payload};
     end
+
+    assign entries[k] = beat;
   end
 
   // merge credits

@@ -29,12 +29,21 @@ module hilo_slice
 );
 
   // boundary registers
+  // The reset is registered like every other input, so its fan-out to the
+  // slice's flops has a whole cycle. The slice enters and leaves reset one
+  // cycle after its port.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   logic track_enable_input;
   logic bist_start_input;
   logic out_credit_input;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       track_enable_input <= 1'b0;
       bist_start_input <= 1'b0;
       out_credit_input <= 1'b0;
@@ -45,8 +54,8 @@ module hilo_slice
     end
   end
 
-  // Chains are stitched after synthesis. The slice has no clock gates of its
-  // own, so scan_en and scan_in have no load in the RTL.
+  // Chains are stitched after synthesis, so scan_in has no load in the RTL.
+  // scan_en holds every clock gate open during shift.
   assign scan_out = '0;
 
   // input queues
@@ -62,7 +71,8 @@ module hilo_slice
     .DEPTH (SLICE_PROBE_DEPTH)
   ) u_probe_ingress (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .in_valid   (probe_valid),
     .in_data    (probe_data),
     .credit     (probe_credit),
@@ -76,7 +86,8 @@ module hilo_slice
     .DEPTH (SLICE_FILL_DEPTH)
   ) u_fill_ingress (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
+    .scan_en    (scan_en),
     .in_valid   (fill_valid),
     .in_data    (fill_data),
     .credit     (fill_credit),
@@ -100,7 +111,7 @@ module hilo_slice
   logic bist_fail;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       track_previous <= 1'b0;
       init_pending <= 1'b0;
     end else begin
@@ -133,6 +144,7 @@ module hilo_slice
   logic [NODE_W-1:0]     search_previous;
   logic [52:0]           search_previous_record;
   logic                  walker_head_read;
+  logic                  walker_probe_read;
   logic [7:0]            walker_head_word;
   logic                  walker_node_read;
   logic [NODE_W-1:0]     walker_node;
@@ -147,7 +159,8 @@ module hilo_slice
 
   hilo_walker u_walker (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
+    .scan_en                (scan_en),
     .tracking               (tracking),
     .hold                   (hold),
     .overflow               (overflow),
@@ -167,6 +180,7 @@ module hilo_slice
     .search_previous        (search_previous),
     .search_previous_record (search_previous_record),
     .head_read              (walker_head_read),
+    .probe_read             (walker_probe_read),
     .head_word              (walker_head_word),
     .head_data              (head_data),
     .node_read              (walker_node_read),
@@ -209,7 +223,8 @@ module hilo_slice
 
   hilo_update u_update (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
+    .scan_en                (scan_en),
     .tracking               (tracking),
     .hold                   (hold),
     .restart                (init_start),
@@ -228,7 +243,6 @@ module hilo_slice
     .search_previous        (search_previous),
     .search_previous_record (search_previous_record),
     .walker_busy            (walker_busy),
-    .walker_start           (walker_head_read),
     .walk_end               (walk_end),
     .head_read              (update_head_read),
     .head_word              (update_head_word),
@@ -266,7 +280,7 @@ module hilo_slice
 
   hilo_free_list u_free_list (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .restart      (init_start),
     .enable       (tracking),
     .available    (free_available),
@@ -296,7 +310,8 @@ module hilo_slice
 
   hilo_fwd_buffer u_fwd_buffer (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
+    .scan_en     (scan_en),
     .head_write  (head_write),
     .head_word   (head_write_word),
     .head_data   (head_write_data),
@@ -327,7 +342,7 @@ module hilo_slice
 
   hilo_init u_init (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (reset_n),
     .start     (init_start),
     .active    (init_active),
     .word      (init_word),
@@ -337,7 +352,7 @@ module hilo_slice
 
   hilo_bist u_bist (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (reset_n),
     .request     (bist_request),
     .memory_free (memory_free && !init_active),
     .busy        (bist_busy),
@@ -380,6 +395,7 @@ module hilo_slice
     .test_head_data    (test_head_data),
     .test_node_data    (test_node_data),
     .walker_head_read  (walker_head_read),
+    .walker_probe_read (walker_probe_read),
     .walker_head_word  (walker_head_word),
     .walker_node_read  (walker_node_read),
     .walker_node       (walker_node),
@@ -455,7 +471,8 @@ module hilo_slice
   // output queue
   hilo_out_queue u_out_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .beat_valid   (beat_valid),
     .beat_kind    (beat_kind),
     .beat_payload (beat_payload),
@@ -469,7 +486,7 @@ module hilo_slice
 
   // status
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       status <= '0;
     end else begin
       status <= {proto_errors, drops, overflow, bist_fail, bist_done, bist_busy, init_pending || init_active, tracking};

@@ -6,6 +6,7 @@ module hilo_slice_ingress #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -31,36 +32,40 @@ module hilo_slice_ingress #(
     end
   end
 
+  // The data register loads in every cycle. Its enable would be the port's
+  // valid, which arrives too late in the cycle for a clock gate.
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      input_data <= in_data;
-    end
+    input_data <= in_data;
   end
 
-  // storage
-  logic [WIDTH-1:0]   entries [DEPTH];
+  // queue state
   logic [PTR_W-1:0]   read_pointer;
   logic [PTR_W-1:0]   write_pointer;
   logic [COUNT_W-1:0] count;
+  logic [COUNT_W-1:0] count_next;
   logic               empty;
   logic               push;
   logic               pop_stored;
 
-  assign empty = (count == '0);
-
   // An empty queue hands the boundary register straight to its reader, so an
-  // idle slice starts a probe in the cycle it arrives.
+  // idle slice starts a probe in the cycle it arrives. The choice between the
+  // two sources is a registered flag, because the head fans out to every
+  // decision of the reader.
+  logic [WIDTH-1:0] stored_head;
+
   assign head_valid = empty ? input_valid : 1'b1;
-  assign head_data = empty ? input_data : entries[read_pointer];
+  assign head_data = empty ? input_data : stored_head;
 
   assign pop_stored = pop && !empty;
   assign push = input_valid && !(pop && empty);
+  assign count_next = count + COUNT_W'(push) - COUNT_W'(pop_stored);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
       write_pointer <= '0;
       count <= '0;
+      empty <= 1'b1;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == PTR_W'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
@@ -68,13 +73,49 @@ module hilo_slice_ingress #(
       if (pop_stored) begin
         read_pointer <= (read_pointer == PTR_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop_stored);
+      count <= count_next;
+      empty <= (count_next == '0);
     end
   end
 
+  // storage
+  // A valid boundary word is written at the write pointer even when the
+  // reader takes it through the bypass. The pointer then stays, so the word
+  // is overwritten later, and the write enable needs no pop.
+  logic [WIDTH-1:0] entries [DEPTH];
+
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+    logic [WIDTH-1:0] word;
+
+    hilo_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (input_valid && (write_pointer == PTR_W'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= input_data;
+    end
+
+    assign entries[k] = word;
+  end
+
+  // stored head
+  // The word at the read pointer is kept in a register of its own. It takes
+  // the boundary word when that word becomes the oldest stored one.
+  logic [PTR_W-1:0] after_pointer;
+  logic             take_input;
+
+  assign after_pointer = (read_pointer == PTR_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+  assign take_input = empty || ((count == COUNT_W'(1)) && pop);
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= input_data;
+    if (take_input) begin
+      stored_head <= input_data;
+    end else if (pop) begin
+      stored_head <= entries[after_pointer];
     end
   end
 

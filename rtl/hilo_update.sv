@@ -10,6 +10,7 @@ module hilo_update
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  tracking,
   input  logic                  hold,
@@ -33,7 +34,6 @@ module hilo_update
   input  logic [NODE_W-1:0]     search_previous,
   input  logic [52:0]           search_previous_record,
   input  logic                  walker_busy,
-  input  logic                  walker_start,
   input  logic                  walk_end,
 
   // head reads
@@ -152,7 +152,6 @@ module hilo_update
     evict_start = 1'b0;
     search_request = 1'b0;
     head_read = 1'b0;
-    head_word = bucket[BUCKET_W-1:2];
     unlink = 1'b0;
     search_miss = 1'b0;
 
@@ -187,20 +186,25 @@ module hilo_update
       end else if (tracking && !fill_evict) begin
         if (free_available && (int'(buffer_free) >= int'(writes_now) + 2)) begin
           head_read = 1'b1;
-          head_word = fill_data[TAG_W+18+2 +: 8];
           fill_start = head_grant;
           fill_pop = head_grant;
         end else if (free_empty && !deferred_valid && (state == STATE_IDLE)) begin
           fill_pop = 1'b1;
           fill_drop = 1'b1;
         end
-      end else if (tracking && (!deferred_valid || release_node)) begin
+      end else if (tracking && !deferred_valid) begin
         search_request = 1'b1;
         evict_start = search_accept;
         fill_pop = search_accept;
       end
     end
   end
+
+  // A fill reads its head word only in the states where an operation may
+  // start, and an unlink only in the others, so the address follows the state
+  // and not the start decision.
+  assign head_word = ((state == STATE_SEARCH) || (state == STATE_UNLINK_READ)) ? bucket[BUCKET_W-1:2]
+                                                                              : fill_data[TAG_W+18+2 +: 8];
 
   assign search_bucket = fill_data[TAG_W+18 +: BUCKET_W];
   assign search_key = fill_key;
@@ -248,11 +252,20 @@ module hilo_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_start || evict_start) begin
-      bucket <= fill_data[TAG_W+18 +: BUCKET_W];
-      key <= fill_key;
-    end
+  // The operation's bucket and key load whenever one may start, so the gate
+  // does not wait for the start decision. A load without a start is never used.
+  logic operation_clk;
+
+  hilo_clock_gate u_operation_gate (
+    .clk         (clk),
+    .enable      (may_start && fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operation_clk)
+  );
+
+  always_ff @(posedge operation_clk) begin
+    bucket <= fill_data[TAG_W+18 +: BUCKET_W];
+    key <= fill_key;
   end
 
   // writes
@@ -297,7 +310,10 @@ module hilo_update
 
   // A node unlinked while no walk runs is freed at once, into the prefetch
   // queue or, in a head unlink, by the node write that the cycle leaves free.
-  assign walk_running = (walker_busy && !walk_end) || walker_start;
+  // Only registered walker state decides this, because the choice steers the
+  // node write. A walk that starts now reads the chain after the unlink, and a
+  // probe walk that ends now still counts as running.
+  assign walk_running = walker_busy && !search_done;
   assign release_now = unlink && !walk_running && tracking && push_ready && (push_direct || unlink_data_cycle);
   assign push = release_node || release_now;
   assign push_node = release_now ? search_victim : deferred_node;
@@ -314,7 +330,7 @@ module hilo_update
       deferred_wait <= 1'b0;
     end else if (unlink) begin
       deferred_valid <= !release_now;
-      deferred_wait <= walk_running;
+      deferred_wait <= walker_busy && !walk_end;
     end else begin
       if (release_node) begin
         deferred_valid <= 1'b0;

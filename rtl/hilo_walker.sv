@@ -10,6 +10,7 @@ module hilo_walker
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // slice state
   input  logic                  tracking,
@@ -37,6 +38,7 @@ module hilo_walker
 
   // memory
   output logic                  head_read,
+  output logic                  probe_read,
   output logic [7:0]            head_word,
   input  logic [63:0]           head_data,
   output logic                  node_read,
@@ -80,7 +82,6 @@ module hilo_walker
   logic [52:0]       key;
   logic [NODE_W-1:0] current;
   logic [NODE_W-1:0] resume;
-  logic              previous_valid;
   logic              search_turn;
 
   // next pointer
@@ -159,6 +160,12 @@ module hilo_walker
   assign search_accept = take_search;
 
   assign head_read = take_search || (take_probe && probe_walk);
+
+  // The head read that a probe would make if no search competed. The update
+  // pipeline reads the head only while no search is requested, so this alone
+  // decides its grant, without the search arbitration.
+  assign probe_read = !active && probe_ready && probe_walk;
+
   assign head_word = take_search ? search_bucket[BUCKET_W-1:2] : probe_bucket[BUCKET_W-1:2];
 
   always_ff @(posedge clk) begin
@@ -192,12 +199,24 @@ module hilo_walker
     end
   end
 
+  // The walk's key loads in every idle cycle, so its gate depends on no start
+  // decision. The load in the cycle that a walk starts is the one kept.
+  logic idle_clk;
+
+  hilo_clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (!active),
+    .test_enable (scan_en),
+    .gated_clk   (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    searching <= take_search;
+    lane <= take_search ? search_bucket[1:0] : probe_bucket[1:0];
+    key <= take_search ? search_key : {16'd0, probe_key};
+  end
+
   always_ff @(posedge clk) begin
-    if (head_read) begin
-      searching <= take_search;
-      lane <= take_search ? search_bucket[1:0] : probe_bucket[1:0];
-      key <= take_search ? search_key : {16'd0, probe_key};
-    end
     if (node_read) begin
       current <= node;
     end
@@ -207,34 +226,59 @@ module hilo_walker
   end
 
   // search result
+  // Every record that a search reads is shifted into a two-deep history, and
+  // the compare only stops the shift. After a match the history holds the
+  // victim and its predecessor, so no wide register waits on the compare.
+  logic              history_shift;
+  logic              history_clk;
+  logic [63:0]       last_record;
+  logic [52:0]       before_record;
+  logic [NODE_W-1:0] last_node;
+  logic [NODE_W-1:0] before_node;
+  logic              seen_one;
+  logic              seen_two;
+
+  assign history_shift = node_stage && searching && !search_found;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_found <= 1'b0;
-      previous_valid <= 1'b0;
     end else if (head_read) begin
       search_found <= 1'b0;
-      previous_valid <= 1'b0;
-    end else if (node_stage && searching && !search_found) begin
-      if (match) begin
-        search_found <= 1'b1;
-      end else begin
-        previous_valid <= 1'b1;
-      end
+    end else if (history_shift && match) begin
+      search_found <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (node_stage && searching && !search_found) begin
-      if (match) begin
-        search_victim <= current;
-        search_victim_next <= node_data[REC_NEXT_VALID_BIT:REC_NEXT_LSB];
-        search_first <= !previous_valid;
-      end else begin
-        search_previous <= current;
-        search_previous_record <= node_data[52:0];
-      end
+    if (!active) begin
+      seen_one <= 1'b0;
+      seen_two <= 1'b0;
+    end else if (history_shift) begin
+      seen_one <= 1'b1;
+      seen_two <= seen_one;
     end
   end
+
+  hilo_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_shift),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    last_record <= node_data;
+    before_record <= last_record[52:0];
+    last_node <= current;
+    before_node <= last_node;
+  end
+
+  assign search_victim = last_node;
+  assign search_victim_next = last_record[REC_NEXT_VALID_BIT:REC_NEXT_LSB];
+  assign search_first = !seen_two;
+  assign search_previous = before_node;
+  assign search_previous_record = before_record;
 
   // beat stage
   always_ff @(posedge clk) begin

@@ -3,7 +3,7 @@ Slice
 
 A slice keeps the map for one eighth of the leaves. It holds 1,024 bucket heads in one 256x64 macro (``u_head``, four 16-bit heads a word) and 1,024 node records in four 256x64 banks (``u_node0`` to ``u_node3``, node index ``{bank, word}``). Probes arrive on one queue and fills and evicts on another. A chain walker reads the bucket chains and an update pipeline inserts and unlinks records. Every write, head or node, passes through a small forwarding buffer on its way to its macro, and every read looks there first.
 
-Every input is captured in a register at the west edge and every output leaves from a register on the east edge. All flops use a synchronous reset, and ``rst_n`` arrives already synchronised and pipelined by the top.
+Every input is captured in a register at the west edge and every output leaves from a register on the east edge. All flops use a synchronous reset. ``rst_n`` arrives already synchronised and pipelined by the top, and the slice registers it once more at its west edge like any other input, so the slice enters and leaves reset one cycle after its port.
 
 Units
 -----
@@ -96,14 +96,14 @@ Ports
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 6, 6
-     - ``scan_out`` is low in the RTL, and chains are stitched after synthesis
+     - ``scan_en`` opens every clock gate, ``scan_out`` is low in the RTL, and chains are stitched after synthesis
 
-Both ``out_entry`` and ``out_vmid`` are driven from one 16-bit output register. The field that ``out_kind`` does not select carries the same value and has no meaning. The slice has no clock gates of its own, so ``scan_en`` and ``scan_in`` have no load before scan insertion.
+Both ``out_entry`` and ``out_vmid`` are driven from one 16-bit output register. The field that ``out_kind`` does not select carries the same value and has no meaning. Before scan insertion ``scan_in`` has no load, and ``scan_en`` drives only the test enables of the clock gates.
 
 Queues and credits
 ------------------
 
-Each input queue has a boundary register and a FIFO (8 entries for probes, 8 for fills). When the FIFO is empty its reader sees the boundary register directly, so a word can be used in the cycle after it crosses the port. The top's credit counters start at zero, so after reset each queue sends eight credit pulses, one a cycle. After that a pulse follows every word that the slice takes, one cycle later.
+Each input queue has a boundary register and a FIFO (8 entries for probes, 8 for fills). When the FIFO is empty its reader sees the boundary register directly, so a word can be used in the cycle after it crosses the port. The oldest stored word is kept in a register of its own, and a registered empty flag chooses between it and the boundary register. The queue head, which fans out to every start decision of the walker and the update pipeline, is therefore one 2:1 select behind flops. A valid boundary word is always written at the write pointer, and the pointer advances only if the word was not taken through the bypass. The top's credit counters start at zero, so after reset each queue sends eight credit pulses, one a cycle. After that a pulse follows every word that the slice takes, one cycle later.
 
 The output queue holds 8 beats behind the output register. The output register loads a beat only while the slice holds a merge credit. The credit count starts at 8 after reset, falls with each beat sent and rises with each ``out_credit`` pulse. An empty queue passes the beat stage straight into the output register.
 
@@ -173,7 +173,7 @@ From cycle 5 on, the walker reads one node a cycle. The data returning in a cycl
 
 ``rd_out`` of the four banks, bank select, forwarded-data select, next pointer, walker/update address select, macro address pins.
 
-Every select on this path comes from a register. The bank select uses the bank of last cycle's read, the forwarded-data select is a buffer hit computed from last cycle's read address while the macro access runs, and the choice between head data, node data and a resumed pointer is set by the walker's stage register. The compare is registered with the node address and never gates the next read. Because of that a search reads one node past its victim, and the walker ignores that data.
+Every select on this path comes from a register. The bank select uses the bank of last cycle's read, the forwarded-data select is the one-hot slot hit that the buffer compared with the read address in the read's own cycle and registered, and the choice between head data, node data and a resumed pointer is set by the walker's stage register. The node address also feeds the forwarding buffer's slot compare for the read it starts, which ends in a register. The walker's own compare of size, VMID and tag is registered with the node address and never gates the next read. Because of that a search reads one node past its victim, and the walker ignores that data.
 
 A probe issues a node read only while the output queue holds at most 5 beats. A read issued now can still be followed by three beats (the one in the beat stage, the one whose data returns now, and its own), so an 8-beat queue never overflows. When the rule stops a read, the walker keeps the next pointer in a register and resumes from it once there is room. A search produces no beats and never waits.
 
@@ -208,7 +208,7 @@ Evict path
 
 Fills and evicts are taken strictly in order, and an evict holds the update pipeline until its unlink is written. That gives both rules at once. Every earlier fill's head write is already in the forwarding buffer when the search reads the head, and no later fill or evict, to its bucket or any other, starts before the unlink is written.
 
-The search is a walk that compares entry index, size, VMID and tag, and keeps the record of the node before the one it reads. It returns the victim, its next pointer and its predecessor. The unlink depends on where the victim was found:
+The search is a walk that compares entry index, size, VMID and tag. Every node that it reads is shifted, with its record, into a two-deep history, and a match only stops the shift. The history then holds the victim with its next pointer and the predecessor with its record, and no wide register waits on the compare. The unlink depends on where the victim was found:
 
 * First in its chain: a head read in the cycle that the search ends, and in the next cycle the head word with the bucket's head set to the victim's next pointer.
 * Later in the chain: the predecessor's record, with its next pointer replaced by the victim's, is written in the cycle that the search ends. Nothing in a predecessor changes while an evict waits, because only unlinks rewrite records and they run one at a time.
@@ -241,7 +241,7 @@ The bench measures 5.0 cycles a pair in this case, and 6.0 when the map is full 
 Deferred freeing
 ----------------
 
-An unlinked node must not be reused while a walk may still reach it. When the unlink is written and no walk is running (or the only one ends in that cycle), the node is freed at once. A walk that starts in the unlink's own cycle counts as running, although it already reads the new chain, to keep the rule simple. Otherwise the node waits in a single holding register until the walk that was running ends, and is then freed. A new evict does not start while a node waits, and a fill that finds the free list empty waits rather than being dropped.
+An unlinked node must not be reused while a walk may still reach it. When the unlink is written and no walk is running (or the search that found it ends in that cycle), the node is freed at once. A walk that starts in the unlink's own cycle reads the new chain, so it does not count. The choice steers the node write, so it uses only registered walker state, and a probe walk that ends in the unlink's cycle still counts as running. Otherwise the node waits in a single holding register until the walk that was running ends, and is then freed. A new evict does not start while a node waits, and a fill that finds the free list empty waits rather than being dropped.
 
 In the usual timing no walk can be running at the unlink, because the unlink follows the end of its search within a cycle. A walk can overlap when the unlink waits for space in the forwarding buffer and a probe starts meanwhile. The unit bench forces that case and shows the reused node would otherwise send the probe into another bucket's chain.
 
@@ -250,11 +250,15 @@ Forwarding buffer
 
 The buffer has ``FWD_DEPTH`` slots (8, and any value from 4 to 12 works). Each slot holds a valid bit, a target (head table or one of the four banks), an 8-bit word address and 64 bits of data.
 
-* A write to a word that already has a slot overwrites that slot, so each word has at most one slot and a lookup hits at most once. A head write takes the lowest free slot and a node write the highest, so the two writes of a fill never collide.
-* Each target drains its lowest valid slot in any cycle that no read uses its port. A slot written in the cycle that it drains stays valid with the new data.
-* A read's lookup runs in the cycle after the read, against registered slots, in parallel with the macro access. It sees every write made up to and including the read's own cycle. A slot that matches can not have drained in the read's cycle, because the read held the port, so it is still there for the lookup.
+* A write first spends one cycle in a staging register of its kind (one for head writes, one for node writes) and then enters a slot. Slot choice and the slot's write enable therefore come from registers only, never from the late decisions that made the write.
+* A staged write to a word that already has a slot overwrites that slot, so each word has at most one slot and a lookup hits at most once. A head write takes the lowest free slot and a node write the highest, so the two writes of a fill never collide.
+* Each target drains its lowest valid slot in any cycle that no read uses its port. A slot entered in the cycle that it drains stays valid with the new data.
+* A read compares its address with every slot, and with the write entering from staging, in its own cycle, and registers the one-hot result. In the next cycle that result selects the slot data in parallel with the macro access. A write made in the read's own cycle is still in staging then, is compared there, and takes precedence. A slot that matches can not have drained in the read's cycle, because the read held the port.
+* The free count given to the update pipeline is the number of empty slots less the staged writes.
 
-Three lookups run every cycle: the head word read last cycle, the walker's node and the free list's node.
+Three lookups run every cycle: the head word, the walker's node and the free list's node read in that cycle.
+
+Staging makes each write hold its slot one cycle longer. The unit bench measures the same fill and pair rates at every depth from 4 to 12, but at a depth of 4 the buffer is full in 305 cycles of its run, against 7 at a depth of 8.
 
 Memory schedule
 ---------------
@@ -270,7 +274,43 @@ Memory schedule
    * - ``u_node0`` to ``u_node3``
      - initialiser or memory test, walker read, free-list read ahead, buffer drain
 
-The walker always gets its port. An update head read that loses to a walker head read waits one cycle. The fill's head write never needs a cycle of its own, since it drains when the port is idle, for example in the data cycle of the next fill. A node write waits only for the cycles that the walker and the read ahead spend in its bank.
+The walker always gets its port. An update head read that loses to a walker head read waits one cycle. The update pipeline never reads the head while it requests a search, so its grant looks only at the probe side of the walker's start and not at the search arbitration. The unit bench checks that rule in every cycle. The fill's head write never needs a cycle of its own, since it drains when the port is idle, for example in the data cycle of the next fill. A node write waits only for the cycles that the walker and the read ahead spend in its bank.
+
+Clock gating
+------------
+
+Wide registers that load on an enable sit behind a clock gate (``hilo_clock_gate``). Every gate enable is a register or a few gates behind registers, because the gate sits ahead of its flops in the clock tree and has less of the cycle for its setup. Where the natural enable would wait on a late decision, the register loads on a wider, earlier condition instead, and the extra loads are never used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - registers
+     - gates
+     - enable
+   * - input queue entries
+     - 8 per queue
+     - valid boundary word and write pointer at the entry
+   * - forwarding buffer slot key and data
+     - ``FWD_DEPTH``
+     - staged write entering the slot
+   * - forwarding buffer staging
+     - 2
+     - head write, node write
+   * - output queue entries
+     - 8
+     - beat valid and write pointer at the entry
+   * - walker key, lane and walk kind
+     - 1
+     - walker idle
+   * - walker search history
+     - 1
+     - search reads a node and has not matched yet
+   * - update bucket and key
+     - 1
+     - an operation may start and the fill queue has a word
+
+The boundary data registers of the input queues load in every cycle without a gate, because their enable would be the port's valid, which arrives late in the cycle. ``scan_en`` drives the test enable of every gate, so all gated registers are clocked during shift. The macro wrappers need no gate, because the macros' own ``ce_in`` is low in every cycle without an access.
 
 Initialiser
 -----------
@@ -404,3 +444,5 @@ The unit bench in ``tests/unit/slice`` drives the slice ports with a Verilator m
      - rate, map intact
    * - memory test, with and without a corrupted word, then enable
      - ``bist_done``, ``bist_fail``, zero words, start refused while tracking
+   * - every cycle of every case
+     - no update head read while a search is requested

@@ -4,7 +4,8 @@
 ROOT := ../../..
 FWD_DEPTH ?=
 BUILD := $(ROOT)/build/slice-rtl/unit$(FWD_DEPTH)
-RTL := $(filter-out $(ROOT)/rtl/hilo_pkg.sv $(ROOT)/rtl/hilo_top.sv,$(wildcard $(ROOT)/rtl/hilo_slice*.sv $(ROOT)/rtl/hilo_walker.sv $(ROOT)/rtl/hilo_update.sv $(ROOT)/rtl/hilo_fwd_buffer.sv $(ROOT)/rtl/hilo_mem_arb.sv $(ROOT)/rtl/hilo_free_list.sv $(ROOT)/rtl/hilo_out_queue.sv $(ROOT)/rtl/hilo_bist.sv $(ROOT)/rtl/hilo_init.sv $(ROOT)/rtl/hilo_sram_256x64.sv))
+RTL := $(filter-out $(ROOT)/rtl/hilo_pkg.sv $(ROOT)/rtl/hilo_top.sv,$(wildcard $(ROOT)/rtl/hilo_slice*.sv $(ROOT)/rtl/hilo_walker.sv $(ROOT)/rtl/hilo_update.sv $(ROOT)/rtl/hilo_fwd_buffer.sv $(ROOT)/rtl/hilo_mem_arb.sv $(ROOT)/rtl/hilo_free_list.sv $(ROOT)/rtl/hilo_out_queue.sv $(ROOT)/rtl/hilo_bist.sv $(ROOT)/rtl/hilo_init.sv $(ROOT)/rtl/hilo_sram_256x64.sv $(ROOT)/rtl/hilo_clock_gate.sv))
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 ifeq ($(FWD_DEPTH),)
 PKG := $(ROOT)/rtl/hilo_pkg.sv
@@ -19,10 +20,10 @@ $(BUILD)/hilo_pkg.sv: $(ROOT)/rtl/hilo_pkg.sv
 	mkdir -p $(BUILD)
 	sed 's/FWD_DEPTH = [0-9]*;/FWD_DEPTH = $(FWD_DEPTH);/' $< > $@
 
-$(BUILD)/Vhilo_slice_unit_tb: $(PKG) $(RTL) hilo_slice_unit_tb.sv $(ROOT)/tb/models/fakeram_256x64.sv
+$(BUILD)/Vhilo_slice_unit_tb: $(PKG) $(RTL) hilo_slice_unit_tb.sv $(ROOT)/tb/models/fakeram_256x64.sv $(KIT_CELLS)
 	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-INITIALDLY --x-assign unique --x-initial unique \
 	  --top-module hilo_slice_unit_tb -Mdir $(BUILD) \
-	  $(PKG) $(RTL) $(ROOT)/tb/models/fakeram_256x64.sv hilo_slice_unit_tb.sv
+	  $(PKG) $(RTL) $(ROOT)/tb/models/fakeram_256x64.sv $(KIT_CELLS) hilo_slice_unit_tb.sv
 
 .PHONY: run

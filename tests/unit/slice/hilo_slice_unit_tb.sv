@@ -354,6 +354,10 @@ module hilo_slice_unit_tb;
       if (dut.u_update.unlink && dut.u_update.walk_running) begin
         deferred_frees++;
       end
+      // The head port grant leaves the search arbitration out.
+      if (dut.update_head_read && dut.search_request) begin
+        fail("update head read while a search is requested");
+      end
     end
   end
 
