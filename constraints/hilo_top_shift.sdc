@@ -95,7 +95,6 @@ foreach phase {0 1 2 3} {
   set_output_delay {*}$at_phase($phase) -min 0 $chain_outputs($phase)
 }
 
-# Phase counter output
-set counter [at_mean_arrival test_clk]
-set_output_delay {*}$counter -max 2500 [get_ports {scan_phase[*]}]
-set_output_delay {*}$counter -min 0 [get_ports {scan_phase[*]}]
+# Frame marker, launched by phase 0
+set_output_delay {*}$at_phase(0) -max 2500 [get_ports scan_frame]
+set_output_delay {*}$at_phase(0) -min 0 [get_ports scan_frame]

@@ -126,10 +126,10 @@ The core streams run on ``clk`` and use valid/ready handshakes: a transfer happe
      - out
      - 56
      - chain outputs, low while ``test_mode`` is low
-   * - ``scan_phase``
+   * - ``scan_frame``
      - out
-     - 2
-     - number of the scan phase that fires at the next ``test_clk`` edge, low while ``test_mode`` is low
+     - 1
+     - toggles on every edge of scan phase 0, low while ``test_mode`` is low
 
 Fill word
 ~~~~~~~~~
@@ -340,4 +340,4 @@ Performance
 Test mode
 ---------
 
-``test_mode`` high selects the scan phases as the clock of every flop. ``test_clk`` then drives a two-bit phase counter that is cleared while ``test_mode`` is low, so the first ``test_clk`` edge after ``test_mode`` rises fires phase 0. In shift the phases fire in turn, one per ``test_clk`` cycle, slices 0 and 1 and the top on phase 0, slices 2 and 3 on phase 1, slices 4 and 5 on phase 2 and slices 6 and 7 on phase 3. ``scan_en`` is sampled only in the ``test_clk`` cycle in which phase 3 fires, and a change closes every phase for the whole next frame of four cycles. With ``scan_en`` low (capture) all four phases fire together once a frame, in the cycle of phase 0. ``scan_phase`` shows the counter, so the tester can align its patterns to phase 0. While ``test_mode`` is low, scan enables inside the block are held low whatever ``test_clk`` does.
+``test_mode`` high selects the scan phases as the clock of every flop. ``test_clk`` then drives a two-bit phase counter that is cleared while ``test_mode`` is low, so the first ``test_clk`` edge after ``test_mode`` rises fires phase 0. In shift the phases fire in turn, one per ``test_clk`` cycle, slices 0 and 1 and the top on phase 0, slices 2 and 3 on phase 1, slices 4 and 5 on phase 2 and slices 6 and 7 on phase 3. ``scan_en`` is sampled only in the ``test_clk`` cycle in which phase 3 fires, and a change closes every phase for the whole next frame of four cycles. With ``scan_en`` low (capture) all four phases fire together once a frame, in the cycle of phase 0. ``scan_frame`` is launched by phase 0 and toggles on each of its edges, so the tester can align its patterns to phase 0. It changes once a frame, which keeps it within the 2.5 ns port budget of the scan phases, where the two-bit counter itself would change every ``test_clk`` cycle. While ``test_mode`` is low, scan enables inside the block are held low whatever ``test_clk`` does.

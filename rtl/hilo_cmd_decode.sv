@@ -1,35 +1,32 @@
-// Command decoder. Commands are taken into an input register and, with the
-// per-slice fill counts of the next edge as their stamps, either go straight to
-// decode or wait in a two-entry queue. A TLBI by IPA expands into one hashed
-// probe a cycle, the first being the 4 KB leaf of the address, and VMID-wide
-// beats and sync markers enter the decoder's own queue towards the merge.
+// Command decoder. Commands are taken into an input register and on the next
+// edge either go straight to decode or wait in a two-entry queue. A TLBI by IPA
+// expands into one hashed probe a cycle, the first being the 4 KB leaf of the
+// address, and VMID-wide beats and sync markers enter the decoder's own queue
+// towards the merge. Stamps are added by the distribution as probes are sent.
 
 module hilo_cmd_decode
   import hilo_pkg::*;
 (
-  input  logic                             clk,
-  input  logic                             rst_n,
+  input  logic                 clk,
+  input  logic                 rst_n,
 
-  input  logic                             cmd_valid,
-  output logic                             cmd_ready,
-  input  logic [127:0]                     cmd_data,
+  input  logic                 cmd_valid,
+  output logic                 cmd_ready,
+  input  logic [127:0]         cmd_data,
 
-  input  logic [SLICES-1:0][STAMP_W-1:0]   fill_counts,
+  output logic                 probe_valid,
+  output logic                 probe_marker,
+  output logic [2:0]           probe_slice,
+  output logic [BUCKET_W-1:0]  probe_bucket,
+  output logic [TAG_W-1:0]     probe_tag,
+  output logic [15:0]          probe_vmid,
+  output logic [1:0]           probe_size,
+  input  logic                 probe_ready,
 
-  output logic                             probe_valid,
-  output logic                             probe_marker,
-  output logic [2:0]                       probe_slice,
-  output logic [SLICES-1:0][STAMP_W-1:0]   probe_stamps,
-  output logic [BUCKET_W-1:0]              probe_bucket,
-  output logic [TAG_W-1:0]                 probe_tag,
-  output logic [15:0]                      probe_vmid,
-  output logic [1:0]                       probe_size,
-  input  logic                             probe_ready,
-
-  output logic                             beat_valid,
-  output logic                             beat_sync,
-  output logic [15:0]                      beat_vmid,
-  input  logic                             beat_pop
+  output logic                 beat_valid,
+  output logic                 beat_sync,
+  output logic [15:0]          beat_vmid,
+  input  logic                 beat_pop
 );
 
   localparam int PENDING_DEPTH = 2;
@@ -85,27 +82,22 @@ module hilo_cmd_decode
   end
 
   // pending queue
-  // The input register never holds a command for a second cycle, because its
-  // stamps are the counts of the edge after acceptance.
-  command_t                           pending_command [PENDING_DEPTH];
-  logic [PENDING_DEPTH-1:0][SLICES-1:0][STAMP_W-1:0] pending_stamps;
-  logic [1:0]                         pending_count;
-  logic [1:0]                         pending_count_next;
-  logic                               pending_push;
-  logic                               pending_pop;
-  logic [1:0]                         pending_slot;
+  command_t   pending_command [PENDING_DEPTH];
+  logic [1:0] pending_count;
+  logic [1:0] pending_count_next;
+  logic       pending_push;
+  logic       pending_pop;
+  logic [1:0] pending_slot;
 
   // source of the next command
-  logic                               source_valid;
-  logic                               source_direct;
-  command_t                           source_command;
-  logic [SLICES-1:0][STAMP_W-1:0]     source_stamps;
-  logic                               take_source;
+  logic       source_valid;
+  logic       source_direct;
+  command_t   source_command;
+  logic       take_source;
 
   assign source_direct = (pending_count == 2'd0);
   assign source_valid = source_direct ? input_valid : 1'b1;
   assign source_command = source_direct ? input_command : pending_command[0];
-  assign source_stamps = source_direct ? fill_counts : pending_stamps[0];
 
   assign pending_pop = take_source && !source_direct;
   assign pending_push = input_valid && !(take_source && source_direct);
@@ -123,11 +115,9 @@ module hilo_cmd_decode
   always_ff @(posedge clk) begin
     if (pending_pop) begin
       pending_command[0] <= pending_command[1];
-      pending_stamps[0] <= pending_stamps[1];
     end
     if (pending_push) begin
       pending_command[pending_slot[0]] <= input_command;
-      pending_stamps[pending_slot[0]] <= fill_counts;
     end
   end
 
@@ -182,14 +172,13 @@ module hilo_cmd_decode
   assign source_cross_1g = source_cross_2m && (&source_command.page[17:9]);
 
   // expansion state
-  logic                            busy;
-  stage_t                          stage;
-  logic [35:0]                     page;
-  logic [3:0]                      pages_left;
-  logic                            cross_2m;
-  logic                            cross_1g;
-  logic [15:0]                     vmid;
-  logic [SLICES-1:0][STAMP_W-1:0]  stamps;
+  logic        busy;
+  stage_t      stage;
+  logic [35:0] page;
+  logic [3:0]  pages_left;
+  logic        cross_2m;
+  logic        cross_1g;
+  logic [15:0] vmid;
 
   // output register stage
   logic      out_valid;
@@ -225,7 +214,6 @@ module hilo_cmd_decode
       cross_2m <= source_cross_2m;
       cross_1g <= source_cross_1g;
       vmid <= source_command.vmid;
-      stamps <= source_stamps;
     end else if (busy && out_load) begin
       case (stage)
         STAGE_2M_FIRST: begin
@@ -304,7 +292,6 @@ module hilo_cmd_decode
       probe_tag <= hash_tag(next_hash);
       probe_vmid <= next_vmid;
       probe_size <= next_size;
-      probe_stamps <= busy ? stamps : source_stamps;
     end
   end
 

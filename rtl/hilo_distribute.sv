@@ -2,7 +2,8 @@
 // after the port and enters a queue for its slice, so a slice without credit
 // never holds back another. Probes and sync markers pass through one spine
 // register with a valid for each slice, and per-slice credit counters stand
-// for the free places in both of each slice's input queues.
+// for the free places in both of each slice's input queues. A probe is stamped
+// with its slice's count of accepted fills as it enters the spine register.
 
 module hilo_distribute
   import hilo_pkg::*;
@@ -14,12 +15,9 @@ module hilo_distribute
   output logic                             fill_ready,
   input  logic [71:0]                      fill_data,
 
-  output logic [SLICES-1:0][STAMP_W-1:0]   fill_counts,
-
   input  logic                             probe_valid,
   input  logic                             probe_marker,
   input  logic [2:0]                       probe_slice,
-  input  logic [SLICES-1:0][STAMP_W-1:0]   probe_stamps,
   input  logic [BUCKET_W-1:0]              probe_bucket,
   input  logic [TAG_W-1:0]                 probe_tag,
   input  logic [15:0]                      probe_vmid,
@@ -81,9 +79,11 @@ module hilo_distribute
   assign fill_word = {fill_evict, fill_entry, hash_bucket(fill_hash), hash_tag(fill_hash), fill_vmid, fill_size};
 
   // fill counts for the stamps
-  // Evicts are not counted. The output is the count after this edge, so a
-  // command in the input register is stamped with every fill accepted up to
-  // its own acceptance edge.
+  // Evicts are not counted. fill_counts is the count after this edge and
+  // includes the fill in the input register. A probe is sent two or more edges
+  // after its command is accepted, so its stamp covers every fill accepted up
+  // to and with the command.
+  logic [SLICES-1:0][STAMP_W-1:0] fill_counts;
   logic [SLICES-1:0][STAMP_W-1:0] fill_counts_now;
 
   always_comb begin
@@ -200,9 +200,14 @@ module hilo_distribute
     end
   end
 
+  // The stamp is taken here and not at acceptance, because an 8-bit stamp
+  // taken at acceptance can fall 128 fills behind while its probe waits in
+  // the decoder or for credit, and the slice would then never start it.
+  // Fills accepted after the command may be covered too, which only delays
+  // the probe, since fills never wait for probes.
   always_ff @(posedge clk) begin
     if (probe_fire) begin
-      slice_probe_data <= {probe_marker, probe_stamps[probe_slice], probe_bucket, probe_tag, probe_vmid, probe_size};
+      slice_probe_data <= {probe_marker, fill_counts[probe_slice], probe_bucket, probe_tag, probe_vmid, probe_size};
     end
   end
 

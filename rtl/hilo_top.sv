@@ -39,7 +39,7 @@ module hilo_top
   input  logic                    scan_en,
   input  logic [SCAN_CHAINS-1:0]  scan_in,
   output logic [SCAN_CHAINS-1:0]  scan_out,
-  output logic [1:0]              scan_phase
+  output logic                    scan_frame
 );
 
   // scan phases
@@ -58,7 +58,7 @@ module hilo_top
     .scan_ph2    (scan_ph2),
     .scan_ph3    (scan_ph3),
     .scan_enable (scan_enable),
-    .scan_phase  (scan_phase)
+    .scan_frame  (scan_frame)
   );
 
   // Chains are stitched after synthesis.
@@ -152,11 +152,9 @@ module hilo_top
 
   // command decode
   logic                            decoder_cmd_ready;
-  logic [SLICES-1:0][STAMP_W-1:0]  fill_counts;
   logic                            probe_valid;
   logic                            probe_marker;
   logic [2:0]                      probe_slice;
-  logic [SLICES-1:0][STAMP_W-1:0]  probe_stamps;
   logic [BUCKET_W-1:0]             probe_bucket;
   logic [TAG_W-1:0]                probe_tag;
   logic [15:0]                     probe_vmid;
@@ -178,11 +176,9 @@ module hilo_top
     .cmd_valid     (cmd_valid),
     .cmd_ready     (decoder_cmd_ready),
     .cmd_data      (cmd_data),
-    .fill_counts   (fill_counts),
     .probe_valid   (probe_valid),
     .probe_marker  (probe_marker),
     .probe_slice   (probe_slice),
-    .probe_stamps  (probe_stamps),
     .probe_bucket  (probe_bucket),
     .probe_tag     (probe_tag),
     .probe_vmid    (probe_vmid),
@@ -211,11 +207,9 @@ module hilo_top
     .fill_valid         (fill_valid),
     .fill_ready         (distribute_fill_ready),
     .fill_data          (fill_data),
-    .fill_counts        (fill_counts),
     .probe_valid        (probe_valid),
     .probe_marker       (probe_marker),
     .probe_slice        (probe_slice),
-    .probe_stamps       (probe_stamps),
     .probe_bucket       (probe_bucket),
     .probe_tag          (probe_tag),
     .probe_vmid         (probe_vmid),

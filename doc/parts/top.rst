@@ -15,10 +15,10 @@ Units
      - job
    * - ``hilo_cmd_decode``
      - ``u_cmd_decode``
-     - command input register, stamps, two-entry command queue, decode and hash, range expansion, the decoder's own queue of VMID-wide beats and sync markers
+     - command input register, two-entry command queue, decode and hash, range expansion, the decoder's own queue of VMID-wide beats and sync markers
    * - ``hilo_distribute``
      - ``u_distribute``
-     - fill input register and hash, per-slice fill queues, fill counts for the stamps, west spine probe register, credit counters for both input queues of every slice
+     - fill input register and hash, per-slice fill queues, fill counts, west spine probe register with the stamp, credit counters for both input queues of every slice
    * - ``hilo_merge``
      - ``u_merge``
      - per-slice beat queues with credit return, eight-to-four merge, output register and skid register on ``inv_``
@@ -59,15 +59,15 @@ A generic synthesis of the top with Yosys, with the slices as black boxes, gives
      - note
    * - ``hilo_distribute``
      - 1,817
-     - 3,819
+     - 3,801
      - 1,536 flops are the fill queues
    * - ``hilo_merge``
      - 1,418
      - 5,006
      - 1,152 flops are the beat queues
    * - ``hilo_cmd_decode``
-     - 668
-     - 1,687
+     - 412
+     - 1,173
      -
    * - ``hilo_apb_regs``
      - 86
@@ -82,14 +82,14 @@ A generic synthesis of the top with Yosys, with the slices as black boxes, gives
      - 24
      - four ICG cells besides
    * - ``hilo_top`` flattened
-     - 3,993
-     - 11,315
+     - 3,737
+     - 10,799
      - reset pipeline and synchronisers included
 
 Commands
 --------
 
-A command is taken into the command input register whenever ``cmd_ready`` is high. ``cmd_ready`` comes straight from a flop, because the port budgets (450 ps in, 550 ps out of a 1,111 ps period) leave no time for logic between ``cmd_valid`` and it. On the next edge the command leaves the input register, either into decode or into a two-entry queue, and takes with it the eight per-slice fill counts of that edge as its stamps. The input register never holds a command for a second cycle, since its stamps would then be wrong. ``cmd_ready`` is set for the next cycle only if the queue will have room both for the command in the input register and for one more.
+A command is taken into the command input register whenever ``cmd_ready`` is high. ``cmd_ready`` comes straight from a flop, because the port budgets (450 ps in, 550 ps out of a 1,111 ps period) leave no time for logic between ``cmd_valid`` and it. On the next edge the command leaves the input register, either into decode or into a two-entry queue, so the input register never holds a command for a second cycle. ``cmd_ready`` is set for the next cycle only if the queue will have room both for the command in the input register and for one more.
 
 The decoder produces one output a cycle into its output register, the decode and hash register. A CMD_TLBI_S2_IPA that names one address (``TG`` of 0) gives three probes, and a range with ``TG`` of 1 of at most 16 pages gives its probes in this order:
 
@@ -98,18 +98,25 @@ The decoder produces one output a cycle into its output register, the decode and
 3. the 4 KB leaves of the remaining pages, in rising order,
 4. the 2 MB leaf of the last page, if the range crosses a 2 MB boundary, and then the 1 GB leaf of the last page, if it crosses a 1 GB boundary.
 
-A range of at most 16 pages can cross at most one boundary of each size, so it gives between 3 and 20 probes. For example, a range of 16 pages starting at page 0x1F8 crosses one 2 MB boundary and gives 16 + 2 + 1 = 19 probes. Every probe is hashed with ``leaf_hash`` as it enters the output register and carries the command's eight stamps. A longer range, any range with ``TG`` of 2 or 3, and CMD_TLBI_S12_VMALL give one VMID-wide beat, which goes into the decoder's own queue of four places. CMD_SYNC gives a marker that is sent to all eight slices in the same cycle and into the decoder's queue. Other opcodes are consumed without an output.
+A range of at most 16 pages can cross at most one boundary of each size, so it gives between 3 and 20 probes. For example, a range of 16 pages starting at page 0x1F8 crosses one 2 MB boundary and gives 16 + 2 + 1 = 19 probes. Every probe is hashed with ``leaf_hash`` as it enters the output register. A longer range, any range with ``TG`` of 2 or 3, and CMD_TLBI_S12_VMALL give one VMID-wide beat, which goes into the decoder's own queue of four places. CMD_SYNC gives a marker that is sent to all eight slices in the same cycle and into the decoder's queue. Other opcodes are consumed without an output.
 
-The distribution sends a probe into the west spine register when its slice has a probe credit, and a marker when every slice has one and the decoder's queue has room. The spine register has one data field for all slices and one valid for each, and on the way in the stamp of the probe's own slice is selected from the eight. Probes leave the decoder in order, so a probe that waits for its slice's credit holds back the probes behind it.
+The distribution sends a probe into the west spine register when its slice has a probe credit, and a marker when every slice has one and the decoder's queue has room. The spine register has one data field for all slices and one valid for each, and a probe takes its stamp as it enters (see Stamps below). Probes leave the decoder in order, so a probe that waits for its slice's credit holds back the probes behind it.
 
 Fills
 -----
 
 A fill or evict is taken into the fill input register whenever ``fill_ready`` is high. On the next edge it is hashed and written into a queue for its slice, and its slice's fill count rises by one unless it is an evict. Fills of size 3 are counted and passed on, because the slice counts their discard as a completion. Each queue sends its head to its slice whenever the slice has a fill credit, so a slice that is out of credit never holds back another slice's fills.
 
-The fill counts are 8-bit and wrap. The count that a command takes is the count after the edge that moves it out of the input register, which includes the fill that was in the fill input register at that time. That fill was accepted on the same edge as the command, so a fill and a command accepted together count the fill first. A slice starts a probe once its own count of completed fills has reached the probe's stamp.
-
 ``fill_ready`` also comes from a flop. It is set for the next cycle only if every slice queue, after this edge, still has room for the fill in the input register and for one more accepted in the next cycle. The queue depth of three follows from this. A fill accepted at edge e is written at e+1 and can be sent at e+2, so a queue that receives one fill every cycle and sends one every cycle holds one entry after each edge. With the fill in the input register and the next one, that makes three, and ``fill_ready`` then stays high at one fill a cycle. A slice that runs out of credit fills its queue, and ``fill_ready`` then falls for every slice until that queue drains.
+
+Stamps
+------
+
+A slice starts a probe only once its own count of completed fills has reached the probe's stamp. The top keeps an 8-bit count of accepted fills for each slice, and a probe is stamped with its slice's count on the edge that moves it into the west spine register. The count used is the one after that edge, so it includes the fill in the fill input register. A probe is sent two or more edges after its command is accepted, so its stamp covers every fill accepted up to and with the command, and a fill and a command accepted on the same edge count the fill first.
+
+We take the stamp at send rather than at acceptance because the counts wrap and the slice compares them as a signed difference. A probe can wait a long time after its command is accepted, in the command queue, behind the other probes of a range, or behind a slice without probe credit. If 128 or more fills of its slice were accepted meanwhile, a stamp taken at acceptance would look ahead of the slice's count, and the slice would wait for fills that never come. A stamp taken at send is at most three fills (the depth of the top's fill queue) ahead of the fills already passed to the slice, so the difference stays far from the wrap.
+
+Note that a stamp may also cover fills accepted after the command, up to the edge before the send. This is safe because fills never wait for probes, and it only delays the probe. For example, a probe that waits 40 cycles for credit while one fill of its slice is accepted every cycle carries all 40 in its stamp, and the slice starts it only after completing them.
 
 First invalidation
 ------------------
@@ -313,7 +320,7 @@ The phase counter, the retiming flop (``scan_en_retimed``), the hold flop (``pha
 Unit benches
 ------------
 
-The benches in ``tests/unit/top`` run under Verilator with ``make`` and each ends with ``BENCH PASS`` or ``BENCH FAIL``. Each was also run against a copy of its unit with one fault planted, and failed.
+The benches in ``tests/unit/top`` run under Verilator with ``make`` and each ends with ``BENCH PASS`` or ``BENCH FAIL``. Each was also run against its unit with a fault planted, and failed.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +336,8 @@ The benches in ``tests/unit/top`` run under Verilator with ``make`` and each end
      - every register and error rule, ``bist_start`` refusal, each reset alone, a core reset in twelve positions of an access, an APB reset in twelve positions of a ``BIST_CTRL`` write, an access in the first cycle after each reset, both resets together
      - start allowed while enabled; no error for an access during core reset
    * - ``hilo_cmd_decode_tb``
-     - probe counts and contents for one address, ranges of 1, 16 (three ways) and 17 pages, 32 pages by ``SCALE``, ``TG`` of 2 and 3, VMALL, SYNC, other opcodes, stamps under random fills, fill routing and order under slow credits, first probe two edges after acceptance
-     - same-cycle fill not counted
+     - probe counts and contents for one address, ranges of 1, 16 (three ways) and 17 pages, 32 pages by ``SCALE``, ``TG`` of 2 and 3, VMALL, SYNC, other opcodes, first probe two edges after acceptance, each stamp equal to the count at send, covering every fill up to its command and at most three ahead of the fills passed to the slice, a fill accepted with the command to the slice of its first probe, a probe held by credit while 459 fills of its slice were accepted, stamps under random fills, fill routing and order under slow credits
+     - stamp from a count two edges late, which misses a fill accepted with the command; stamp without the fill in the input register; stamp four ahead
    * - ``hilo_merge_tb``
      - packing from lane 0, eight entries in two beats, 161 sync epochs with entries, VMID-wide beats and late decoder markers under random stalls, order per slice, merge latency
      - completion without the decoder's marker

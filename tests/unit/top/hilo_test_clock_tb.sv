@@ -10,7 +10,8 @@ module hilo_test_clock_tb;
   logic       scan_ph2;
   logic       scan_ph3;
   logic       scan_enable;
-  logic [1:0] scan_phase;
+  logic       scan_frame;
+  logic       frame_expected = 1'b0;
 
   hilo_test_clock dut (
     .test_clk    (test_clk),
@@ -21,7 +22,7 @@ module hilo_test_clock_tb;
     .scan_ph2    (scan_ph2),
     .scan_ph3    (scan_ph3),
     .scan_enable (scan_enable),
-    .scan_phase  (scan_phase)
+    .scan_frame  (scan_frame)
   );
 
   always #0.625 test_clk = ~test_clk;
@@ -36,12 +37,16 @@ module hilo_test_clock_tb;
   endtask
 
   // Phases seen at one rising edge of test_clk, and the state just before it.
-  task automatic edge_check(input string what, input logic [3:0] phases, input logic [1:0] phase, input logic enable);
-    check({what, " scan_phase"}, 32'(scan_phase), 32'(phase));
+  task automatic edge_check(input string what, input logic [3:0] phases, input logic enable);
+    check({what, " scan_frame"}, 32'(scan_frame), 32'(frame_expected));
     check({what, " scan_enable"}, 32'(scan_enable), 32'(enable));
     @(posedge test_clk);
     #0.2;
     check({what, " phases"}, 32'({scan_ph3, scan_ph2, scan_ph1, scan_ph0}), 32'(phases));
+    if (phases[0]) begin
+      frame_expected = !frame_expected;
+    end
+    check({what, " scan_frame after edge"}, 32'(scan_frame), 32'(frame_expected));
     #0.5;
     check({what, " pulse end"}, 32'({scan_ph3, scan_ph2, scan_ph1, scan_ph0}), 32'(0));
   endtask
@@ -52,7 +57,7 @@ module hilo_test_clock_tb;
       @(posedge test_clk);
       #0.2;
       check("functional phases", 32'({scan_ph3, scan_ph2, scan_ph1, scan_ph0}), 0);
-      check("functional scan_phase", 32'(scan_phase), 0);
+      check("functional scan_frame", 32'(scan_frame), 0);
       check("functional scan_enable", 32'(scan_enable), 0);
     end
     #0.3;
@@ -62,47 +67,47 @@ module hilo_test_clock_tb;
     // two shift frames, then scan_en falls in the middle of the third
     for (int frame = 0; frame < 2; frame++) begin
       for (int k = 0; k < 4; k++) begin
-        edge_check("shift", 4'(1 << k), 2'(k), 1'b1);
+        edge_check("shift", 4'(1 << k), 1'b1);
       end
     end
-    edge_check("shift", 4'b0001, 2'd0, 1'b1);
+    edge_check("shift", 4'b0001, 1'b1);
     scan_en = 1'b0;
-    edge_check("shift before change", 4'b0010, 2'd1, 1'b1);
-    edge_check("shift before change", 4'b0100, 2'd2, 1'b1);
-    edge_check("shift before change", 4'b1000, 2'd3, 1'b1);
+    edge_check("shift before change", 4'b0010, 1'b1);
+    edge_check("shift before change", 4'b0100, 1'b1);
+    edge_check("shift before change", 4'b1000, 1'b1);
 
     // hold frame, then one capture frame
     for (int k = 0; k < 4; k++) begin
-      edge_check("hold to capture", 4'b0000, 2'(k), 1'b0);
+      edge_check("hold to capture", 4'b0000, 1'b0);
     end
-    edge_check("capture", 4'b1111, 2'd0, 1'b0);
+    edge_check("capture", 4'b1111, 1'b0);
     scan_en = 1'b1;
     for (int k = 1; k < 4; k++) begin
-      edge_check("capture", 4'b0000, 2'(k), 1'b0);
+      edge_check("capture", 4'b0000, 1'b0);
     end
 
     // hold frame, then shift again
     for (int k = 0; k < 4; k++) begin
-      edge_check("hold to shift", 4'b0000, 2'(k), 1'b1);
+      edge_check("hold to shift", 4'b0000, 1'b1);
     end
     for (int k = 0; k < 4; k++) begin
-      edge_check("shift again", 4'(1 << k), 2'(k), 1'b1);
+      edge_check("shift again", 4'(1 << k), 1'b1);
     end
 
     // A pulse on scan_en that ends before the frame boundary is not seen.
-    edge_check("short pulse", 4'b0001, 2'd0, 1'b1);
+    edge_check("short pulse", 4'b0001, 1'b1);
     scan_en = 1'b0;
-    edge_check("short pulse", 4'b0010, 2'd1, 1'b1);
+    edge_check("short pulse", 4'b0010, 1'b1);
     scan_en = 1'b1;
-    edge_check("short pulse", 4'b0100, 2'd2, 1'b1);
-    edge_check("short pulse", 4'b1000, 2'd3, 1'b1);
-    edge_check("short pulse", 4'b0001, 2'd0, 1'b1);
+    edge_check("short pulse", 4'b0100, 1'b1);
+    edge_check("short pulse", 4'b1000, 1'b1);
+    edge_check("short pulse", 4'b0001, 1'b1);
 
     // leaving test mode clears the counter and the enable at once
     #0.3;
     test_mode = 1'b0;
     #0.1;
-    check("test_mode low scan_phase", 32'(scan_phase), 0);
+    check("test_mode low scan_frame", 32'(scan_frame), 0);
     check("test_mode low scan_enable", 32'(scan_enable), 0);
     repeat (4) begin
       @(posedge test_clk);
