@@ -107,8 +107,8 @@ A coverage entry marked *planned* names a test or run that has not been run yet.
    * - DR-19
      - minor
      - The tester could not see the scan phase, and the phase counter had no start value.
-     - ``scan_phase[1:0]`` output, counter cleared while ``test_mode`` is low.
-     - Planned: bench scan run reading ``scan_phase`` low in functional mode and 0 to 3 on successive ``test_clk`` edges.
+     - ``scan_frame`` output, toggled by every phase-0 edge, and the counter cleared while ``test_mode`` is low. A two-bit counter output was tried first and could not meet the 2.5 ns scan port budget, because it changes every ``test_clk`` cycle.
+     - Unit bench of the test clock unit (toggle on every phase-0 edge, none in a held frame, low with ``test_mode`` low). Planned: bench scan run with the same checks at the block's ports.
 
 Findings of the models
 ----------------------

@@ -131,7 +131,7 @@ These are the specification's budgets. Every input is driven by ``BUFx4_ASAP7_75
      - ``apb_pclk``
      - 4,500
      - 4,500
-   * - ``scan_phase``
+   * - ``scan_frame``
      - func
      - ``test_clk``
      -
@@ -146,13 +146,13 @@ These are the specification's budgets. Every input is driven by ``BUFx4_ASAP7_75
      - ``scan_ph0``
      - 2,500
      - 2,500
-   * - ``scan_phase``
+   * - ``scan_frame``
      - shift, capture
-     - ``test_clk``
+     - ``scan_ph0``
      -
      - 2,500
 
-In ``func`` the phase counter is held clear, so ``scan_phase`` does not move. Its 625 ps budget (half a ``test_clk`` period) only keeps the port constrained. In ``shift`` and ``capture`` the resets bypass their synchronisers, and the tester drives them against phase 0 like any other port, so they get the scan budget there.
+In ``func`` the frame marker is held clear, so ``scan_frame`` does not move. Its 625 ps budget (half a ``test_clk`` period) only keeps the port constrained. In ``shift`` and ``capture`` the resets bypass their synchronisers, and the tester drives them against phase 0 like any other port, so they get the scan budget there.
 
 Port budgets of the slice
 -------------------------
@@ -307,8 +307,6 @@ Timing views of the slice must be written from a session without the driving cel
 
 Known gaps
 ----------
-
-``scan_phase`` changes at every ``test_clk`` edge (1,250 ps), so the 2.5 ns scan port budget cannot be met on it. On the synthesised netlist with ideal clocks it misses setup by 1.48 ns in ``shift`` and ``capture``. Either the port is sampled by the tester only as a static signal, or its budget must be set against ``test_clk`` at less than one period. This is a change to the specification and is open.
 
 The chain map (slice s on ``scan_in[6s+c]`` and ``scan_out[6s+c]``, top chains on bits 48 to 55) is assumed by the shift and capture files and must be the one that the stitching script uses.
 

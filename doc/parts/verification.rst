@@ -34,9 +34,9 @@ Reference model
 
 The reference model (``hilo_ref_model``) keeps every incarnation of every entry index, from the cycle its fill was accepted to the cycle its evict was accepted, and every command that may still cause beats. It decodes commands the way the interface describes. A CMD_TLBI_S2_IPA with ``TG`` 0 gives one probe per leaf size. With ``TG`` 1 and at most 16 pages it gives a 4 KB probe per page and one probe per 2 MB and 1 GB block touched. Every other range, and CMD_TLBI_S12_VMALL, is VMID-wide.
 
-When a command is accepted, the model lists the entries that the command must have named before the next sync completes. These are the entries whose fill was accepted before the command or in the same cycle and whose evict was not, for a leaf that one of the command's probes names exactly, or any entry of the VMID for a VMID-wide command.
+When a command is accepted, the model lists the entries that the command must have named before the next sync completes. These are the entries whose fill was accepted before the command or in the same cycle and whose evict was not, for a leaf that one of the command's probes names exactly, or any entry of the VMID for a VMID-wide command. An entry on the list is excused when its evict is accepted before the sync completes, because the TLB no longer holds it by then. An evict accepted in the cycle of the completion comes too late to excuse it.
 
-An entry may be named at a beat when some incarnation of that index was filled before the beat and some open command covers it. A command covers an entry when it is VMID-wide for the entry's VMID, or when one of its probes shares size, VMID and the whole 32-bit hash with the entry's leaf, because such aliases share slice, bucket and tag. Entries filled after the command and entries evicted before it are therefore allowed, as the interface leaves them free.
+An entry may be named at a beat when some incarnation of that index was filled before the beat and some open command covers it. A command covers an entry when it is VMID-wide for the entry's VMID, or when one of its probes shares size, VMID and the whole 32-bit hash with the entry's leaf, because such aliases share slice, bucket and tag. Entries filled after the command, and entries whose evict was accepted before the completion, may therefore be named or not, as the interface leaves them free. The bench does not count names, since an index can appear more than once.
 
 The open commands at a beat are those accepted after the last completed sync and before the oldest sync still open. This follows the ordering row of the interface, where a completion follows every beat of earlier commands and precedes every beat of later ones.
 
@@ -50,7 +50,7 @@ Checks
    * - check
      - rule
    * - required entries
-     - At each sync completion, every entry that a command before that sync had to name was named by an entry beat, or covered by a VMID-wide beat for its VMID, after the command was accepted.
+     - At each sync completion, every entry that a command before that sync had to name was named by an entry beat, or covered by a VMID-wide beat for its VMID, after the command was accepted, or had its evict accepted before the completion. The last line of a run gives how many required entries were excused by their evict.
    * - no stray names
      - Every named index and every VMID-wide beat is covered by an open command.
    * - sync order
@@ -64,7 +64,11 @@ Checks
    * - core reset
      - From the second ``clk`` edge of ``rst_n`` low, both readies and ``inv_valid`` are low. After the release both readies are high within 64 cycles, and ``inv_valid`` stays low until they are. A command taken at the first edge of a reset is counted as lost.
    * - scan ports
-     - ``scan_out`` and ``scan_phase`` are low in every functional cycle.
+     - ``scan_out`` and ``scan_frame`` are low in every functional cycle.
+   * - scan frame
+     - With ``test_mode`` high, ``scan_frame`` toggles at exactly the phase-0 edges of ``test_clk``, counted from the first edge after ``test_mode`` rises. Edges 1, 5, 9 and so on fire phase 0, except the first edge of the frame that follows a change of ``scan_en``.
+   * - memory test after an APB reset
+     - After ``apb_presetn`` alone, ``BIST_BUSY`` reads clear within 2,860 ``clk`` cycles (the test's 2,600 with a 10% margin) of the write that could have started the test. A test that ran then reads ``BIST_DONE`` set, ``BIST_FAIL`` clear and ``BIST_RESULT`` 0xff00.
    * - unknown values
      - No control output and no field of a taken beat is unknown after the first reset. Verilator has two states, so this check only acts in a four-state simulator.
    * - registers
@@ -107,10 +111,10 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - ``rst_n`` held while registers are read (``ID`` succeeds, others fail). Each reset alone and both together, 40 ns each from random starts, in mid-traffic with a register read under way, with commands, fills and register reads offered in the first cycle after. VMID-wide beats until ENABLE is set again with the TLB empty. ``apb_presetn`` alone while slice 0 holds 600 records, then 1,024 fills into slice 0 without overflow.
      - DR-6, DR-7
    * - ``crossing``
-     - Each reset alone started at every 5 ns step across a write of ``CTRL``, a read of ``STATUS`` and a write of ``BIST_CTRL``. Afterwards ``ENABLE`` is clear and no memory test runs. A finished memory test does not start again when either reset is pulsed alone.
+     - Each reset alone started at every 5 ns step across a write of ``CTRL``, a read of ``STATUS`` and a write of ``BIST_CTRL``. Afterwards ``ENABLE`` is clear. After ``rst_n`` no memory test runs. After ``apb_presetn`` a test that the write started runs to its end and passes. The same holds for ``apb_presetn`` pulsed halfway through a test. A finished memory test does not start again when either reset is pulsed alone, and its result can still be read after ``apb_presetn``.
      - DR-7
    * - ``scan``
-     - ``scan_phase`` and ``scan_out`` stay low with ``test_clk`` running and ``test_mode`` low. With ``test_mode`` high, ``scan_phase`` reads 0, 1, 2, 3 before successive ``test_clk`` edges. Then functional traffic with ``test_clk`` and ``scan_en`` still moving.
+     - ``scan_frame`` and ``scan_out`` stay low with ``test_clk`` running and ``test_mode`` low. ``scan_en`` is set high a cycle before ``test_mode`` rises. ``scan_frame`` must then toggle at edges 1, 5 and 9. ``scan_en`` falls between edges 10 and 11, so edge 13 gives no toggle and capture toggles at 17, 21 and 25. It rises between edges 26 and 27, so edge 29 gives none and shift resumes at 33 and 37. ``test_mode`` then falls inside a frame for three cycles and rises again, and the toggles must start again at edge 1. Last, functional traffic with ``test_clk`` and ``scan_en`` still moving.
      -
    * - ``random``
      - 2,500 random fills, evicts, TLBIs, ranges, VMID-wide and unknown commands and syncs on a small pool of colliding leaves and aliases, with gap and backpressure rates changed every 500 steps.
