@@ -61,10 +61,10 @@ set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
 # Frame marker
-# test_mode low holds the frame marker clear, so scan_frame does not move in this mode. Half a test_clk period only keeps the port constrained.
-set counter [at_mean_arrival test_clk]
-set_output_delay {*}$counter -max 625 [get_ports scan_frame]
-set_output_delay {*}$counter -min 0 [get_ports scan_frame]
+# test_mode low holds the frame marker clear, so scan_frame does not move in this mode. It gets the budget of the other core outputs only to keep the port constrained.
+set marker [at_mean_arrival clk]
+set_output_delay {*}$marker -max 550 [get_ports scan_frame]
+set_output_delay {*}$marker -min 0 [get_ports scan_frame]
 
 # Resets
 # Both resets assert asynchronously and are released through a synchroniser in each clock, so we bound only the spread of the assertion, to one core period.

@@ -70,15 +70,15 @@ if {[llength $typical_only]} {
 }
 
 # Ports against their phase
-# Slice s holds chains 6s to 6s+5 and runs on phase s/2. The top's own chains and every other port run on phase 0, the resets too, because in test mode they bypass their synchronisers.
+# Slice s holds chains 8s to 8s+7 and runs on phase s/2. The top's own chains and every other port run on phase 0, the resets too, because in test mode they bypass their synchronisers.
 source /opt/signoff/sdc.tcl
 foreach phase {0 1 2 3} {
   set at_phase($phase) [at_mean_arrival scan_ph$phase]
   set chain_inputs($phase) {}
   set chain_outputs($phase) {}
 }
-for {set chain 0} {$chain < 56} {incr chain} {
-  set phase [expr {$chain < 48 ? $chain / 12 : 0}]
+for {set chain 0} {$chain < 74} {incr chain} {
+  set phase [expr {$chain < 64 ? $chain / 16 : 0}]
   lappend chain_inputs($phase) [get_ports "scan_in\[$chain\]"]
   lappend chain_outputs($phase) [get_ports "scan_out\[$chain\]"]
 }

@@ -120,11 +120,11 @@ The core streams run on ``clk`` and use valid/ready handshakes: a transfer happe
      - high to shift, low to capture
    * - ``scan_in``
      - in
-     - 56
+     - 74
      - chain inputs
    * - ``scan_out``
      - out
-     - 56
+     - 74
      - chain outputs, low while ``test_mode`` is low
    * - ``scan_frame``
      - out

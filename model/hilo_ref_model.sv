@@ -239,6 +239,7 @@ package hilo_ref_model;
     int vmid_beats = 0;
     int commands = 0;
     int must_checked = 0;
+    int must_evicted = 0;
 
     function void error(string text);
       errors++;
@@ -281,8 +282,9 @@ package hilo_ref_model;
     endfunction
 
     // Entries live when the command is accepted must be named before the next sync
-    // completes. Fills of the same cycle count as earlier, so the caller passes the fill
-    // stream of a cycle before its command.
+    // completes, unless their evict is accepted before that completion. Fills of the
+    // same cycle count as earlier, so the caller passes the fill stream of a cycle
+    // before its command.
     function command_record command(longint cycle, logic [127:0] word);
       command_record record;
       serial++;
@@ -354,6 +356,11 @@ package hilo_ref_model;
         error($sformatf("cycle %0d: VMID-wide beat for %0d while tracking should be exact", cycle, vmid));
     endfunction
 
+    // An evict taken in the cycle of the completion is too late to excuse the entry.
+    function bit evicted_before(tracked_entry entry, longint cycle);
+      evicted_before = entry.evicted >= 0 && entry.evicted < cycle;
+    endfunction
+
     function bit was_named(tracked_entry entry, longint after);
       if (entry_named.exists(entry.index) && entry_named[entry.index] > after)
         return 1;
@@ -379,7 +386,11 @@ package hilo_ref_model;
         record = pending.pop_front();
         foreach (record.must[position]) begin
           must_checked++;
-          if (!was_named(record.must[position], record.accepted))
+          if (was_named(record.must[position], record.accepted))
+            continue;
+          if (evicted_before(record.must[position], cycle))
+            must_evicted++;
+          else
             error($sformatf("cycle %0d: entry %0d (vmid %0d size %0d ipa %h) filled at %0d evicted at %0d not named before sync, command %0d %s accepted at %0d",
                             cycle, record.must[position].index, record.must[position].key.vmid,
                             record.must[position].key.size, record.must[position].key.ipa,

@@ -32,6 +32,9 @@ module hilo_fwd_buffer
   input  logic [2:0][10:0]    lookup_key,
   output logic [2:0]          lookup_hit,
   output logic [2:0][63:0]    lookup_data,
+  // second head key, whose result replaces lookup 0 when picked in the read's cycle
+  input  logic [10:0]         probe_key,
+  input  logic                probe_pick,
 
   // drains
   output logic [4:0]          drain_valid,
@@ -232,30 +235,43 @@ module hilo_fwd_buffer
   // read's own cycle is still staged when the result is used, and it is newer
   // than any slot, so its hit masks the slot hits. Every select is registered
   // one-hot, so the data is a plain AND-OR in the cycle after the read.
+  //
+  // The head table has two keys, because the choice between a probe's head
+  // read and the update pipeline's comes late in the cycle. Both are compared
+  // early, and the late pick only selects between the two results in front of
+  // the hit registers.
+  logic [3:0][10:0]      keys;
+  logic [3:0][DEPTH-1:0] slot_next;
+  logic [3:0]            head_next;
+  logic [3:0]            node_next;
   logic [2:0][DEPTH-1:0] slot_hit;
   logic [2:0]            head_stage_hit;
   logic [2:0]            node_stage_hit;
-  logic [2:0]            head_next;
-  logic [2:0]            node_next;
   logic [2:0][63:0]      hit_data;
 
+  assign keys = {probe_key, lookup_key};
+
   always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      head_next[p] = head_write && ({3'd4, head_word} == lookup_key[p]);
-      node_next[p] = node_write && ({1'b0, node} == lookup_key[p]);
+    for (int p = 0; p < 4; p++) begin
+      head_next[p] = head_write && ({3'd4, head_word} == keys[p]);
+      node_next[p] = node_write && ({1'b0, node} == keys[p]);
+      for (int i = 0; i < DEPTH; i++) begin
+        slot_next[p][i] = !head_next[p] && !node_next[p]
+                          && ((valid[i] && (key[i] == keys[p]))
+                              || (head_enter[i] && (head_stage_key == keys[p]))
+                              || (node_enter[i] && (node_stage_key == keys[p])));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
+    head_stage_hit[0] <= probe_pick ? head_next[3] : head_next[0];
+    node_stage_hit[0] <= probe_pick ? node_next[3] : node_next[0];
+    slot_hit[0] <= probe_pick ? slot_next[3] : slot_next[0];
+    for (int p = 1; p < 3; p++) begin
       head_stage_hit[p] <= head_next[p];
       node_stage_hit[p] <= node_next[p];
-      for (int i = 0; i < DEPTH; i++) begin
-        slot_hit[p][i] <= !head_next[p] && !node_next[p]
-                          && ((valid[i] && (key[i] == lookup_key[p]))
-                              || (head_enter[i] && (head_stage_key == lookup_key[p]))
-                              || (node_enter[i] && (node_stage_key == lookup_key[p])));
-      end
+      slot_hit[p] <= slot_next[p];
     end
   end
 

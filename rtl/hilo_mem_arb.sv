@@ -22,6 +22,8 @@ module hilo_mem_arb
   input  logic                      walker_head_read,
   input  logic                      walker_probe_read,
   input  logic [7:0]                walker_head_word,
+  input  logic                      walker_probe_head,
+  input  logic [7:0]                walker_probe_word,
   input  logic                      walker_node_read,
   input  logic [NODE_W-1:0]         walker_node,
 
@@ -39,6 +41,8 @@ module hilo_mem_arb
   input  logic [4:0][63:0]          drain_data,
   output logic [4:0]                drain_grant,
   output logic [2:0][10:0]          lookup_key,
+  output logic [10:0]               probe_key,
+  output logic                      probe_pick,
   input  logic [2:0]                lookup_hit,
   input  logic [2:0][63:0]          lookup_data,
 
@@ -165,7 +169,12 @@ module hilo_mem_arb
     end
   end
 
-  assign lookup_key[0] = {3'd4, walker_head_read ? walker_head_word : update_head_word};
+  // A search reads the bucket of the fill word at the update pipeline's
+  // queue head, which is also the update's head word in every state where a
+  // search can start, so only a probe's head read needs a key of its own.
+  assign lookup_key[0] = {3'd4, update_head_word};
+  assign probe_key = {3'd4, walker_probe_word};
+  assign probe_pick = walker_probe_head;
   assign lookup_key[1] = {1'b0, walker_node};
   assign lookup_key[2] = {1'b0, refill_node};
 

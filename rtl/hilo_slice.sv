@@ -66,34 +66,47 @@ module hilo_slice
   logic [SFILL_W-1:0]  fill_head;
   logic                fill_pop;
 
+  logic [STAMP_W-1:0]  fills_done;
+  logic                probe_reached;
+  logic                probe_held_reached;
+
   hilo_slice_ingress #(
-    .WIDTH (PROBE_W),
-    .DEPTH (SLICE_PROBE_DEPTH)
+    .WIDTH     (PROBE_W),
+    .DEPTH     (SLICE_PROBE_DEPTH),
+    .STAMPED   (1'b1),
+    .STAMP_LSB (PROBE_W - 1 - STAMP_W),
+    .STAMP_W   (STAMP_W)
   ) u_probe_ingress (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (probe_valid),
-    .in_data    (probe_data),
-    .credit     (probe_credit),
-    .head_valid (probe_head_valid),
-    .head_data  (probe_head),
-    .pop        (probe_pop)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .in_valid     (probe_valid),
+    .in_data      (probe_data),
+    .credit       (probe_credit),
+    .head_valid   (probe_head_valid),
+    .head_data    (probe_head),
+    .pop          (probe_pop),
+    .count_done   (fills_done),
+    .head_reached (probe_reached),
+    .held_reached (probe_held_reached)
   );
 
   hilo_slice_ingress #(
     .WIDTH (SFILL_W),
     .DEPTH (SLICE_FILL_DEPTH)
   ) u_fill_ingress (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .scan_en    (scan_en),
-    .in_valid   (fill_valid),
-    .in_data    (fill_data),
-    .credit     (fill_credit),
-    .head_valid (fill_head_valid),
-    .head_data  (fill_head),
-    .pop        (fill_pop)
+    .clk          (clk),
+    .rst_n        (reset_n),
+    .scan_en      (scan_en),
+    .in_valid     (fill_valid),
+    .in_data      (fill_data),
+    .credit       (fill_credit),
+    .head_valid   (fill_head_valid),
+    .head_data    (fill_head),
+    .pop          (fill_pop),
+    .count_done   ('0),
+    .head_reached (),
+    .held_reached ()
   );
 
   // mode
@@ -131,7 +144,6 @@ module hilo_slice
 
   // walker
   logic                  overflow;
-  logic [STAMP_W-1:0]    fills_done;
   logic                  search_request;
   logic [BUCKET_W-1:0]   search_bucket;
   logic [52:0]           search_key;
@@ -146,6 +158,8 @@ module hilo_slice
   logic                  walker_head_read;
   logic                  walker_probe_read;
   logic [7:0]            walker_head_word;
+  logic                  walker_probe_head;
+  logic [7:0]            walker_probe_word;
   logic                  walker_node_read;
   logic [NODE_W-1:0]     walker_node;
   logic [63:0]           head_data;
@@ -155,7 +169,8 @@ module hilo_slice
   logic [1:0]            beat_kind;
   logic [15:0]           beat_payload;
   logic                  walker_busy;
-  logic                  walk_end;
+  logic                  defer;
+  logic                  walker_tainted;
 
   hilo_walker u_walker (
     .clk                    (clk),
@@ -164,7 +179,8 @@ module hilo_slice
     .tracking               (tracking),
     .hold                   (hold),
     .overflow               (overflow),
-    .fills_done             (fills_done),
+    .probe_reached          (probe_reached),
+    .probe_held_reached     (probe_held_reached),
     .probe_valid            (probe_head_valid),
     .probe_data             (probe_head),
     .probe_pop              (probe_pop),
@@ -182,6 +198,8 @@ module hilo_slice
     .head_read              (walker_head_read),
     .probe_read             (walker_probe_read),
     .head_word              (walker_head_word),
+    .probe_head             (walker_probe_head),
+    .probe_word             (walker_probe_word),
     .head_data              (head_data),
     .node_read              (walker_node_read),
     .node                   (walker_node),
@@ -191,7 +209,8 @@ module hilo_slice
     .beat_kind              (beat_kind),
     .beat_payload           (beat_payload),
     .busy                   (walker_busy),
-    .walk_end               (walk_end)
+    .defer                  (defer),
+    .tainted                (walker_tainted)
   );
 
   // update pipeline
@@ -243,7 +262,8 @@ module hilo_slice
     .search_previous        (search_previous),
     .search_previous_record (search_previous_record),
     .walker_busy            (walker_busy),
-    .walk_end               (walk_end),
+    .walker_tainted         (walker_tainted),
+    .defer                  (defer),
     .head_read              (update_head_read),
     .head_word              (update_head_word),
     .head_grant             (update_head_grant),
@@ -301,6 +321,8 @@ module hilo_slice
 
   // forwarding buffer
   logic [2:0][10:0] lookup_key;
+  logic [10:0]      probe_key;
+  logic             probe_pick;
   logic [2:0]       lookup_hit;
   logic [2:0][63:0] lookup_data;
   logic [4:0]       drain_valid;
@@ -322,6 +344,8 @@ module hilo_slice
     .lookup_key  (lookup_key),
     .lookup_hit  (lookup_hit),
     .lookup_data (lookup_data),
+    .probe_key   (probe_key),
+    .probe_pick  (probe_pick),
     .drain_valid (drain_valid),
     .drain_word  (drain_word),
     .drain_data  (drain_data),
@@ -397,6 +421,8 @@ module hilo_slice
     .walker_head_read  (walker_head_read),
     .walker_probe_read (walker_probe_read),
     .walker_head_word  (walker_head_word),
+    .walker_probe_head (walker_probe_head),
+    .walker_probe_word (walker_probe_word),
     .walker_node_read  (walker_node_read),
     .walker_node       (walker_node),
     .update_head_read  (update_head_read),
@@ -410,6 +436,8 @@ module hilo_slice
     .drain_data        (drain_data),
     .drain_grant       (drain_grant),
     .lookup_key        (lookup_key),
+    .probe_key         (probe_key),
+    .probe_pick        (probe_pick),
     .lookup_hit        (lookup_hit),
     .lookup_data       (lookup_data),
     .head_data         (head_data),

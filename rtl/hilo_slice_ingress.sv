@@ -2,7 +2,10 @@
 
 module hilo_slice_ingress #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter bit STAMPED = 1'b0,
+  parameter int STAMP_LSB = 0,
+  parameter int STAMP_W = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,7 +17,12 @@ module hilo_slice_ingress #(
 
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
-  input  logic             pop
+  input  logic             pop,
+
+  // stamp state, used only when STAMPED
+  input  logic [STAMP_W-1:0] count_done,
+  output logic             head_reached,
+  output logic             held_reached
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -117,6 +125,58 @@ module hilo_slice_ingress #(
     end else if (pop) begin
       stored_head <= entries[after_pointer];
     end
+  end
+
+  // stamp latch
+  // Every held word latches a reached bit as soon as the completed count
+  // passes its stamp. A word that waits while 128 or more counts go by would
+  // otherwise see the modular difference turn negative and wait for ever. The
+  // boundary word uses the live compare, so an idle reader still takes it in
+  // its first cycle. held_reached leaves out the live compare, for readers
+  // that can wait a cycle.
+  if (STAMPED) begin : g_stamp
+    logic [DEPTH-1:0] entry_reached;
+    logic             stored_reached;
+    logic             input_reached;
+    logic [DEPTH-1:0] entry_now;
+    logic             stored_now;
+
+    function automatic logic reached(input logic [STAMP_W-1:0] stamp, input logic [STAMP_W-1:0] done);
+      logic [STAMP_W-1:0] distance;
+      distance = done - stamp;
+      return !distance[STAMP_W-1];
+    endfunction
+
+    assign input_reached = reached(input_data[STAMP_LSB +: STAMP_W], count_done);
+    assign stored_now = stored_reached || reached(stored_head[STAMP_LSB +: STAMP_W], count_done);
+
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry_reached
+      assign entry_now[k] = entry_reached[k] || reached(entries[k][STAMP_LSB +: STAMP_W], count_done);
+
+      always_ff @(posedge clk) begin
+        if (input_valid && (write_pointer == PTR_W'(k))) begin
+          entry_reached[k] <= input_reached;
+        end else begin
+          entry_reached[k] <= entry_now[k];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take_input) begin
+        stored_reached <= input_reached;
+      end else if (pop) begin
+        stored_reached <= entry_now[after_pointer];
+      end else begin
+        stored_reached <= stored_now;
+      end
+    end
+
+    assign head_reached = empty ? input_reached : stored_reached;
+    assign held_reached = !empty && stored_reached;
+  end else begin : g_no_stamp
+    assign head_reached = 1'b1;
+    assign held_reached = !empty;
   end
 
   // credit return

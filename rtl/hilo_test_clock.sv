@@ -1,8 +1,7 @@
 // Scan phase generator. A two-bit counter on test_clk opens one phase gate per
 // cycle in shift, and all four gates in the cycle of phase 0 in capture. The
 // scan enable is retimed at the frame boundary after phase 3 has fired, and a
-// change keeps every gate closed for the next frame while it settles. A frame
-// marker toggles on each phase-0 edge so that a tester can find phase 0.
+// change keeps every gate closed for the next frame while it settles.
 
 module hilo_test_clock (
   input  logic       test_clk,
@@ -13,8 +12,7 @@ module hilo_test_clock (
   output logic       scan_ph1,
   output logic       scan_ph2,
   output logic       scan_ph3,
-  output logic       scan_enable,
-  output logic       scan_frame
+  output logic       scan_enable
 );
 
   // The counter, the retiming flop and the hold flop are not scanned.
@@ -93,23 +91,5 @@ module hilo_test_clock (
     .test_enable (1'b0),
     .gated_clk   (scan_ph3)
   );
-
-  // frame marker
-  // It changes once a frame, so it fits the phase-0 port budget where the
-  // counter itself would change every test_clk cycle. Not scanned, because
-  // shifting would break the toggle. The output is gated by test_mode as well,
-  // because an asynchronous clear that is low from power-up never fires in
-  // simulation.
-  logic frame_toggle;
-
-  always_ff @(posedge scan_ph0 or negedge test_mode) begin
-    if (!test_mode) begin
-      frame_toggle <= 1'b0;
-    end else begin
-      frame_toggle <= !frame_toggle;
-    end
-  end
-
-  assign scan_frame = frame_toggle & test_mode;
 
 endmodule

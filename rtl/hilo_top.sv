@@ -57,8 +57,7 @@ module hilo_top
     .scan_ph1    (scan_ph1),
     .scan_ph2    (scan_ph2),
     .scan_ph3    (scan_ph3),
-    .scan_enable (scan_enable),
-    .scan_frame  (scan_frame)
+    .scan_enable (scan_enable)
   );
 
   // Chains are stitched after synthesis.
@@ -94,6 +93,22 @@ module hilo_top
       .clk_out        (slice_clk[s])
     );
   end
+
+  // frame marker
+  // Toggles on every phase-0 edge so that a tester can find phase 0. It is
+  // not a scan flop, because shifting would break the toggle, and in
+  // functional mode test_mode holds it clear.
+  logic frame_toggle;
+
+  always_ff @(posedge core_clk) begin
+    if (!test_mode) begin
+      frame_toggle <= 1'b0;
+    end else begin
+      frame_toggle <= !frame_toggle;
+    end
+  end
+
+  assign scan_frame = frame_toggle & test_mode;
 
   // reset synchronisers
   // Each reset is synchronised into both clocks. The ends of the crossings

@@ -2,8 +2,8 @@
 // a time. A fill reads the bucket's head word and, in the next cycle, writes the
 // new node and the head word back into the forwarding buffer. An evict has the
 // walker search its bucket and then unlinks the node it found, through the head
-// word or through its predecessor. The node goes back to the free list once the
-// walk that was running at the unlink has ended.
+// word or through its predecessor. The node goes back to the free list once
+// every walk that had read its head before the unlink has ended.
 
 module hilo_update
   import hilo_pkg::*;
@@ -34,7 +34,8 @@ module hilo_update
   input  logic [NODE_W-1:0]     search_previous,
   input  logic [52:0]           search_previous_record,
   input  logic                  walker_busy,
-  input  logic                  walk_end,
+  input  logic                  walker_tainted,
+  output logic                  defer,
 
   // head reads
   output logic                  head_read,
@@ -95,7 +96,6 @@ module hilo_update
 
   // deferred free
   logic                deferred_valid;
-  logic                deferred_wait;
   logic [NODE_W-1:0]   deferred_node;
 
   logic                release_node;
@@ -121,7 +121,7 @@ module hilo_update
 
   assign fill_data_cycle = (state == STATE_FILL_DATA);
   assign unlink_data_cycle = (state == STATE_UNLINK_DATA);
-  assign release_node = deferred_valid && !deferred_wait && tracking && push_ready && (buffer_free != '0)
+  assign release_node = deferred_valid && !walker_tainted && tracking && push_ready && (buffer_free != '0)
                         && (state == STATE_IDLE);
 
   always_comb begin
@@ -319,25 +319,17 @@ module hilo_update
   assign push_node = release_now ? search_victim : deferred_node;
 
   // deferred free
-  // A walk that was running when the node was unlinked may still reach it, so
-  // the node stays off the free list until that walk ends.
+  // The walker marks every walk that may still reach the node, and the node
+  // stays off the free list until those walks have ended.
+  assign defer = unlink && !release_now;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || restart) begin
       deferred_valid <= 1'b0;
-      deferred_wait <= 1'b0;
-    end else if (restart) begin
-      deferred_valid <= 1'b0;
-      deferred_wait <= 1'b0;
     end else if (unlink) begin
       deferred_valid <= !release_now;
-      deferred_wait <= walker_busy && !walk_end;
-    end else begin
-      if (release_node) begin
-        deferred_valid <= 1'b0;
-      end
-      if (walk_end) begin
-        deferred_wait <= 1'b0;
-      end
+    end else if (release_node) begin
+      deferred_valid <= 1'b0;
     end
   end
 

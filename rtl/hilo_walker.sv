@@ -4,6 +4,8 @@
 // search the walk stops at the node with the evict's entry index and returns it
 // with its predecessor. The compare is registered, so the loop from node read
 // data to the next node address holds only the data and address selects.
+// While a probe walks, the next ready probe is taken and its head read early,
+// and its first node read follows the last node read of the running walk.
 
 module hilo_walker
   import hilo_pkg::*;
@@ -16,7 +18,8 @@ module hilo_walker
   input  logic                  tracking,
   input  logic                  hold,
   input  logic                  overflow,
-  input  logic [STAMP_W-1:0]    fills_done,
+  input  logic                  probe_reached,
+  input  logic                  probe_held_reached,
 
   // probe queue
   input  logic                  probe_valid,
@@ -40,6 +43,8 @@ module hilo_walker
   output logic                  head_read,
   output logic                  probe_read,
   output logic [7:0]            head_word,
+  output logic                  probe_head,
+  output logic [7:0]            probe_word,
   input  logic [63:0]           head_data,
   output logic                  node_read,
   output logic [NODE_W-1:0]     node,
@@ -52,18 +57,19 @@ module hilo_walker
   output logic [15:0]           beat_payload,
 
   output logic                  busy,
-  output logic                  walk_end
+
+  // deferred free
+  input  logic                  defer,
+  output logic                  tainted
 );
 
   // probe word fields
   logic                probe_marker;
-  logic [STAMP_W-1:0]  probe_stamp;
   logic [BUCKET_W-1:0] probe_bucket;
   logic [15:0]         probe_vmid;
   logic [36:0]         probe_key;
 
   assign probe_marker = probe_data[PROBE_W-1];
-  assign probe_stamp = probe_data[PROBE_W-2 -: STAMP_W];
   assign probe_bucket = probe_data[TAG_W+18 +: BUCKET_W];
   assign probe_vmid = probe_data[17:2];
   assign probe_key = {probe_data[17:2], probe_data[1:0], probe_data[TAG_W+17:18]};
@@ -83,6 +89,21 @@ module hilo_walker
   logic [NODE_W-1:0] current;
   logic [NODE_W-1:0] resume;
   logic              search_turn;
+
+  // next probe, head read while the running walk goes on
+  logic              next_valid;
+  logic              next_pending;
+  logic [NODE_W:0]   next_first;
+  logic [15:0]       next_entry;
+  logic              prefetch;
+  logic              next_start;
+  logic              issue_next;
+  logic              slot;
+  logic [1:0][1:0]   lane_slot;
+  logic [1:0][52:0]  key_slot;
+
+  assign lane = lane_slot[slot];
+  assign key = key_slot[slot];
 
   // next pointer
   logic [15:0]       head_entry;
@@ -105,8 +126,12 @@ module hilo_walker
   assign issue_from_data = data_stage && pointer_valid && !stop && advance;
   assign issue_from_resume = active && (stage == STAGE_STALL) && advance;
 
-  assign node_read = issue_from_data || issue_from_resume;
-  assign node = (stage == STAGE_STALL) ? resume : pointer;
+  // The next probe's first node is read in the cycle that the running walk
+  // sees its null pointer, if its head word is already registered.
+  assign issue_next = data_stage && !pointer_valid && !searching && next_valid && !next_pending && advance;
+
+  assign node_read = issue_from_data || issue_from_resume || issue_next;
+  assign node = (stage == STAGE_STALL) ? resume : (pointer_valid ? pointer : next_first[NODE_W-1:0]);
 
   // registered compare
   logic node_stage;
@@ -124,20 +149,14 @@ module hilo_walker
 
   assign search_done = active && searching && ((stage == STAGE_FINISH) || ((stage == STAGE_NODE) && search_found));
   assign finish = search_done || (data_stage && !pointer_valid && !searching);
-  assign walk_end = finish;
   assign busy = active;
 
   // start of a walk or a single beat
-  logic [STAMP_W-1:0] stamp_distance;
-  logic               stamp_reached;
   logic               probe_ready;
   logic               take_probe;
   logic               take_search;
   logic               probe_walk;
-
-  // Stamps are modular, and far fewer than 128 fills are ever outstanding.
-  assign stamp_distance = fills_done - probe_stamp;
-  assign stamp_reached = !stamp_distance[STAMP_W-1];
+  logic               start_read;
 
   always_comb begin
     probe_ready = 1'b0;
@@ -147,7 +166,7 @@ module hilo_walker
         probe_ready = room;
       end else if (tracking) begin
         probe_walk = !overflow;
-        probe_ready = stamp_reached && (!overflow || room);
+        probe_ready = probe_reached && (!overflow || room);
       end else if (!hold) begin
         probe_ready = room;
       end
@@ -156,23 +175,70 @@ module hilo_walker
 
   assign take_search = !active && search_request && (!probe_ready || search_turn);
   assign take_probe = !active && probe_ready && !take_search;
-  assign probe_pop = take_probe;
   assign search_accept = take_search;
+  assign start_read = take_search || (take_probe && probe_walk);
 
-  assign head_read = take_search || (take_probe && probe_walk);
+  // Only a probe that will walk is taken early. Markers and fallbacks wait
+  // for the idle walker, so their beats follow every beat of the walks ahead.
+  // A waiting search gets the walker after at most one more probe. The early
+  // take uses only the latched stamp bit of a stored word, because the live
+  // compare of a word in the boundary register is too late for the head port
+  // and the forwarding lookup that it steers.
+  assign prefetch = active && !searching && !next_valid && !search_turn && tracking && !overflow
+                    && probe_held_reached && !probe_marker;
+
+  assign probe_pop = take_probe || prefetch;
+  assign head_read = start_read || prefetch;
 
   // The head read that a probe would make if no search competed. The update
   // pipeline reads the head only while no search is requested, so this alone
   // decides its grant, without the search arbitration.
-  assign probe_read = !active && probe_ready && probe_walk;
+  assign probe_read = (!active && probe_ready && probe_walk) || prefetch;
 
   assign head_word = take_search ? search_bucket[BUCKET_W-1:2] : probe_bucket[BUCKET_W-1:2];
+  assign probe_head = (take_probe && probe_walk) || prefetch;
+  assign probe_word = probe_bucket[BUCKET_W-1:2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_turn <= 1'b0;
-    end else if (!active && search_request && probe_ready) begin
-      search_turn <= !take_search;
+    end else if (take_search || (!active && !search_request)) begin
+      search_turn <= 1'b0;
+    end else if ((take_probe || prefetch) && search_request) begin
+      search_turn <= 1'b1;
+    end
+  end
+
+  // hand-over to the next probe
+  // A next probe whose head is null has nothing to walk, so it leaves as soon
+  // as its head word returns, and the slot is free for the probe after it.
+  logic next_empty;
+
+  assign next_entry = head_data[lane_slot[!slot]*16 +: 16];
+  assign next_empty = next_pending && !next_entry[HEAD_VALID_BIT];
+  assign next_start = finish && ((next_valid && !next_empty) || prefetch);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+      next_pending <= 1'b0;
+      slot <= 1'b0;
+    end else begin
+      next_pending <= prefetch && !finish;
+      if (finish || next_empty) begin
+        next_valid <= 1'b0;
+      end else if (prefetch) begin
+        next_valid <= 1'b1;
+      end
+      if (next_start) begin
+        slot <= !slot;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_pending) begin
+      next_first <= {next_entry[HEAD_VALID_BIT], next_entry[NODE_W-1:0]};
     end
   end
 
@@ -181,9 +247,19 @@ module hilo_walker
     if (!rst_n) begin
       active <= 1'b0;
       stage <= STAGE_HEAD;
-    end else if (head_read) begin
+    end else if (start_read) begin
       active <= 1'b1;
       stage <= STAGE_HEAD;
+    end else if (next_start) begin
+      if (prefetch) begin
+        stage <= STAGE_HEAD;
+      end else if (next_pending) begin
+        stage <= STAGE_STALL;
+      end else if (issue_next) begin
+        stage <= STAGE_NODE;
+      end else begin
+        stage <= STAGE_STALL;
+      end
     end else if (finish) begin
       active <= 1'b0;
     end else if (data_stage) begin
@@ -199,11 +275,14 @@ module hilo_walker
     end
   end
 
-  // The walk's key loads in every idle cycle, so its gate depends on no start
-  // decision. The load in the cycle that a walk starts is the one kept.
+  // Keys and lanes sit in two slots. The running walk uses one, and the other
+  // takes the next probe, so the hand-over only flips the slot bit, which the
+  // late end of a walk can reach. Each slot loads in every cycle that it could
+  // be taken, so its gate depends on no start decision, and the load in the
+  // cycle of the take is the one kept.
   logic idle_clk;
 
-  hilo_clock_gate u_key_gate (
+  hilo_clock_gate u_kind_gate (
     .clk         (clk),
     .enable      (!active),
     .test_enable (scan_en),
@@ -212,8 +291,28 @@ module hilo_walker
 
   always_ff @(posedge idle_clk) begin
     searching <= take_search;
-    lane <= take_search ? search_bucket[1:0] : probe_bucket[1:0];
-    key <= take_search ? search_key : {16'd0, probe_key};
+  end
+
+  for (genvar k = 0; k < 2; k++) begin : g_slot
+    logic slot_clk;
+
+    hilo_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      ((slot == 1'(k)) ? !active : (active && !next_valid)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    logic [1:0]  slot_lane;
+    logic [52:0] slot_key;
+
+    always_ff @(posedge slot_clk) begin
+      slot_lane <= take_search ? search_bucket[1:0] : probe_bucket[1:0];
+      slot_key <= take_search ? search_key : {16'd0, probe_key};
+    end
+
+    assign lane_slot[k] = slot_lane;
+    assign key_slot[k] = slot_key;
   end
 
   always_ff @(posedge clk) begin
@@ -221,9 +320,48 @@ module hilo_walker
       current <= node;
     end
     if (data_stage && !issue_from_data) begin
-      resume <= pointer;
+      if (pointer_valid) begin
+        resume <= pointer;
+      end else if (next_pending) begin
+        resume <= next_entry[NODE_W-1:0];
+      end else begin
+        resume <= next_first[NODE_W-1:0];
+      end
     end
   end
+
+  // deferred free
+  // A node unlinked while a walk may still reach it taints the running walk
+  // and a next probe already headed. The taint moves with the next probe when
+  // it takes over and leaves with it when it ends or leaves empty, and the
+  // node stays off the free list while any taint remains. A probe whose head
+  // is read in the unlink's cycle reads the new chain and is not tainted.
+  logic running_taint;
+  logic next_taint;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running_taint <= 1'b0;
+    end else if (next_start) begin
+      running_taint <= next_valid && (next_taint || defer);
+    end else if (finish) begin
+      running_taint <= 1'b0;
+    end else if (defer && active) begin
+      running_taint <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_taint <= 1'b0;
+    end else if (finish || next_empty) begin
+      next_taint <= 1'b0;
+    end else if (defer && next_valid) begin
+      next_taint <= 1'b1;
+    end
+  end
+
+  assign tainted = running_taint || next_taint;
 
   // search result
   // Every record that a search reads is shifted into a two-deep history, and
@@ -243,7 +381,7 @@ module hilo_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       search_found <= 1'b0;
-    end else if (head_read) begin
+    end else if (start_read) begin
       search_found <= 1'b0;
     end else if (history_shift && match) begin
       search_found <= 1'b1;

@@ -70,8 +70,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at floorplan and the chains are stitched after global placement"
 
-# scan_frame is held clear in functional mode. Half a test_clk period keeps it constrained.
+# scan_frame is held clear in functional mode. The core outputs' budget keeps it constrained.
 [[timing.port]]
 name = ["scan_frame"]
 modes = ["func"]
-output_ns = [0.0, 0.625]
+output_ns = [0.0, 0.55]

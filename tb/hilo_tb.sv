@@ -76,7 +76,7 @@ module hilo_tb;
   logic         scan_en = 0;
   logic [SCAN_CHAINS-1:0] scan_in = '0;
   logic [SCAN_CHAINS-1:0] scan_out;
-  logic [1:0]   scan_phase;
+  logic         scan_frame;
 
   hilo_top dut (
     .clk            (clk),
@@ -108,7 +108,7 @@ module hilo_tb;
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .scan_phase     (scan_phase)
+    .scan_frame     (scan_frame)
   );
 
   reference_model model = new();
@@ -294,8 +294,8 @@ module hilo_tb;
     lost = !rst_n && edges_in_reset <= 1;
 
     if (watching && outputs_known) begin
-      if (scan_out != '0 || scan_phase != 2'd0)
-        fail($sformatf("cycle %0d: scan_out or scan_phase not low in functional mode", cycle));
+      if (scan_out != '0 || scan_frame != 1'b0)
+        fail($sformatf("cycle %0d: scan_out or scan_frame not low in functional mode", cycle));
       if (rst_n && $isunknown({cmd_ready, fill_ready, inv_valid, apb_pready}))
         fail($sformatf("cycle %0d: unknown control output", cycle));
     end
@@ -1413,6 +1413,37 @@ module hilo_tb;
     sync_and_drain(8000, "after rebuild");
   endtask
 
+  // A memory test takes about this many core cycles.
+  localparam int BIST_CYCLES = 2600;
+
+  // After the APB reset alone a memory test goes on to its end. BIST_BUSY must clear
+  // within the test's length from the write that started it (10% margin), and a test
+  // known to have run must then read as finished and passed. A test that is still
+  // busy at the first read has run, whether or not its write completed.
+  task automatic expect_test_runs_out(real start_ns, bit started, string label);
+    logic [31:0] status;
+    real deadline_ns;
+    real read_ns;
+    deadline_ns = start_ns + 1.1 * BIST_CYCLES * period_ns;
+    read_ns = $realtime;
+    apb_read(REG_STATUS, status);
+    if (status[STATUS_BIST_BUSY])
+      started = 1;
+    while (status[STATUS_BIST_BUSY]) begin
+      read_ns = $realtime;
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_BIST_BUSY] && read_ns > deadline_ns) begin
+        fail($sformatf("crossing %s: BIST_BUSY still set %0.0f ns after the memory test was started", label, read_ns - start_ns));
+        return;
+      end
+    end
+    if (started) begin
+      $display("crossing %s: BIST_BUSY read clear %0.0f cycles after the memory test was started", label, (read_ns - start_ns) / period_ns);
+      read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_BUSY | 32'h1 << STATUS_BIST_DONE | 32'h1 << STATUS_BIST_FAIL);
+      read_expect(REG_BIST_RESULT, 32'h0000_ff00, 32'hffff);
+    end
+  endtask
+
   // A reset of either domain in each cycle of a register transfer between the clocks.
   task automatic run_crossing();
     real start_ns;
@@ -1455,6 +1486,8 @@ module hilo_tb;
           if (which == 0 && completed && done_ns > fall_ns + 20.0 && !slverr)
             fail($sformatf("crossing: access %0d completed without pslverr after the core reset began", access));
           wait_cycles(60);
+          if (which == 1 && access == 2)
+            expect_test_runs_out(start_ns, completed && !slverr, $sformatf("step %0d", step));
 
           // nothing replayed: ENABLE clear and no memory test running
           read_expect(REG_CTRL, 0, 32'h1);
@@ -1470,7 +1503,15 @@ module hilo_tb;
       end
     end
 
-    // a finished memory test must not start again when the APB side alone is reset
+    // the APB reset alone halfway through a memory test
+    start_ns = $realtime;
+    apb_write(REG_BIST_CTRL, 32'h1);
+    wait_cycles(BIST_CYCLES / 2);
+    pulse_resets(1);
+    expect_test_runs_out(start_ns, 1, "halfway");
+
+    // a finished memory test must not start again when the APB side alone is reset,
+    // and its result stays readable
     apb_write(REG_BIST_CTRL, 32'h1);
     for (int poll = 0; poll < 400; poll++) begin
       apb_read(REG_STATUS, status);
@@ -1479,7 +1520,8 @@ module hilo_tb;
     end
     pulse_resets(1);
     for (int poll = 0; poll < 6; poll++)
-      read_expect(REG_STATUS, 0, 32'h1 << STATUS_BIST_BUSY);
+      read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1 << STATUS_BIST_BUSY | 32'h1 << STATUS_BIST_DONE | 32'h1 << STATUS_BIST_FAIL);
+    read_expect(REG_BIST_RESULT, 32'h0000_ff00, 32'hffff);
     pulse_resets(0);
     wait_cycles(80);
     for (int poll = 0; poll < 6; poll++)
@@ -1497,37 +1539,72 @@ module hilo_tb;
     sync_and_drain(4000, "after crossing");
   endtask
 
-  // Scan phase counter and the functional-mode hold of the scan ports.
+  // Steps over the test_clk edges after test_mode rises, numbered from 1, and checks
+  // that scan_frame toggles at exactly the phase-0 edges. scan_en is changed halfway
+  // through a frame, at the edges given (0 for none), so the frame after the next
+  // phase 3 stays closed and its phase-0 toggle is missing.
+  task automatic scan_frame_edges(int edges, int capture_at, int shift_at, string label);
+    logic previous;
+    int closed_edge[$];
+    previous = scan_frame;
+    if (previous !== 1'b0)
+      fail($sformatf("scan %s: scan_frame %b as test_mode rises", label, previous));
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      bit expected;
+      if (edge_number == capture_at || edge_number == shift_at) begin
+        scan_en = edge_number == shift_at;
+        closed_edge.push_back(4 * ((edge_number + 3) / 4) + 1);
+      end
+      scan_in = {$urandom, $urandom};
+      @(negedge test_clk);
+      expected = edge_number % 4 == 1;
+      foreach (closed_edge[k])
+        if (closed_edge[k] == edge_number)
+          expected = 0;
+      if ((scan_frame !== previous) && !expected)
+        fail($sformatf("scan %s: scan_frame toggled at test_clk edge %0d with scan_en %b", label, edge_number, scan_en));
+      if ((scan_frame === previous) && expected)
+        fail($sformatf("scan %s: scan_frame did not toggle at test_clk edge %0d with scan_en %b", label, edge_number, scan_en));
+      previous = scan_frame;
+    end
+  endtask
+
+  // Scan frame output and the functional-mode hold of the scan ports.
   task automatic run_scan();
     monitor_off = 1;
     test_clock_on = 1;
     for (int edge_count = 0; edge_count < 24; edge_count++) begin
       @(negedge test_clk);
-      if (scan_phase != 0 || scan_out != '0)
-        fail("scan: scan_phase or scan_out not low with test_mode low");
+      if (scan_frame != 0 || scan_out != '0)
+        fail("scan: scan_frame or scan_out not low with test_mode low");
       scan_en = $urandom_range(1);
       scan_in = {$urandom, $urandom};
     end
 
-    // phase 0 fires at the first edge after test_mode rises
-    @(negedge test_clk);
+    // shift, then capture from edge 13 and shift again from edge 29
     scan_en = 1;
+    @(negedge test_clk);
     test_mode = 1;
-    for (int edge_count = 0; edge_count < 16; edge_count++) begin
-      #0.3;
-      if (scan_phase != 2'(edge_count % 4))
-        fail($sformatf("scan: scan_phase %0d before test_clk edge %0d", scan_phase, edge_count));
-      scan_in = {$urandom, $urandom};
+    scan_frame_edges(38, 11, 27, "entry");
+
+    // leave test mode inside a frame, so phase 0 must come first again
+    test_mode = 0;
+    repeat (3) begin
       @(negedge test_clk);
+      if (scan_frame != 0 || scan_out != '0)
+        fail("scan: scan_frame or scan_out not low after test_mode fell");
     end
+    test_mode = 1;
+    scan_frame_edges(12, 0, 0, "second entry");
+
     test_mode = 0;
     rst_n = 0;
     apb_presetn = 0;
     monitor_off = 0;
     repeat (2)
       @(negedge test_clk);
-    if (scan_phase != 0 || scan_out != '0)
-      fail("scan: scan_phase or scan_out not cleared after test_mode fell");
+    if (scan_frame != 0 || scan_out != '0)
+      fail("scan: scan_frame or scan_out not cleared after test_mode fell");
 
     // functional traffic with test_clk and scan_en still moving
     power_on();
@@ -1639,7 +1716,8 @@ module hilo_tb;
 
     case (test_name)
       "workload": watchdog_ns = 60000;
-      "ordering", "overflow", "resets", "crossing": watchdog_ns = 80000;
+      "ordering", "overflow", "resets": watchdog_ns = 80000;
+      "crossing": watchdog_ns = 160000;
       default: watchdog_ns = 40000;
     endcase
 
@@ -1675,8 +1753,8 @@ module hilo_tb;
   end
 
   task automatic finish_run();
-    $display("checked %0d commands, %0d syncs, %0d entry names, %0d VMID beats, %0d required entries",
-             model.commands, model.syncs_done, model.entry_names, model.vmid_beats, model.must_checked);
+    $display("checked %0d commands, %0d syncs, %0d entry names, %0d VMID beats, %0d required entries (%0d evicted before the sync instead)",
+             model.commands, model.syncs_done, model.entry_names, model.vmid_beats, model.must_checked, model.must_evicted);
     if (model.errors > 0)
       $display("BENCH FAIL %0d errors", model.errors);
     else

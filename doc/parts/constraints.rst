@@ -133,15 +133,15 @@ These are the specification's budgets. Every input is driven by ``BUFx4_ASAP7_75
      - 4,500
    * - ``scan_frame``
      - func
-     - ``test_clk``
+     - ``clk``
      -
-     - 625
-   * - ``scan_in[6s+c]``, ``scan_out[6s+c]`` (slice s, chain c)
+     - 550
+   * - ``scan_in[8s+c]``, ``scan_out[8s+c]`` (slice s, chain c)
      - shift, capture
      - ``scan_ph`` s/2
      - 2,500
      - 2,500
-   * - ``scan_in[48+c]``, ``scan_out[48+c]`` (top chains) and every other data port, the resets included
+   * - ``scan_in[64+c]``, ``scan_out[64+c]`` (top chains) and every other data port, the resets included
      - shift, capture
      - ``scan_ph0``
      - 2,500
@@ -152,7 +152,7 @@ These are the specification's budgets. Every input is driven by ``BUFx4_ASAP7_75
      -
      - 2,500
 
-In ``func`` the frame marker is held clear, so ``scan_frame`` does not move. Its 625 ps budget (half a ``test_clk`` period) only keeps the port constrained. In ``shift`` and ``capture`` the resets bypass their synchronisers, and the tester drives them against phase 0 like any other port, so they get the scan budget there.
+In ``func`` the frame marker is held clear, so ``scan_frame`` does not move. The 550 ps budget of the core outputs only keeps the port constrained. In ``shift`` and ``capture`` the resets bypass their synchronisers, and the tester drives them against phase 0 like any other port, so they get the scan budget there.
 
 Port budgets of the slice
 -------------------------
@@ -308,6 +308,6 @@ Timing views of the slice must be written from a session without the driving cel
 Known gaps
 ----------
 
-The chain map (slice s on ``scan_in[6s+c]`` and ``scan_out[6s+c]``, top chains on bits 48 to 55) is assumed by the shift and capture files and must be the one that the stitching script uses.
+The chain map (slice s on ``scan_in[8s+c]`` and ``scan_out[8s+c]``, top chains on bits 64 to 73) is assumed by the shift and capture files and must be the one that the stitching script uses.
 
 On the synthesised netlist, before scan flops are swapped in, functional paths from the top's phase 0 registers into slices on later phases are timed in ``shift`` with as little as 1.25 ns. They do not matter in shift, where SE is high. The scan flops have unconditional setup and hold arcs on D beside the ones conditioned on SE, so if these paths fail after layout, we must first check which arcs the case analysis on SE leaves enabled.

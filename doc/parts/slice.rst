@@ -17,10 +17,10 @@ Units
      - job
    * - ``hilo_slice_ingress``
      - ``u_probe_ingress``, ``u_fill_ingress``
-     - boundary register, queue with bypass, credit return
+     - boundary register, queue with bypass, credit return, stamp reached bits
    * - ``hilo_walker``
      - ``u_walker``
-     - probe walks, evict searches, fallback and sync beats
+     - probe walks with the next probe's head read early, evict searches, fallback and sync beats, walk marks for deferred freeing
    * - ``hilo_update``
      - ``u_update``
      - fills, unlinks, deferred freeing, overflow and error counts
@@ -103,7 +103,7 @@ Both ``out_entry`` and ``out_vmid`` are driven from one 16-bit output register. 
 Queues and credits
 ------------------
 
-Each input queue has a boundary register and a FIFO (8 entries for probes, 8 for fills). When the FIFO is empty its reader sees the boundary register directly, so a word can be used in the cycle after it crosses the port. The oldest stored word is kept in a register of its own, and a registered empty flag chooses between it and the boundary register. The queue head, which fans out to every start decision of the walker and the update pipeline, is therefore one 2:1 select behind flops. A valid boundary word is always written at the write pointer, and the pointer advances only if the word was not taken through the bypass. The top's credit counters start at zero, so after reset each queue sends eight credit pulses, one a cycle. After that a pulse follows every word that the slice takes, one cycle later.
+Each input queue has a boundary register and a FIFO (8 entries for probes, 8 for fills). When the FIFO is empty its reader sees the boundary register directly, so a word can be used in the cycle after it crosses the port. The oldest stored word is kept in a register of its own, and a registered empty flag chooses between it and the boundary register. The queue head, which fans out to every start decision of the walker and the update pipeline, is therefore one 2:1 select behind flops. In the probe queue each stored word, and the oldest-word register, also carries a reached bit for its stamp (see Stamps). A valid boundary word is always written at the write pointer, and the pointer advances only if the word was not taken through the bypass. The top's credit counters start at zero, so after reset each queue sends eight credit pulses, one a cycle. After that a pulse follows every word that the slice takes, one cycle later.
 
 The output queue holds 8 beats behind the output register. The output register loads a beat only while the slice holds a merge credit. The credit count starts at 8 after reset, falls with each beat sent and rises with each ``out_credit`` pulse. An empty queue passes the beat stage straight into the output register.
 
@@ -139,11 +139,9 @@ A probe is taken from its queue when the walker is idle and one of these holds:
 
 * it is a marker, and the output queue has room,
 * tracking is off and the slice is not initialising, and the output queue has room,
-* the slice tracks, and the count of completed fills has reached the probe's stamp.
+* the slice tracks, and the probe's stamp is reached.
 
-A marker becomes one sync beat. Note that the walker only ever holds one probe, and its beats reach the beat stage before the next item, so a marker leaves after every beat of every earlier probe of this slice. With tracking off, or with the overflow flag set when the probe is taken, the probe becomes one VMID beat for its VMID. Otherwise the walk starts.
-
-The stamp is the count, modulo 256, of fill words (evict bit clear) that the top sent to this slice before the probe. The slice counts every fill word that it completes: its head write entered the forwarding buffer, it was dropped for lack of a free node, it had size 3, or it arrived while tracking was off. A probe may start when ``completed - stamp``, taken as a signed 8-bit number, is zero or more. This is safe while fewer than 128 fills wait ahead of any probe. The comparison sits on the boundary register path, because an idle slice must start a probe in the cycle after it arrives.
+A marker becomes one sync beat. With tracking off, or with the overflow flag set when the probe is taken, the probe becomes one VMID beat for its VMID. Otherwise the walk starts. While a probe walks, the walker may also take the next probe early (see below). Markers and VMID beats are only made by an idle walker, after the last beat of every walk ahead of them has reached the beat stage, so a marker still leaves after every beat of every earlier probe of this slice.
 
 The walk of an uncontended probe whose first node matches, with cycle numbers as in the plan's first-invalidation path:
 
@@ -166,14 +164,60 @@ The walk of an uncontended probe whose first node matches, with cycle numbers as
 
 The unit bench measures exactly 4 cycles from the boundary register to the output register.
 
+Stamps
+------
+
+The stamp is the count, modulo 256, of fill words (evict bit clear) that the top sent to this slice before the probe. The top takes it when it sends the probe to the slice. The slice counts every fill word that it completes: its head write entered the forwarding buffer, it was dropped for lack of a free node, it had size 3, or it arrived while tracking was off. The stamp is reached when ``completed - stamp``, taken as a signed 8-bit number, is zero or more.
+
+That compare alone is not enough, because a probe can wait in the queue for a long time. A probe held behind long walks (a 300-node chain takes 300 cycles) can see 128 or more fills complete, and the difference then turns negative and the probe would wait for fills that never come. So every probe held in the slice latches a reached bit: the boundary register's word is compared live, each queue entry and the oldest-word register take that result when they load the word, and each then sets its bit as soon as its own compare passes. Once set, the bit stays until the word leaves. The start decision uses the latched bit of the oldest stored word, or the live compare when the queue is empty, so an idle slice still starts a probe in the cycle after it arrives. A stored probe whose stamp is reached while it waits starts one cycle later than with a live compare, which costs nothing since it was waiting for a fill.
+
+The latch moves the limit to the probe's arrival. At the boundary register the difference must still be in range, so fewer than 128 fills may complete between the top's send and the probe's arrival in the boundary register, and fewer than 128 fills sent ahead of a probe may still be incomplete when it arrives. With the 8-entry fill queue and the top's short path to the slice, both counts stay far below that. After arrival the wait may be as long as it needs to be.
+
+The unit bench holds a probe behind four walks of a 300-node chain while 400 fills complete, and the probe must then start. A variant of the bench that feeds the walker the live compare of the queue head (``make PLANT=no_stamp_latch``) hangs there.
+
+Back-to-back walks
+------------------
+
+Without overlap, each walk costs two idle bank cycles between the last node read of one probe and the first of the next (head read, head data). So while a probe walks, the walker takes the next probe from the queue early, when it is stored (not in the boundary register), its latched stamp bit is set, it is not a marker, tracking is on, the overflow flag is clear and no search has its turn. Its head is read in that cycle, at top priority on ``u_head``, and in the next cycle its head pointer is registered. A probe still in the boundary register waits one cycle for its latched bit, because the live compare would sit in front of the head port and the forwarding lookup that the early read steers. In the cycle that the running walk sees a null next pointer, the next probe's first node is read instead, so the banks see no idle cycle between the two walks.
+
+The walker keeps the keys and lanes of two probes in two slots, and the hand-over only flips the slot bit. The next probe is handed over at the end of the running walk in one of these ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - next probe at the end
+     - what happens
+   * - head pointer registered, non-null, room
+     - first node read in the same cycle
+   * - head pointer registered, non-null, no room
+     - stall, resumes from the head pointer
+   * - head word returning in this cycle, non-null
+     - stall, resumes from the head pointer in the next cycle
+   * - head read in this cycle
+     - the probe continues as a normal start
+
+A next probe whose head word comes back null has nothing to walk and gives no beat, so it leaves in that cycle and the slot takes the probe after it. That matters because each TLBI also sends short probes for the other page sizes, which can find an empty bucket. Only one probe waits ahead, and a search request blocks the early take once a probe has been taken while the search waited, so a search gets the walker after at most one more probe. The unit bench walks 64 probes of distinct keys on eight 48-node chains with one marker at the end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - one walk at a time
+     - overlapped
+   * - nodes walked per 100 cycles, 48-node chains
+     - 96.0
+     - 100.0
+
 Walker loop
 -----------
 
 From cycle 5 on, the walker reads one node a cycle. The data returning in a cycle selects the next node address in the same cycle:
 
-``rd_out`` of the four banks, bank select, forwarded-data select, next pointer, walker/update address select, macro address pins.
+``rd_out`` of the four banks, bank select, forwarded-data select, next pointer, choice between next pointer and the next probe's head pointer, walker/update address select, macro address pins.
 
-Every select on this path comes from a register. The bank select uses the bank of last cycle's read, the forwarded-data select is the one-hot slot hit that the buffer compared with the read address in the read's own cycle and registered, and the choice between head data, node data and a resumed pointer is set by the walker's stage register. The node address also feeds the forwarding buffer's slot compare for the read it starts, which ends in a register. The walker's own compare of size, VMID and tag is registered with the node address and never gates the next read. Because of that a search reads one node past its victim, and the walker ignores that data.
+Every select on this path comes from a register, except the next-valid bit of the returning record, which chooses the next probe's registered head pointer when the chain ends. The bank select uses the bank of last cycle's read, the forwarded-data select is the one-hot slot hit that the buffer compared with the read address in the read's own cycle and registered, and the choice between head data, node data and a resumed pointer is set by the walker's stage register. The node address also feeds the forwarding buffer's slot compare for the read it starts, which ends in a register. The walker's own compare of size, VMID and tag is registered with the node address and never gates the next read. Because of that a search reads one node past its victim, and the walker ignores that data.
 
 A probe issues a node read only while the output queue holds at most 5 beats. A read issued now can still be followed by three beats (the one in the beat stage, the one whose data returns now, and its own), so an 8-beat queue never overflows. When the rule stops a read, the walker keeps the next pointer in a register and resumes from it once there is room. A search produces no beats and never waits.
 
@@ -241,9 +285,11 @@ The bench measures 5.0 cycles a pair in this case, and 6.0 when the map is full 
 Deferred freeing
 ----------------
 
-An unlinked node must not be reused while a walk may still reach it. When the unlink is written and no walk is running (or the search that found it ends in that cycle), the node is freed at once. A walk that starts in the unlink's own cycle reads the new chain, so it does not count. The choice steers the node write, so it uses only registered walker state, and a probe walk that ends in the unlink's cycle still counts as running. Otherwise the node waits in a single holding register until the walk that was running ends, and is then freed. A new evict does not start while a node waits, and a fill that finds the free list empty waits rather than being dropped.
+An unlinked node must not be reused while a walk may still reach it. That includes the running walk and a next probe whose head was read before the unlink, since its registered head pointer can name the node. When the unlink is written and no walk is running (or the search that found it ends in that cycle), the node is freed at once. A walk whose head is read in the unlink's own cycle reads the new chain, so it does not count. The choice steers the node write, so it uses only registered walker state, and a probe walk that ends in the unlink's cycle still counts as running. Otherwise the node waits in a single holding register, and the walker marks the walks it waits for: the running walk unless it ends in that cycle, and a next probe already headed. The mark moves with the next probe when it takes over and leaves with it when it ends or leaves with a null head. The node is freed once no mark is left. A count of walks would not do, because a null-head probe taken after the unlink can leave before the running walk ends. A new evict does not start while a node waits, and a fill that finds the free list empty waits rather than being dropped.
 
-In the usual timing no walk can be running at the unlink, because the unlink follows the end of its search within a cycle. A walk can overlap when the unlink waits for space in the forwarding buffer and a probe starts meanwhile. The unit bench forces that case and shows the reused node would otherwise send the probe into another bucket's chain.
+In the usual timing no walk can be running at the unlink, because the unlink follows the end of its search within a cycle, and a search never overlaps a probe. A walk can overlap when the unlink waits for space in the forwarding buffer and probes start meanwhile. The unit bench forces both cases. In the first the probe has read the predecessor. In the second the victim is first in its chain, the next probe's head was read before the unlink, and the probe stalls on the victim after the walk ahead ends. In both the reused node would otherwise send the probe into another bucket's chain, and a variant that marks only the running walk (``make PLANT=no_next_taint``) names entries of that bucket.
+
+The order of fills and evicts is not affected. Fills and evicts still go one at a time through the update pipeline, and a fill behind an evict (the bucket hold) waits for the unlink as before. An early head read only takes the head port from a fill's head read for one cycle. A probe taken early is ordered against fills by its stamp like any other, and against evicts as described under the order between probes and evicts.
 
 Forwarding buffer
 -----------------
@@ -256,9 +302,9 @@ The buffer has ``FWD_DEPTH`` slots (8, and any value from 4 to 12 works). Each s
 * A read compares its address with every slot, and with the write entering from staging, in its own cycle, and registers the one-hot result. In the next cycle that result selects the slot data in parallel with the macro access. A write made in the read's own cycle is still in staging then, is compared there, and takes precedence. A slot that matches can not have drained in the read's cycle, because the read held the port.
 * The free count given to the update pipeline is the number of empty slots less the staged writes.
 
-Three lookups run every cycle: the head word, the walker's node and the free list's node read in that cycle.
+Three lookups run every cycle: the head word, the walker's node and the free list's node read in that cycle. The head word is looked up with two keys, the probe's bucket word and the update pipeline's head word, and whether a probe read the head picks one of the two results in front of the hit register. That keeps the start decision of a probe, which waits on the stamp compare, out of the address compare. A search reads the bucket of the fill word at the head of the fill queue, which is the update pipeline's head word in every state where a search can start, so it needs no key of its own. The unit bench checks that in every cycle.
 
-Staging makes each write hold its slot one cycle longer. The unit bench measures the same fill and pair rates at every depth from 4 to 12, but at a depth of 4 the buffer is full in 305 cycles of its run, against 7 at a depth of 8.
+Staging makes each write hold its slot one cycle longer. The unit bench measures the same fill and pair rates at every depth from 4 to 12, but at a depth of 4 the buffer is full in 284 cycles of its run, against none at depths 8 and 12 (cycles in which the bench forces the free count to zero are left out).
 
 Memory schedule
 ---------------
@@ -270,7 +316,7 @@ Memory schedule
    * - macro
      - priority in each cycle
    * - ``u_head``
-     - initialiser or memory test, walker head read, update head read, buffer drain
+     - initialiser or memory test, walker head read (start or early), update head read, buffer drain
    * - ``u_node0`` to ``u_node3``
      - initialiser or memory test, walker read, free-list read ahead, buffer drain
 
@@ -300,9 +346,12 @@ Wide registers that load on an enable sit behind a clock gate (``hilo_clock_gate
    * - output queue entries
      - 8
      - beat valid and write pointer at the entry
-   * - walker key, lane and walk kind
+   * - walker walk kind
      - 1
      - walker idle
+   * - walker key and lane, two slots
+     - 2
+     - the running slot while the walker is idle, the other while a probe walks and no next probe is held
    * - walker search history
      - 1
      - search reads a node and has not matched yet
@@ -402,7 +451,7 @@ The slice orders a probe only against earlier fills. Evicts are not stamped, so 
 Verification
 ------------
 
-The unit bench in ``tests/unit/slice`` drives the slice ports with a Verilator model of the macro whose read data is unknown in every cycle that does not follow a read. It checks every probe against a reference map, between the sync beats that follow each probe. It runs at ``FWD_DEPTH`` 4, 8 and 12 from a patched copy of the package, and covers the cases in the table.
+The unit bench in ``tests/unit/slice`` drives the slice ports with a Verilator model of the macro whose read data is unknown in every cycle that does not follow a read. It checks every probe against a reference map, between the sync beats that follow each probe or each group of probes with distinct keys. It runs at ``FWD_DEPTH`` 4, 8 and 12 from a patched copy of the package, and covers the cases in the table. ``make PLANT=name`` builds it with a planted fault: ``no_stamp_latch`` and ``no_next_taint`` must fail the cases named above, and ``search_word`` must fail the head word check.
 
 .. list-table::
    :header-rows: 1
@@ -424,10 +473,16 @@ The unit bench in ``tests/unit/slice`` drives the slice ports with a Verilator m
      - results in arrival order
    * - unlink under a stalled walk
      - freed node not reused until the walk ends
+   * - head unlink after the next probe's head read, that probe stalled
+     - freed node not reused until the next probe's walk ends
    * - probe ahead of 60 fills
      - probe waits for its stamp
+   * - probe behind four 300-node walks while 400 fills complete
+     - probe starts
    * - 40-node chain with merge credits withheld
      - walker stalls and resumes, no beat lost
+   * - 64 probes back to back on eight 48-node chains
+     - every node walked, nodes per cycle
    * - enable toggled
      - fallback while off, empty map and cleared counts after the initialiser
    * - 1,024 fills
@@ -436,13 +491,13 @@ The unit bench in ``tests/unit/slice`` drives the slice ports with a Verilator m
      - VMID beats, recovery by missing evicts, one protocol error
    * - every entry evicted
      - all 1,024 nodes back on the free list
-   * - random fills, evicts and probes on eight buckets
-     - reference map at every probe
-   * - long walks against fills and evicts
-     - reference map at every probe
+   * - random fills, evicts, probes and groups of probes on eight buckets
+     - reference map at every marker
+   * - long walks, in groups of probes, against fills and evicts
+     - reference map at every marker
    * - fill and evict pairs
      - rate, map intact
    * - memory test, with and without a corrupted word, then enable
      - ``bist_done``, ``bist_fail``, zero words, start refused while tracking
    * - every cycle of every case
-     - no update head read while a search is requested
+     - no update head read while a search is requested, search head word equal to the update's

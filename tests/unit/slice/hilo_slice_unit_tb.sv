@@ -160,6 +160,7 @@ module hilo_slice_unit_tb;
   class expectation;
     expect_kind_t kind;
     key_t         key;
+    key_t         others [$];
     int           required [$];
   endclass
 
@@ -184,6 +185,28 @@ module hilo_slice_unit_tb;
 
   function automatic void probe(input int bucket, input int tag, input int vmid, input int size);
     probe_expect(make_key(bucket, tag, vmid, size), EXPECT_WALK);
+  endfunction
+
+  // Several probes of distinct keys with one marker, so the walker may take
+  // each probe while the one ahead still walks.
+  function automatic void probe_group(input key_t keys [$]);
+    expectation item;
+    item = new();
+    item.kind = EXPECT_WALK;
+    item.key = keys[0];
+    foreach (keys[k]) begin
+      if (k != 0) begin
+        item.others.push_back(keys[k]);
+      end
+      foreach (live[entry]) begin
+        if (key_of[entry] == keys[k]) begin
+          item.required.push_back(entry);
+        end
+      end
+      probe_queue.push_back({1'b0, 8'(fills_sent), keys[k]});
+    end
+    expectations.push_back(item);
+    probe_queue.push_back({1'b1, 55'd0});
   endfunction
 
   // beat checker
@@ -222,7 +245,7 @@ module hilo_slice_unit_tb;
         fail($sformatf("entry %0d named twice", collected[i]));
       end
       seen[collected[i]] = 1;
-      if (!key_of.exists(collected[i]) || (key_of[collected[i]] != item.key)) begin
+      if (!key_of.exists(collected[i]) || ((key_of[collected[i]] != item.key) && !(key_of[collected[i]] inside {item.others}))) begin
         fail($sformatf("entry %0d does not belong to the probe", collected[i]));
       end
     end
@@ -280,6 +303,15 @@ module hilo_slice_unit_tb;
     end
   endtask
 
+  // Clear the map through a fall and rise of the enable.
+  task automatic reinitialise();
+    drain();
+    track_enable <= 1'b0;
+    step(4);
+    live.delete();
+    enable_tracking();
+  endtask
+
   task automatic reset_slice();
     rst_n <= 1'b0;
     track_enable <= 1'b0;
@@ -326,13 +358,49 @@ module hilo_slice_unit_tb;
     return count;
   endfunction
 
+  // nodes of a bucket's chain in walk order, read from the macro models once
+  // the slice is quiet
+  function automatic void chain_nodes(input int bucket, ref int nodes [$]);
+    logic [63:0] word;
+    logic [63:0] record;
+    logic [15:0] head;
+    int node;
+    nodes.delete();
+    word = dut.u_head.u_macro.memory[bucket / 4];
+    head = word[(bucket % 4) * 16 +: 16];
+    if (!head[HEAD_VALID_BIT]) begin
+      return;
+    end
+    node = int'(head[NODE_W-1:0]);
+    while (nodes.size() <= 1024) begin
+      nodes.push_back(node);
+      case (node / 256)
+        0: record = dut.u_node0.u_macro.memory[node % 256];
+        1: record = dut.u_node1.u_macro.memory[node % 256];
+        2: record = dut.u_node2.u_macro.memory[node % 256];
+        default: record = dut.u_node3.u_macro.memory[node % 256];
+      endcase
+      if (!record[REC_NEXT_VALID_BIT]) begin
+        break;
+      end
+      node = int'(record[REC_NEXT_LSB +: NODE_W]);
+    end
+  endfunction
+
   // coverage of the forwarding buffer and the walker stalls
   int head_hits = 0;
   int walker_hits = 0;
   int refill_hits = 0;
   int buffer_full_cycles = 0;
+  bit free_forced = 1'b0;
   int walker_stalls = 0;
   int deferred_frees = 0;
+  int early_heads = 0;
+  int early_nodes = 0;
+  int deferred_two = 0;
+  int walk_reads = 0;
+  longint first_read = -1;
+  longint last_read = -1;
 
   always @(posedge clk) begin
     if (rst_n) begin
@@ -345,7 +413,7 @@ module hilo_slice_unit_tb;
       if (dut.u_free_list.arrive) begin
         refill_hits += int'(dut.u_fwd_buffer.lookup_hit[2]);
       end
-      if (dut.buffer_free == 0) begin
+      if ((dut.buffer_free == 0) && !free_forced) begin
         buffer_full_cycles++;
       end
       if (dut.u_walker.active && (dut.u_walker.stage == 2)) begin
@@ -354,9 +422,25 @@ module hilo_slice_unit_tb;
       if (dut.u_update.unlink && dut.u_update.walk_running) begin
         deferred_frees++;
       end
+      if (dut.u_update.unlink && dut.u_walker.next_valid) begin
+        deferred_two++;
+      end
+      early_heads += int'(dut.u_walker.prefetch);
+      early_nodes += int'(dut.u_walker.issue_next);
+      if (dut.u_walker.node_read && !dut.u_walker.searching) begin
+        walk_reads++;
+        if (first_read < 0) begin
+          first_read = cycle;
+        end
+        last_read = cycle;
+      end
       // The head port grant leaves the search arbitration out.
       if (dut.update_head_read && dut.search_request) begin
         fail("update head read while a search is requested");
+      end
+      // A search's head read is looked up with the update's head word.
+      if (dut.search_accept && (dut.update_head_word != dut.walker_head_word)) begin
+        fail("search head word differs from the update's head word");
       end
     end
   end
@@ -369,6 +453,33 @@ module hilo_slice_unit_tb;
   int     chain [$];
   int     victim;
   int     predecessor;
+  key_t   keys [$];
+  int     nodes [$];
+
+`ifdef PLANT_NO_NEXT_TAINT
+  // Planted fault: deferred freeing waits for the running walk only.
+  initial begin
+    force dut.u_walker.next_taint = 1'b0;
+  end
+`endif
+
+`ifdef PLANT_SEARCH_WORD
+  // Planted fault: the update's head word lags the fill queue head.
+  always @(negedge clk) begin
+    force dut.update_head_word = dut.u_update.bucket[BUCKET_W-1:2];
+  end
+`endif
+
+`ifdef PLANT_NO_STAMP_LATCH
+  // Planted fault: the start decision sees only the live compare of the
+  // queue head, as before the stamp latch.
+  logic [STAMP_W-1:0] plant_distance;
+
+  always @(negedge clk) begin
+    plant_distance = dut.fills_done - dut.probe_head[PROBE_W-2 -: STAMP_W];
+    force dut.probe_reached = !plant_distance[STAMP_W-1];
+  end
+`endif
 
   initial begin
     reset_slice();
@@ -471,6 +582,7 @@ module hilo_slice_unit_tb;
     // Hold the unlink back as if the buffer were full, so that the probe
     // starts while the old chain is still in place.
     force dut.buffer_free = '0;
+    free_forced = 1'b1;
     @(posedge clk);
     victim = int'(dut.u_walker.search_victim);
     predecessor = int'(dut.u_walker.search_previous);
@@ -481,8 +593,72 @@ module hilo_slice_unit_tb;
     force dut.room = 1'b0;
     step(2);
     release dut.buffer_free;
+    free_forced = 1'b0;
     for (int i = 0; i < 6; i++) begin
       void'(fill(421, 31, 2, 0));
+    end
+    step(60);
+    release dut.room;
+    drain();
+    end_test();
+
+    begin_test("node unlinked after the next probe's head read is not reused");
+    chain.delete();
+    for (int i = 0; i < 4; i++) begin
+      chain.push_back(fill(430, 31, 2, 0));
+    end
+    for (int i = 0; i < 30; i++) begin
+      void'(fill(440, 900 + i, 5, 0));
+    end
+    drain();
+    if (int'(dut.buffer_free) != FWD_DEPTH) begin
+      fail("forwarding buffer not drained");
+    end
+    chain_nodes(440, nodes);
+    predecessor = nodes[nodes.size() - 2];
+    // The victim is first in its chain, so the next probe holds a pointer to
+    // it from its head read, whatever the unlink writes later.
+    evict(chain[3]);
+    while (!(dut.u_walker.active && dut.u_walker.searching)) begin
+      step(1);
+    end
+    keys.delete();
+    keys.push_back(make_key(440, 1, 5, 0));
+    keys.push_back(make_key(430, 31, 2, 0));
+    probe_group(keys);
+    while (!dut.u_walker.search_done) begin
+      step(1);
+    end
+    force dut.buffer_free = '0;
+    free_forced = 1'b1;
+    @(posedge clk);
+    victim = int'(dut.u_walker.search_victim);
+    while (!(dut.u_walker.node_read && (int'(dut.u_walker.node) == predecessor) && !dut.u_walker.searching)) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    force dut.room = 1'b0;
+    if (!dut.u_walker.next_valid) begin
+      fail("next probe not headed while the walk ahead stalls");
+    end
+    release dut.buffer_free;
+    free_forced = 1'b0;
+    while (!dut.u_update.deferred_valid) begin
+      @(posedge clk);
+    end
+    step(4);
+    // One cycle of room: the walk ahead reads its last node, and the next
+    // probe then stalls on the victim.
+    @(negedge clk);
+    release dut.room;
+    @(negedge clk);
+    force dut.room = 1'b0;
+    step(4);
+    if (!(dut.u_walker.active && (dut.u_walker.stage == 2) && (int'(dut.u_walker.resume) == victim))) begin
+      fail("next probe not stalled on the victim");
+    end
+    for (int i = 0; i < 6; i++) begin
+      void'(fill(431, 31, 2, 0));
     end
     step(60);
     release dut.room;
@@ -508,6 +684,48 @@ module hilo_slice_unit_tb;
     step(200);
     out_hold = 1'b0;
     drain();
+    end_test();
+
+    begin_test("probe held behind long walks while 400 fills complete");
+    reinitialise();
+    for (int i = 0; i < 300; i++) begin
+      void'(fill(950, 20000 + i, 7, 0));
+    end
+    drain();
+    void'(fill(40, 5, 9, 2));
+    drain();
+    for (int i = 0; i < 4; i++) begin
+      probe(950, 1, 7, 0);
+    end
+    probe(40, 5, 9, 2);
+    for (int i = 0; i < 400; i++) begin
+      void'(fill(600 + (i % 100), i, 3, 0));
+    end
+    drain();
+    end_test();
+
+    begin_test("back-to-back probes on 48-node chains");
+    reinitialise();
+    for (int bucket = 0; bucket < 8; bucket++) begin
+      for (int i = 0; i < 48; i++) begin
+        void'(fill(960 + bucket, i % 8, 2, 0));
+      end
+    end
+    drain();
+    keys.delete();
+    for (int tag = 0; tag < 8; tag++) begin
+      for (int bucket = 0; bucket < 8; bucket++) begin
+        keys.push_back(make_key(960 + bucket, tag, 2, 0));
+      end
+    end
+    walk_reads = 0;
+    first_read = -1;
+    probe_group(keys);
+    drain();
+    if (walk_reads != 64 * 48) begin
+      fail($sformatf("%0d nodes walked, expected %0d", walk_reads, 64 * 48));
+    end
+    $display("FIGURE slice_walk_nodes_per_100_cycles_x10 %0d", walk_reads * 1000 / int'(last_read - first_read + 1));
     end_test();
 
     begin_test("enable toggle re-initialises the map");
@@ -621,8 +839,14 @@ module hilo_slice_unit_tb;
             index++;
           end
         end
-      end else begin
+      end else if (choice == 7) begin
         probe(bucket, $urandom_range(0, 3), 1, $urandom_range(0, 2));
+      end else begin
+        keys.delete();
+        keys.push_back(make_key(bucket, $urandom_range(0, 3), 1, $urandom_range(0, 2)));
+        keys.push_back(make_key(800 + ((bucket + 1) % 8), $urandom_range(0, 3), 1, $urandom_range(0, 2)));
+        keys.push_back(make_key(800 + ((bucket + 2) % 8), $urandom_range(0, 3), 1, $urandom_range(0, 2)));
+        probe_group(keys);
       end
       if ((i % 8) == 0) begin
         while ((fill_queue.size() > 16) || (probe_queue.size() > 16)) begin
@@ -656,8 +880,10 @@ module hilo_slice_unit_tb;
         throttle();
         list.push_back(fill(600 + (i % 10), round, 4, 0));
         if ((i % 4) == 3) begin
-          probe(900, 50, 4, 1);
-          probe(600 + (i % 10), round, 4, 0);
+          keys.delete();
+          keys.push_back(make_key(900, 50, 4, 1));
+          keys.push_back(make_key(600 + (i % 10), round, 4, 0));
+          probe_group(keys);
         end
       end
       for (int i = 0; i < 20; i++) begin
@@ -665,15 +891,21 @@ module hilo_slice_unit_tb;
         evict(list[0]);
         list.delete(0);
         if ((i % 5) == 0) begin
-          probe(900, 50, 4, 1);
+          keys.delete();
+          keys.push_back(make_key(900, 50, 4, 1));
+          keys.push_back(make_key(600 + (i % 10), round, 4, 0));
+          probe_group(keys);
         end
       end
     end
     for (int i = 0; i < 300; i++) begin
       throttle();
       list.push_back(fill(700 + (i % 24), 7, 4, 2));
-      probe(1000 + (i % 20), 1, 1, 0);
-      probe(700 + ((i + 1) % 24), 7, 4, 2);
+      keys.delete();
+      keys.push_back(make_key(1000 + (i % 20), 1, 1, 0));
+      keys.push_back(make_key(700 + ((i + 1) % 24), 7, 4, 2));
+      keys.push_back(make_key(900, 50, 4, 1));
+      probe_group(keys);
     end
     drain();
     foreach (list[i]) begin
@@ -793,6 +1025,8 @@ module hilo_slice_unit_tb;
     $display("entry beats %0d, sync beats %0d", entry_beats, syncs_seen);
     $display("forwarding hits: head %0d, walker %0d, free list %0d; buffer full %0d cycles; walker stalled %0d cycles; unlinks during a walk %0d",
              head_hits, walker_hits, refill_hits, buffer_full_cycles, walker_stalls, deferred_frees);
+    $display("early head reads %0d, first node reads at a walk end %0d, unlinks with a next probe headed %0d",
+             early_heads, early_nodes, deferred_two);
     if (errors == 0) begin
       $display("ALL TESTS PASSED (FWD_DEPTH %0d)", FWD_DEPTH);
     end else begin

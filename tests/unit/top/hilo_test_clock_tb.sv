@@ -10,8 +10,6 @@ module hilo_test_clock_tb;
   logic       scan_ph2;
   logic       scan_ph3;
   logic       scan_enable;
-  logic       scan_frame;
-  logic       frame_expected = 1'b0;
 
   hilo_test_clock dut (
     .test_clk    (test_clk),
@@ -21,8 +19,7 @@ module hilo_test_clock_tb;
     .scan_ph1    (scan_ph1),
     .scan_ph2    (scan_ph2),
     .scan_ph3    (scan_ph3),
-    .scan_enable (scan_enable),
-    .scan_frame  (scan_frame)
+    .scan_enable (scan_enable)
   );
 
   always #0.625 test_clk = ~test_clk;
@@ -38,15 +35,10 @@ module hilo_test_clock_tb;
 
   // Phases seen at one rising edge of test_clk, and the state just before it.
   task automatic edge_check(input string what, input logic [3:0] phases, input logic enable);
-    check({what, " scan_frame"}, 32'(scan_frame), 32'(frame_expected));
     check({what, " scan_enable"}, 32'(scan_enable), 32'(enable));
     @(posedge test_clk);
     #0.2;
     check({what, " phases"}, 32'({scan_ph3, scan_ph2, scan_ph1, scan_ph0}), 32'(phases));
-    if (phases[0]) begin
-      frame_expected = !frame_expected;
-    end
-    check({what, " scan_frame after edge"}, 32'(scan_frame), 32'(frame_expected));
     #0.5;
     check({what, " pulse end"}, 32'({scan_ph3, scan_ph2, scan_ph1, scan_ph0}), 32'(0));
   endtask
@@ -57,7 +49,6 @@ module hilo_test_clock_tb;
       @(posedge test_clk);
       #0.2;
       check("functional phases", 32'({scan_ph3, scan_ph2, scan_ph1, scan_ph0}), 0);
-      check("functional scan_frame", 32'(scan_frame), 0);
       check("functional scan_enable", 32'(scan_enable), 0);
     end
     #0.3;
@@ -107,7 +98,6 @@ module hilo_test_clock_tb;
     #0.3;
     test_mode = 1'b0;
     #0.1;
-    check("test_mode low scan_frame", 32'(scan_frame), 0);
     check("test_mode low scan_enable", 32'(scan_enable), 0);
     repeat (4) begin
       @(posedge test_clk);
