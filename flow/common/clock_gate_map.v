@@ -1,0 +1,14 @@
+// Maps the RTL clock-gate wrapper onto the kit's integrated clock gate.
+module hilo_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+  ICGx1_ASAP7_75t_R _TECHMAP_REPLACE_ (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+endmodule

@@ -1,0 +1,35 @@
+# Slice abstract for the top: LEF and one Liberty view per session
+#
+# Usage: CORNER_NAME=slow|typical|fast ODB=... SDC=... OUT=... openroad -exit abstract.tcl
+# One corner is loaded a session, because with several loaded every view gets the slow
+# clock-to-output and the top would read hold from the wrong corner.
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set process [dict get {slow SS typical TT fast FF} $::env(CORNER_NAME)]
+
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT RVT SLVT} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*] 0]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_db $::env(ODB)
+
+# Constraints without driving cells
+# write_timing_model counts an input's driving cell into every arc, which makes hold at the
+# top look better than flat timing, so the SDC is read with that command muted.
+rename set_driving_cell set_driving_cell_muted
+proc set_driving_cell { args } { }
+read_sdc $::env(SDC)
+rename set_driving_cell ""
+rename set_driving_cell_muted set_driving_cell
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(OUT)
+write_timing_model -library_name hilo_slice_$::env(CORNER_NAME) $::env(OUT)/hilo_slice_$::env(CORNER_NAME).lib
+if { $::env(CORNER_NAME) == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/hilo_slice.lef
+}

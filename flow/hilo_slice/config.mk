@@ -1,0 +1,33 @@
+# Slice partition
+
+export DESIGN_NAME = hilo_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+
+# Synthesis
+export VERILOG_FILES = $(SLICE_RTL)
+export SDC_FILE = $(SLICE_SDC)
+export HILO_SDC = $(SLICE_SDC)
+
+# Floorplan
+export CORE_UTILIZATION = 53
+# A core of 0.486 with 2.16 um margins on every side gives a 2:1 outline at this area.
+# The margin puts the core edge, and so the macros' pins, on the M4 track grid.
+export CORE_ASPECT_RATIO = 0.486
+export CORE_MARGIN = 2.16
+export MACRO_PLACEMENT_TCL = $(HILO_FLOW)/hilo_slice/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+export IO_CONSTRAINTS = $(HILO_FLOW)/hilo_slice/pins.tcl
+export PDN_TCL = $(HILO_FLOW)/hilo_slice/power.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(HILO_FLOW)/common/stage_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(HILO_FLOW)/common/report_place.tcl

@@ -1,0 +1,52 @@
+# Top level, with the eight slices as hardened blocks
+
+export DESIGN_NAME = hilo_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+
+# Synthesis
+# The slice is a black box here, known by its abstract.
+export VERILOG_FILES = $(TOP_RTL)
+export SDC_FILE = $(TOP_SDC)
+export HILO_SDC = $(TOP_SDC)
+SLICE_ABSTRACT ?= $(HILO_ROOT)/build/hilo_slice/abstract
+export ADDITIONAL_LEFS += $(SLICE_ABSTRACT)/hilo_slice.lef
+export ADDITIONAL_LIBS += $(SLICE_ABSTRACT)/hilo_slice_slow.lib
+
+# Scan
+# Phase counter, scan enable retiming and reset synchronisers stay plain flops.
+export SCAN_EXCLUDE = u_test_clock/* u_*reset*sync/*
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(HILO_FLOW)/hilo_top/outline.tcl
+export TOP_SPINE = 25.92
+export TOP_SOUTH_BAND = 30.24
+export TOP_NORTH_BAND = 4.32
+export TOP_CHANNEL = 5.0
+export CORE_MARGIN = 2.16
+export MACRO_PLACEMENT_TCL = $(HILO_FLOW)/hilo_top/floorplan.tcl
+# The vertical row halo is over half a channel, so the channels keep no rows and no taps.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 4.32
+export IO_CONSTRAINTS = $(HILO_FLOW)/hilo_top/pins.tcl
+export PDN_TCL = $(HILO_FLOW)/hilo_top/power.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Placement
+# Routability-driven placement is off here. The slice abstracts block M1 to M6, so its
+# congestion map reads the 62% of tiles over the slices as overflowed wherever the top's
+# cells go, and the placer kept reverting without converging.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Wire buffers that repair_design drops on long nets can land over a slice, up to 80 um from
+# the nearest spine, beyond the legaliser's default reach of 500 sites and 100 rows. The
+# limit is given in microns.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
+export POST_GLOBAL_PLACE_TCL = $(HILO_FLOW)/common/stage_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(HILO_FLOW)/common/report_place.tcl

@@ -1,0 +1,14 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+slice_floorplan_1,hilo_slice,floorplan,,,,,,6199.2,core margin 1.08 and aspect 0.5 gave a 1.95:1 die and macros 24 nm off the core edge
+slice_floorplan_2,hilo_slice,floorplan,,,,,,6199.2,core margin 2.16 and aspect 0.486 give 159.53 x 79.75 um; pin channels 9.9 um
+slice_place_1,hilo_slice,detailed placement,-103.9,-108200.9,not run,3.1% placer tiles,not run,2642.5,21211 cells after synthesis; walker loop +186.1 ps
+slice_place_2,hilo_slice,detailed placement,-136.1,-214012.0,not run,0 in global route (3.9% placer tiles),not run,2643.6,21297 cells; forwarding-buffer write paths in the RTL; walker loop +162.6 ps
+slice_place_3,hilo_slice,detailed placement,2.6,0.0,not run,3.2% placer tiles,not run,2452.3,19057 cells and 2686 flops after an RTL update; walker loop +279.8 ps
+slice_place_4,hilo_slice,detailed placement,5.9,0.0,not run,not run,not run,2369.4,18548 cells and 2660 flops; walker loop +237.2 ps
+top_place_1,hilo_top,global placement (stopped),,,,62.5% placer tiles,,,routability mode read the tiles over the slices as overflowed and kept reverting; stopped at iteration 2270
+top_place_2,hilo_top,global placement,,,,,,,flow stop: 4012 register clock pins with multiple clocks in the functional SDC (that check now only prints)
+top_place_3,hilo_top,detailed placement (failed),,,,,,,DPL-0036 on four wire buffers that repair_design placed over slices
+slice_place_5,hilo_slice,detailed placement,-11.0,-44.0,not run,3.7% placer tiles,not run,2462.7,19087 cells and 2739 flops; walker loop +139.8 ps; chain check fails at 457 flops a chain
+top_place_4,hilo_top,detailed placement (failed),,,,,,,DPL-0033 on taps left in the channel rows under the channel blockages; the row halo now cuts the channel rows
+top_place_5,hilo_top,global placement,,,,,,,flow stop: unconstrained endpoint u_test_clock/frame_toggle D in the functional SDC
+top_place_5b,hilo_top,detailed placement,-7.1,-23.6,not run,not run,not run,3141.7,same database placed on with the flow stop switched off by hand to count cells; 23261 cells; chain check fails at 468 flops a chain
