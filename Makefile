@@ -13,7 +13,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(THREADS
 STAMP = flow/common/stamp.sh
 stage_vars = $(shell python3 flow/common/stage_vars.py $(1))
 
-.PHONY: all slice top ci-flow check-floorplan model FORCE
+.PHONY: all slice top ci ci-flow check-floorplan model FORCE
 all: top
 
 # ---------------------------------------------------------------- sources
@@ -130,6 +130,19 @@ ODB ?= build/$(LEVEL)/placed.odb
 check-floorplan:
 	LEVEL=$(LEVEL) ODB=$(ODB) FLOORPLAN=$(dir $(ODB))floorplan.odb \
 	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
+
+# The test command: lock, bench on both levels, the slice through global placement with the
+# floorplan check, then early sign-off of the placed slice and of the top's netlist.
+CI = build/ci
+.PHONY: ci
+ci:
+	signoff lock
+	signoff run signoff/hilo_top.toml --only lock,design,bench --out $(CI)/top-bench
+	signoff run signoff/hilo_slice.toml --only lock,design,bench --out $(CI)/slice-bench
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory slice-place slice-abstract top-synth
+	signoff run signoff/hilo_slice.toml --early $(SLICE)/placed.odb --out $(CI)/slice-early
+	signoff run signoff/hilo_top.toml --early $(TOP)/synth.v --out $(CI)/top-early
 
 # ---------------------------------------------------------------- models
 

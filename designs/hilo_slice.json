@@ -62,7 +62,7 @@
   "flow": {
     "config": "flow/hilo_slice/config.mk",
     "sdc": [
-      "constraints/hilo_slice_flow.sdc"
+      "constraints/hilo_slice_func.sdc"
     ]
   },
   "goal": {

@@ -299,7 +299,7 @@ The top's configuration lists every crossing that the crossing check finds in th
 Constraints in the flow
 -----------------------
 
-The flow reads ``hilo_slice_flow.sdc`` for the slice. It is the functional file with ``scan_en`` and ``scan_in`` left free and given the functional 700 ps budget, so that the chain paths, which are stitched after global placement, get their hold repair at the functional period. A chain path between neighbouring flops has the same hold check in every mode, and its setup check at 1,111 ps is stricter than in shift. The sign-off modes then hold ``scan_en`` by case analysis.
+Up to placement the flow reads ``hilo_slice_func.sdc`` for the slice. ``hilo_slice_flow.sdc`` is meant for the stages after chain stitching. It is the functional file with ``scan_en`` and ``scan_in`` left free and given the functional 700 ps budget, so that the chain paths, which are stitched after global placement, get their hold repair at the functional period. A chain path between neighbouring flops has the same hold check in every mode, and its setup check at 1,111 ps is stricter than in shift. The sign-off modes then hold ``scan_en`` by case analysis.
 
 The top's flow reads ``hilo_top_func.sdc`` until the phase trunks are built. With ``test_mode`` held low the clock tree builder sees only ``clk`` and ``apb_pclk``, so the trees from ``test_clk`` through the phase gates and clock muxes must be built and balanced by the flow's own scripts, and shift insertion delay is checked in the shift files.
 
