@@ -4,7 +4,7 @@ package hilo_pkg;
 
   // sizing
   localparam int SLICES = 8;
-  localparam int FWD_DEPTH = 12;
+  localparam int FWD_DEPTH = 11;
   localparam int SLICE_SCAN_CHAINS = 8;
   localparam int TOP_SCAN_CHAINS = 10;
   localparam int SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
