@@ -12,3 +12,6 @@ slice_place_5,hilo_slice,detailed placement,-11.0,-44.0,not run,3.7% placer tile
 top_place_4,hilo_top,detailed placement (failed),,,,,,,DPL-0033 on taps left in the channel rows under the channel blockages; the row halo now cuts the channel rows
 top_place_5,hilo_top,global placement,,,,,,,flow stop: unconstrained endpoint u_test_clock/frame_toggle D in the functional SDC
 top_place_5b,hilo_top,detailed placement,-7.1,-23.6,not run,not run,not run,3141.7,same database placed on with the flow stop switched off by hand to count cells; 23261 cells; chain check fails at 468 flops a chain
+slice_place_6,hilo_slice,detailed placement,23.0,0.0,not run,not run,not run,,FWD_DEPTH 12 with the stamp latch and walk overlap; 22846 cells and 3054 flops after synthesis; 20360 placed cells; walker loop +196.9 ps
+slice_place_7,hilo_slice,detailed placement,35.0,0.0,not run,3.74% placer tiles,not run,,FWD_DEPTH 11; 22064 cells and 2975 flops after synthesis; 19691 placed cells; walker loop +199.1 ps; 162.36 x 81.13 um
+top_place_6,hilo_top,detailed placement,541.0,0.0,not run,not run,not run,,frame marker on the core clock clears the unconstrained-endpoint stop; 23360 placed cells of its own on the FWD_DEPTH 11 slice abstract; block total 180888
