@@ -28,7 +28,7 @@ Figures come from the runs named beside them. The bench figures are from `signof
 | scan chains | at most 400 flops, within 10% | 372 a chain in a slice, 375 at the top | floorplan check |
 | top die | | 220.32 x 725.76 um | top_place_6 |
 | setup and hold in every mode, skew, insertion delay | 100 ps skew, 600 ps and 700 ps | not run | |
-| SLVT share | at most 32% | not measured at this depth | |
+| SLVT share of cells | at most 32% | 31.5% over the block (34.0% in a slice, 15.2% at the top), at placement | slice_place_7, top_place_6 |
 | static IR drop | 0.4% slice, 2.0% top | not run | |
 | DRC, LVS, GDS | clean | not run | |
 
@@ -48,7 +48,7 @@ Open, each listed in `signoff/pending` where `signoff` judges it:
 - Scan stitching, clock trees, hold repair, routing, GDS, the slice's routed abstract, IR drop, and every `signoff` check after placement.
 - The project's own scripts for flat timing, skew and insertion delay, scan shift simulation through every chain, the four-state reset simulation and the shift IR map.
 - Coverage, which joins CI at RTL freeze. The RTL is not frozen.
-- The SLVT share was 34.9% in the slice at an earlier placement (limit 32%) and has not been measured since.
+- The SLVT share is 31.5% over the block at placement, against 32%, with 34.0% inside a slice; repair after the clock tree will move it, so it needs a Vt swap step in the flow.
 
 ## Building and testing
 
