@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements and the plan alone. Each finding below was shown with a concrete failing case. Findings DR-1 to DR-13 came from the first review and are fixed in the plan. DR-14 to DR-19 came from a second review of the plan and are fixed in the interface specification and the package.
 
-A coverage entry marked *planned* names a test or run that has not been run yet. The two Murphi models have run, and their results are in the protocol and ordering section of the specification.
+A coverage entry marked *planned* names a test or run that has not been run yet. The bench runs named here all passed under ``signoff run --only lock,design,bench`` at commit b35942b. The two Murphi models have run, and their results are in the protocol and ordering section of the specification.
 
 .. list-table::
    :header-rows: 1
@@ -18,57 +18,57 @@ A coverage entry marked *planned* names a test or run that has not been run yet.
      - serious
      - A fill for leaf L waits in the top for slice credit, and a TLBI for L accepted a cycle later reaches the slice first. The walk misses the fill and the next CMD_SYNC completes with the entry still valid.
      - Per-slice fill queues in the top. Each probe carries its slice's count of fills accepted before it (same cycle: fill first) and starts only when the slice has completed that many.
-     - Message model (a probe that ignores its stamp leaves a stale entry at the sync). Planned: bench run that saturates one slice with fills, then a TLBI for the last fill's leaf and a sync.
+     - Message model (a probe that ignores its stamp leaves a stale entry at the sync). Bench ``ordering`` run: 150 fills queued for slice 3, then a TLBI for the last one, which is named before the sync.
    * - DR-2
      - serious
      - An evict search reads a head before an earlier fill's head write and misses the node, so the drop count falls and can clear the overflow flag while a dropped entry lives. Or a first-node unlink writes back a head that a fill has just changed, and the new node is lost.
      - Fills and evicts in arrival order, one evict at a time. A search sees every earlier fill's head write, and a later fill to the same bucket waits for the unlink (bucket hold).
-     - Slice pipeline model, evict and fill on one bucket in both orders (faults without the hold and with reads that miss their own cycle's writes are both found). Planned: bench run with evict and fill pairs on one bucket in both orders.
+     - Slice pipeline model, evict and fill on one bucket in both orders (faults without the hold and with reads that miss their own cycle's writes are both found). Bench ``ordering`` run with evict and fill on one bucket in both orders.
    * - DR-3
      - serious
      - Evicts of the first two nodes A and B back to back. The second search reads head A before A's unlink is written, unlinks B behind the freed A, and leaves B as the head after it is freed. A later fill makes B point to itself and a probe never ends.
      - One evict at a time until its unlink is written, with the bucket hold.
-     - Slice pipeline model, whose search includes evicts of both nodes of a two-node chain back to back (chains stay loop-free). Planned: bench run evicting the first two records of a chain back to back, then probing and refilling it.
+     - Slice pipeline model, whose search includes evicts of both nodes of a two-node chain back to back (chains stay loop-free). Bench ``ordering`` run evicting the two records at the head of a chain back to back, then probing and refilling it.
    * - DR-4
      - serious
      - With the TLB full every fill brings an evict. The single-port head macro then needs three to five cycles a pair, so a slice takes about one fill every four cycles, not two.
      - The specification states both the fill-alone rate (one every two cycles) and the pair rate, and the bench reports both.
-     - Planned: fill-rate run with fills alone, then evict and fill pairs, printing both figures.
+     - Bench ``fill_rate`` run: 500 fills alone and 170.7 evict and fill pairs per 1,000 cycles.
    * - DR-5
      - minor
      - A probe waits for a fill that is then dropped, or reads the overflow flag on arrival and walks without the dropped entry.
      - A drop counts as the fill's completion, and the flag is sampled when the probe starts.
-     - Slice pipeline model (sampling on arrival misses the entry). Planned: bench overflow run that fills a slice past 1,024 records and probes a dropped leaf.
+     - Slice pipeline model (sampling on arrival misses the entry). Bench ``overflow`` run: 1,044 fills into one slice, and a probe of a dropped leaf gives a VMID-wide beat.
    * - DR-6
      - serious
      - APB clears the overflow flag and count while dropped entries are still in the TLB, so a later TLBI misses them or the count goes negative. A core reset alone leaves entries in the TLB that the map lacks.
      - Flag and counts are read-only. Tracking starts only when software sets ``ENABLE`` with the TLB empty, and until then every probe gives a VMID-wide beat. An evict miss at a count of zero is counted as a protocol error.
-     - Planned: bench overflow run with recovery by evicts, register run with refused writes, reset run with probes before ``ENABLE``.
+     - Bench ``overflow`` run (recovery by evicts, refused writes), ``registers`` run (protocol error count) and ``resets`` run (VMID-wide beats until ``ENABLE``).
    * - DR-7
      - serious
      - ``apb_presetn`` alone returns a toggle synchroniser's source to 0, the core side sees a change and starts BIST in mid-traffic. A core reset alone replays the last command or held data.
      - Both ends of every crossing are reset by either reset, each synchronised into its own clock. Each reset's minimum length covers the other domain's synchroniser.
-     - Planned: bench reset runs, each reset alone in mid-traffic and in each cycle of a transfer between the clocks, at minimum length from a random start.
+     - Bench ``resets`` run (each reset alone and both together at 40 ns, in mid-traffic) and ``crossing`` run (each reset alone at every 5 ns step across three register transfers).
    * - DR-8
      - serious
      - ``scan_en`` has no valid window at the change from shift to capture, because any 2.5 ns window against one phase holds two of the four phase edges.
      - ``scan_en`` is retimed on ``test_clk``, every SE pin and clock-gate test enable is driven from the retimed copy, and the phase gates stay closed for a frame after it changes.
-     - Planned: scan shift simulation on the final netlist across a shift, capture, shift sequence, and shift-mode timing of the retimed net.
+     - Unit bench of the test clock unit (frame hold after each change of ``scan_en``). Planned: scan shift simulation on the final netlist across a shift, capture, shift sequence, and shift-mode timing of the retimed net.
    * - DR-9
      - serious
      - A TLBI on a 300-entry chain gives 300 beats and the TLB answers with 300 evicts to one slice. Fill credit runs out, and a TLB that lowers ``inv_ready`` while its evicts wait deadlocks the block.
      - Interface rules: ``inv_ready`` never depends on ``fill_ready``, and the TLB sends exactly one evict per filled entry.
-     - Message model (a TLB that breaks the rule deadlocks it, one that keeps it does not). Planned: bench run of a long-chain TLBI with all its evicts and ``inv_ready`` backpressure.
+     - Message model (a TLB that breaks the rule deadlocks it, one that keeps it does not). Bench ``ordering`` run: a TLBI of a 300-entry chain with ``inv_ready`` at 60% while all 300 evicts come back.
    * - DR-10
      - serious
      - Node banks turned to face a horizontal channel put their M4 pins on a horizontal edge, reachable only by wrong-way M4, and turn their M4 supply stripes parallel to the M5 straps. Unturned, a 2 x 2 block is 84 um tall in a 79 um slice.
      - Macros stay upright (R0 or MY) in one row on the south core edge, in facing pairs across 10 um pin channels, address pins north next to the walker.
-     - Planned: slice floorplan run and its picture, floorplan check script (orientation, edge, keep-outs), walker-loop path at placement.
+     - Slice placement (``runs/``, slice_place_7) with the walker loop at +199.1 ps, and the floorplan check in CI (orientation, macro row, keep-outs, pin sides).
    * - DR-11
      - serious
      - M7 is vertical, so no west-to-east wire can cross a slice. Through the south band the clock branch to the east spine is about 915 um (up to 635 ps of insertion) and slice 7's credit return about 1,195 um, over a cycle.
      - West-to-east wires cross in the channels on M4 and M6, and the clock branch takes the channel between ``u_slice3`` and ``u_slice4``.
-     - Planned: top floorplan and global route, insertion-delay script on the first clocked top, credit-path timing at placement.
+     - Top placement (top_place_6) with 5.27 um channels. Planned: global route, insertion-delay script on the first clocked top, credit-path timing.
    * - DR-12
      - serious
      - ``test_clk`` enters on the south edge, so the ``scan_ph3`` trunk to ``u_slice7`` is about 650 um. With a phase gate, a mux and a 250 ps slice tree, shift insertion reaches about 760 ps against 700 ps.
@@ -83,32 +83,32 @@ A coverage entry marked *planned* names a test or run that has not been run yet.
      - serious
      - With ``test_clk`` stopped, the retimed ``scan_en`` can stay high and hold the block in shift in functional mode.
      - The retimed ``scan_en`` is ANDed with ``test_mode`` before any SE pin or clock-gate test enable.
-     - Planned: bench scan run with ``test_clk`` and ``scan_en`` moving while ``test_mode`` is low, then functional traffic.
+     - Unit bench of the test clock unit (scan enable low whenever ``test_mode`` is low) and bench ``scan`` run (functional traffic with ``test_clk`` and ``scan_en`` moving). Planned: functional netlist simulation with ``test_clk`` stopped from a random start.
    * - DR-15
      - serious
      - A fill still waiting at the port escapes a TLBI accepted before it, leaving a stale translation after CMD_SYNC.
      - Interface rule 4: the command processor offers a TLBI only after every fill from a walk that may have read the old leaf has been accepted or discarded.
-     - Message model (a TLBI offered while the fill waits leaves a stale entry at the sync, one offered after it does not). Planned: the bench's TLB model keeps the rule.
+     - Message model (a TLBI offered while the fill waits leaves a stale entry at the sync, one offered after it does not). The bench's TLB model keeps the rule in every run.
    * - DR-16
      - serious
      - Tracking is enabled on a map that BIST has overwritten or that an APB-only reset has left stale.
      - The initialiser runs at every rising of ``ENABLE``, holding fills and probes until it ends, and BIST is refused while ``ENABLE`` is set.
-     - Planned: register run that starts BIST while enabled (refused) and enables after BIST with exact tracking. Reset run with ``apb_presetn`` alone, followed by a full slice of fills.
+     - Bench ``registers`` run (memory test refused while enabled, exact tracking after the test and ``ENABLE``) and ``resets`` run (``apb_presetn`` alone with 600 records held, then 1,024 fills into the slice without overflow).
    * - DR-17
      - serious
      - The node record had no end-of-chain code, so either node 0 could never follow another node or a null pointer read as node 0 and a walk ran on.
      - 19-bit tag and a next-valid bit (bit 63) end every chain and the free list.
-     - Slice pipeline model (taking node 0 as the end of a chain loses a record). Planned: bench overflow run that places the first and last records given out inside chains.
+     - Slice pipeline model (taking node 0 as the end of a chain loses a record). Bench ``overflow`` run with the first and last records given out inside chains, every entry named.
    * - DR-18
      - serious
      - ``scan_en`` changing in mid-frame loses or corrupts the last shift in some phases.
      - ``scan_en`` is sampled only after ``scan_ph3`` fires, and all four phase gates stay closed for the whole next frame.
-     - Planned: scan shift simulation with ``scan_en`` changed at each ``test_clk`` edge of a frame.
+     - Unit bench of the test clock unit (a change held to the frame boundary, a short pulse inside a frame not seen). Planned: scan shift simulation on the final netlist.
    * - DR-19
      - minor
      - The tester could not see the scan phase, and the phase counter had no start value.
      - ``scan_frame`` output, toggled by every phase-0 edge, and the counter cleared while ``test_mode`` is low. A two-bit counter output was tried first and could not meet the 2.5 ns scan port budget, because it changes every ``test_clk`` cycle.
-     - Unit bench of the test clock unit (toggle on every phase-0 edge, none in a held frame, low with ``test_mode`` low). Planned: bench scan run with the same checks at the block's ports.
+     - Bench ``scan`` run: ``scan_frame`` toggles on edges 1, 5 and 9, misses the held frame, and stays low with ``test_mode`` low.
 
 Findings of the models
 ----------------------
