@@ -9,7 +9,7 @@ Slice
 Size
 ~~~~
 
-The slice outline follows from its synthesis at ``FWD_DEPTH`` 8. The figures here are those of the latest slice RTL that was placed (the fifth slice placement in ``runs/``). Yosys gave 19,087 cells, 2,739 flops and 39 clock gates, for 2,455 um\ :sup:`2` of standard cells and 3,440 um\ :sup:`2` of macros (five ``fakeram_256x64`` at 688 um\ :sup:`2` each). Swapping every flop for its scan twin adds 181 um\ :sup:`2`, so the floorplan starts from 6,075 um\ :sup:`2`. At the specification's 53% starting utilisation that needs a core of 11,444 um\ :sup:`2`.
+The slice outline follows from its synthesis at ``FWD_DEPTH`` 11 (run slice_place_7 in ``runs/``). Yosys gave 22,064 cells, 2,975 flops and 42 clock gates, for 2,807 um\ :sup:`2` of standard cells and 3,440 um\ :sup:`2` of macros (five ``fakeram_256x64`` at 688 um\ :sup:`2` each). Swapping every flop for its scan twin adds about 0.066 um\ :sup:`2` a flop, or 197 um\ :sup:`2`, so the floorplan starts from about 6,443 um\ :sup:`2`. At the specification's 53% starting utilisation that needs a core of about 12,160 um\ :sup:`2`.
 
 A 2.16 um margin on every side puts the core edge on the M4 track grid (2.16 um is a common multiple of the 0.27 um row and the 0.048 um M4 pitch), so the macros' pins sit on tracks when the macros are flush with the core edge. With that margin, a core aspect ratio of 0.486 gives the 2:1 outline.
 
@@ -21,11 +21,11 @@ A 2.16 um margin on every side puts the core edge on the M4 track grid (2.16 um 
      - width (um)
      - height (um)
    * - die
-     - 157.90
-     - 78.96
+     - 162.36
+     - 81.13
    * - core
-     - 153.58
-     - 74.52
+     - 158.04
+     - 76.81
    * - macro (upright)
      - 16.72
      - 42.00
@@ -128,10 +128,10 @@ The top outline follows from the slice outline. The slices stand in one column, 
      - size (um)
      - derivation
    * - slice pitch
-     - 84.24
-     - 78.96 + 5, rounded up to 2.16
+     - 86.40
+     - 81.13 + 5, rounded up to 2.16
    * - channel between slices
-     - 5.28
+     - 5.27
      - pitch less slice height, at most 10
    * - west spine
      - 25.92
@@ -146,12 +146,12 @@ The top outline follows from the slice outline. The slices stand in one column, 
      - 5.28
      - remainder of the core height, rounded up to 2.16
    * - die
-     - 216.00 x 708.48
+     - 220.32 x 725.76
      - 2 x 2.16 margin added to the core
 
 The top's own logic synthesised to 23,243 cells and 3,784 flops, against 15,000 cells in the plan. Its 3,284 um\ :sup:`2` of cells (after port buffering) fill about 8% of the spines and the south band, so the spine width is set by wiring and by the pin edges, not by area.
 
-The placed total sets ``FWD_DEPTH``. At depth 8 a placed slice has 17,047 cells and the placed top 23,261 (taps excluded), so the block has 159,637 placed cells. An earlier version of the slice RTL synthesised at depth 12 gave 21,631 cells and 2,976 flops, against 18,443 and 2,660 at depth 8, so each entry adds about 800 cells and 79 flops to a slice before placement, or about 5,700 placed cells over the eight slices. Depth 12 then gives about 182,400 placed cells, the nearest to the specification's 183,000. The clock trees and the hold and timing repair still to come will add cells on top of that.
+The placed total sets ``FWD_DEPTH``. Counted without taps and macros, a placed slice has 20,360 cells at depth 12 (slice_place_6) and 19,691 at depth 11 (slice_place_7), and the placed top 23,360 (top_place_6). The block then has 186,240 placed cells at depth 12 and 180,888 at depth 11. Depth 11 is the nearer to the specification's 183,000, so the package holds 11. The clock trees and the hold and timing repair still to come will add cells on top of that.
 
 Channels
 ~~~~~~~~
