@@ -68,7 +68,7 @@ From the west, ``u_head`` faces west towards ingress and the update pipeline. ``
      - 105.25
      - west, second channel
 
-Each macro has a keep-out of 2.16 um east and west and 1.08 um north. The rows are cut there and a placement blockage covers the same area, so no cell is placed within it. Sides without pins stand exactly two keep-outs apart (4.32 um), which leaves no sliver of rows between them. Each pin channel is 9.9 um wide and holds 5.6 um of rows for the address and data buffers. A fakeram input needs about 50 ps of hold at every corner, which is about five buffers per input, and the channels must leave room for them. The row ends 124.1 um from the west die edge, leaving a 31.6 um strip in the east and a 31.4 um band north of the row.
+Each macro has a keep-out of 2.16 um east and west and 1.08 um north. The rows are cut there and a placement blockage covers the same area, so no cell is placed within it. Sides without pins stand exactly two keep-outs apart (4.32 um), which leaves no sliver of rows between them. Each pin channel is 9.9 um wide and holds 5.6 um of rows for the address and data buffers. A fakeram input needs about 50 ps of hold at every corner, which is about five buffers per input, and the channels must leave room for them. The row ends 124.1 um from the west die edge, leaving a 36.1 um strip in the east and a 33.7 um band north of the row.
 
 The macros are found by their master name and ordered by their instance names (``u_head``, then ``u_node`` by index). The script stops if it finds anything else.
 
@@ -149,7 +149,7 @@ The top outline follows from the slice outline. The slices stand in one column, 
      - 220.32 x 725.76
      - 2 x 2.16 margin added to the core
 
-The top's own logic synthesised to 23,243 cells and 3,784 flops, against 15,000 cells in the plan. Its 3,284 um\ :sup:`2` of cells (after port buffering) fill about 8% of the spines and the south band, so the spine width is set by wiring and by the pin edges, not by area.
+The top's own logic synthesised to 23,365 cells and 3,784 flops, against 15,000 cells in the plan. Its 3,284 um\ :sup:`2` of cells (after port buffering) fill about 8% of the spines and the south band, so the spine width is set by wiring and by the pin edges, not by area.
 
 The placed total sets ``FWD_DEPTH``. Counted without taps and macros, a placed slice has 20,360 cells at depth 12 (slice_place_6) and 19,691 at depth 11 (slice_place_7), and the placed top 23,360 (top_place_6). The block then has 186,240 placed cells at depth 12 and 180,888 at depth 11. Depth 11 is the nearer to the specification's 183,000, so the package holds 11. The clock trees and the hold and timing repair still to come will add cells on top of that.
 
