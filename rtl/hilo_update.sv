@@ -276,9 +276,16 @@ module hilo_update
   assign old_head = head_data[bucket[1:0]*16 +: 16];
   assign new_head = (state == STATE_FILL_DATA) ? {1'b1, 5'd0, free_node} : {search_victim_next[NODE_W], 5'd0, search_victim_next[NODE_W-1:0]};
 
+  // The new head goes in through constant lanes. A computed offset on the
+  // left-hand side becomes, in the Yosys netlist, a part-select with a negative
+  // base, which Verilator reads as base zero, so lanes 1 to 3 were written null.
   always_comb begin
     merged = head_data;
-    merged[bucket[1:0]*16 +: 16] = new_head;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (bucket[1:0] == 2'(lane)) begin
+        merged[lane*16 +: 16] = new_head;
+      end
+    end
   end
 
   assign head_write = (state == STATE_FILL_DATA) || (state == STATE_UNLINK_DATA);

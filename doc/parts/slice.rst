@@ -453,6 +453,8 @@ Verification
 
 The unit bench in ``tests/unit/slice`` drives the slice ports with a Verilator model of the macro whose read data is unknown in every cycle that does not follow a read. It checks every probe against a reference map, between the sync beats that follow each probe or each group of probes with distinct keys. It runs at ``FWD_DEPTH`` 4, 8 and 12 from a patched copy of the package, and covers the cases in the table. ``make PLANT=name`` builds it with a planted fault: ``no_stamp_latch`` and ``no_next_taint`` must fail the cases named above, and ``search_word`` must fail the head word check.
 
+The benches also run on the design as Yosys reads it, in one flat module. A write to a part-select at a computed offset (``merged[bucket*16 +: 16]``) is legal SystemVerilog, but Yosys writes it as a part-select with a negative base, and Verilator reads that base as zero. A fill or head unlink to a bucket in lanes 1 to 3 then wrote a null head, and the top bench lost entries. The update pipeline therefore sets the bucket's lane in a loop over the four constant lanes, and part-selects at a computed offset are used only for reads, where the base is never negative.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 50
