@@ -91,12 +91,23 @@ endef
 $(eval $(call level_stages,hilo_slice,$(SLICE),$(SLICE_ORFS),$(SLICE_RTL),$(SLICE_SDC),\
   flow/hilo_slice/floorplan.tcl flow/hilo_slice/pins.tcl flow/hilo_slice/power.tcl,,$(SOURCED_SDC)))
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-abstract
 slice: slice-place slice-abstract
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb $(SLICE)/floorplan.png
 slice-place: $(SLICE)/placed.odb $(SLICE)/placed.png
+slice-cts: $(SLICE)/cts.odb $(SLICE)/cts.png
 slice-abstract: $(SLICE)/abstract/hilo_slice.lef
+
+# Clock tree of the slice, from ORFS's placed database
+$(SLICE)/stamp/cts: $(SLICE)/placed.odb FORCE
+	@$(SLICE_ORFS) $(call stage_vars,cts) | $(STAMP) $@ $(SLICE)/placed.odb $(SLICE_SDC) $(SOURCED_SDC) \
+	  flow/hilo_slice/cts_prepare.tcl flow/hilo_slice/cts.tcl
+
+$(SLICE)/cts.odb: $(SLICE)/stamp/cts
+	$(SLICE_ORFS) do-cts
+	cp $(hilo_slice_RESULTS)/4_cts.odb $@
+	cp $(SLICE)/orfs/reports/asap7/hilo_slice/base/cts_paths.txt $(SLICE)/cts_paths.txt
 
 # Abstract of the placed slice, one session a corner
 $(SLICE)/abstract/hilo_slice.lef: $(SLICE)/placed.odb flow/hilo_slice/abstract.tcl $(SLICE_SDC)
@@ -131,13 +142,13 @@ check-floorplan:
 	LEVEL=$(LEVEL) ODB=$(ODB) FLOORPLAN=$(dir $(ODB))floorplan.odb \
 	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
-# The test command: lock, bench on both levels, the slice through global placement with the
+# The test command: lock, bench on both levels, mutants through the top, the slice through global placement with the
 # floorplan check, then early sign-off of the placed slice and of the top's netlist.
 CI = build/ci
 .PHONY: ci
 ci:
 	signoff lock
-	signoff run signoff/hilo_top.toml --only lock,design,bench --out $(CI)/top-bench
+	signoff run signoff/hilo_top.toml --only lock,design,bench,mutants --out $(CI)/top-bench
 	signoff run signoff/hilo_slice.toml --only lock,design,bench --out $(CI)/slice-bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slice-place slice-abstract top-synth

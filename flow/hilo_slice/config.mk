@@ -31,3 +31,11 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HILO_FLOW)/common/stage_checks.tcl
 export POST_DETAIL_PLACE_TCL = $(HILO_FLOW)/common/report_place.tcl
+
+# Clock tree
+# Timing is repaired in the POST_CTS_TCL hook, after the SDC is read against the built tree.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
+export CTS_BUF_DISTANCE = 200
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HILO_FLOW)/hilo_slice/cts_prepare.tcl
+export POST_CTS_TCL = $(HILO_FLOW)/hilo_slice/cts.tcl
