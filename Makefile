@@ -142,14 +142,14 @@ check-floorplan:
 	LEVEL=$(LEVEL) ODB=$(ODB) FLOORPLAN=$(dir $(ODB))floorplan.odb \
 	  openroad -no_init -threads $(THREADS) -exit scripts/check_floorplan.tcl
 
-# The test command: lock, bench on both levels, mutants through the top, the slice through global placement with the
+# The test command: lock, bench and mutants on both levels, the slice through global placement with the
 # floorplan check, then early sign-off of the placed slice and of the top's netlist.
 CI = build/ci
 .PHONY: ci
 ci:
 	signoff lock
 	signoff run signoff/hilo_top.toml --only lock,design,bench,mutants --out $(CI)/top-bench
-	signoff run signoff/hilo_slice.toml --only lock,design,bench --out $(CI)/slice-bench
+	signoff run signoff/hilo_slice.toml --only lock,design,bench,mutants --out $(CI)/slice-bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slice-place slice-abstract top-synth
 	signoff run signoff/hilo_slice.toml --early $(SLICE)/placed.odb --out $(CI)/slice-early

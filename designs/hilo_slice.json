@@ -49,7 +49,17 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=fill_rate +seed=2",
+      "+test=latency +seed=3",
+      "+test=ordering +seed=4",
+      "+test=overflow +seed=5",
+      "+test=commands +seed=6",
+      "+test=registers +seed=7",
+      "+test=resets +seed=8",
+      "+test=crossing +seed=9",
+      "+test=scan +seed=10",
+      "+test=random +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

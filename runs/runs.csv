@@ -16,3 +16,4 @@ slice_place_6,hilo_slice,detailed placement,23.0,0.0,not run,not run,not run,,FW
 slice_place_7,hilo_slice,detailed placement,35.0,0.0,not run,3.74% placer tiles,not run,,FWD_DEPTH 11; 22064 cells and 2975 flops after synthesis; 19691 placed cells; walker loop +199.1 ps; 162.36 x 81.13 um
 top_place_6,hilo_top,detailed placement,541.0,0.0,not run,not run,not run,,frame marker on the core clock clears the unconstrained-endpoint stop; 23360 placed cells of its own on the FWD_DEPTH 11 slice abstract; block total 180888
 slice_cts_1,hilo_slice,clock tree,0.4,0.0,4.0,not run,not run,3001.1,insertion 281.6 ps at the latest flop from the port (241.4 ps from the root buffers) against 200 ps; skew 69.9 ps; 20757 cells with 368 clock and 267 hold buffers; walker loop +146.7 ps; hold at the slow corner only
+slice_place_8,hilo_slice,detailed placement,6.9,0.0,not run,not run,not run,,head merge through constant lanes (logic proved equal); 22208 cells and 2975 flops after synthesis; 19886 placed cells; walker loop +158.2 ps; SLVT 36.1%
