@@ -836,7 +836,8 @@ module hilo_tb;
     order_saturated_slice();
     order_bucket_meetings();
     order_neighbour_evicts();
-    order_long_chain();
+    order_long_chain(2);
+    order_long_chain(6);
     check_all_counts_zero();
     order_walks_under_fills();
   endtask
@@ -963,17 +964,20 @@ module hilo_tb;
     end
   endtask
 
-  task automatic order_long_chain();
+  task automatic order_long_chain(int slice);
     localparam int ENTRIES = 300;
     localparam logic [15:0] VMID = 16'h0044;
     leaf_key_t key;
 
-    key = key_in(SIZE_4K, VMID, 2, $urandom_range(BUCKETS - 1));
+    key = key_in(SIZE_4K, VMID, slice, $urandom_range(BUCKETS - 1));
     fill_gap_pct = 10;
     for (int count = 0; count < ENTRIES; count++)
       void'(tlb_fill(key));
     drain(4 * ENTRIES, "long chain fills");
-    inv_ready_pct = 60;
+
+    // The TLB takes fewer entries a cycle than the walk finds, so the slice's beat
+    // queue fills and its pointers wrap while it drains.
+    inv_ready_pct = 15;
     tlbi(key);
     sync_and_drain(40 * ENTRIES, "long chain");
     if (tlb_count(VMID) != 0)
@@ -1174,6 +1178,9 @@ module hilo_tb;
     check_all_counts_zero();
   endtask
 
+  // Length of the memory test, ten accesses to each of the 256 words of a macro.
+  localparam int BIST_TEST_CYCLES = 2560;
+
   // Register map, access errors and the memory test.
   task automatic run_registers();
     logic [31:0] status;
@@ -1183,6 +1190,8 @@ module hilo_tb;
     leaf_key_t stray;
     int stray_index;
     bit done;
+    real start_ns;
+    logic [31:0] result;
 
     // map with tracking off
     read_expect(REG_ID, ID_VALUE);
@@ -1219,14 +1228,19 @@ module hilo_tb;
       apb_access(1, REG_BIST_CTRL, 32'h0, rdata, slverr, completed);
     end
     read_expect(REG_STATUS, 0, 32'h1c);
+    start_ns = $realtime;
     apb_write(REG_BIST_CTRL, 32'h1);
     apb_read(REG_STATUS, status);
     if (!status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE])
       fail("memory test neither running nor done after BIST_CTRL was written");
     if (status[STATUS_BIST_BUSY])
       apb_expect(1, REG_BIST_CTRL, 32'h1, 1, 0, 0);
+    // March C- visits every word ten times, so a slice whose test ends early skipped some
     done = 0;
     for (int poll = 0; poll < 400 && !done; poll++) begin
+      apb_read(REG_BIST_RESULT, result);
+      if (result[15:8] != 8'h00 && $realtime - start_ns < 0.9 * BIST_TEST_CYCLES * period_ns)
+        fail($sformatf("memory test done flags %b after only %0.0f cycles", result[15:8], ($realtime - start_ns) / period_ns));
       apb_read(REG_STATUS, status);
       done = status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY];
     end
@@ -1686,6 +1700,102 @@ module hilo_tb;
     inv_ready_pct = 60;
     sync_and_drain(20000, "random");
     check_all_counts_zero();
+
+    for (int slice = 0; slice < SLICES; slice++)
+      hot_head_words(slice, 700, $sformatf("hot words in slice %0d", slice));
+    for (int slice = 0; slice < SLICES; slice++)
+      probe_pressure(slice, 1500, $sformatf("probe pressure in slice %0d", slice));
+    check_all_counts_zero();
+  endtask
+
+  // A TLBI offered in every cycle keeps one slice's head table busy with probe reads
+  // while fills and evicts to many head words of that slice arrive at full rate, so
+  // their head and node writes pile up in the slice before they reach the tables.
+  task automatic probe_pressure(int slice, int cycles, string label);
+    localparam logic [15:0] VMID = 16'h00b0;
+    leaf_key_t targets[$];
+    int recent[$];
+
+    for (int k = 0; k < 64; k++)
+      targets.push_back(key_in(SIZE_4K, VMID, slice, $urandom_range(BUCKETS - 1)));
+    fill_gap_pct = 0;
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    for (int waited = 0; waited < cycles; waited++) begin
+      if (cmd_queue.size() < 3) begin
+        if ($urandom_range(19) == 0)
+          cmd_queue.push_back(cmd_sync());
+        else
+          tlbi(targets[$urandom_range(targets.size() - 1)]);
+      end
+      if (fill_queue.size() < 3) begin
+        if (recent.size() > 0 && ($urandom_range(2) == 0 || recent.size() > 300)) begin
+          int position;
+          position = $urandom_range(recent.size() - 1);
+          tlb_evict(recent[position]);
+          recent.delete(position);
+        end else if ($urandom_range(3) == 0)
+          recent.push_back(tlb_fill(targets[$urandom_range(targets.size() - 1)]));
+        else
+          recent.push_back(tlb_fill(key_in(SIZE_4K, VMID, slice, $urandom_range(BUCKETS - 1))));
+      end
+      @(posedge clk);
+    end
+    sync_and_drain(20000, label);
+    cmd_queue.push_back(tlbi_vmall(VMID));
+    sync_and_drain(20000, label);
+    check_slice_counts(slice, 0, 0);
+  endtask
+
+  // Fills, evicts and probes at full rate on two head words of one slice. Buckets
+  // 4w to 4w+3 share head word w, and an evict followed by a fill reuses the record
+  // just freed, so head and node writes to one word follow each other closely.
+  // A chain of another VMID under bucket 4w keeps the walks long, so the node banks
+  // are busy and writes wait in the slice longer.
+  task automatic hot_head_words(int slice, int steps, string label);
+    localparam logic [15:0] CHAIN_VMID = 16'h00a2;
+    leaf_key_t pool[$];
+    leaf_key_t chain_key;
+    int recent[$];
+    int word;
+
+    word = $urandom_range(BUCKETS / 4 - 2);
+    for (int k = 0; k < 24; k++)
+      pool.push_back(key_in(SIZE_4K, 16'h00a0 + 16'($urandom_range(1)), slice, 4 * word + $urandom_range(7)));
+    pool.push_back(alias_key(pool[0]));
+    chain_key = key_in(SIZE_4K, CHAIN_VMID, slice, 4 * word);
+    for (int k = 0; k < 120; k++)
+      void'(tlb_fill(chain_key));
+    pool.push_back(key_in(SIZE_4K, 16'h00a0, slice, 4 * word));
+
+    fill_gap_pct = 0;
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    for (int step = 0; step < steps; step++) begin
+      int choice;
+      while (cmd_queue.size() > 2 || fill_queue.size() > 4)
+        @(posedge clk);
+      choice = $urandom_range(99);
+      if (choice < 45 && tlb_count(16'h00a0) + tlb_count(16'h00a1) < 200) begin
+        recent.push_back(tlb_fill(pool[$urandom_range(pool.size() - 1)]));
+      end else if (choice < 60 && recent.size() > 0) begin
+        tlb_evict(recent.pop_back());
+      end else if (choice < 75) begin
+        int live[$];
+        foreach (tlb_state[index])
+          if (tlb_state[index] == LIVE)
+            live.push_back(index);
+        if (live.size() > 0)
+          tlb_evict(live[$urandom_range(live.size() - 1)]);
+      end else if (choice < 95) begin
+        tlbi(pool[$urandom_range(pool.size() - 1)]);
+      end else begin
+        cmd_queue.push_back(cmd_sync());
+      end
+    end
+    tlbi(chain_key);
+    sync_and_drain(20000, label);
+    check_slice_counts(slice, 0, 0);
   endtask
 
   // top sequence
@@ -1717,7 +1827,7 @@ module hilo_tb;
     case (test_name)
       "workload": watchdog_ns = 60000;
       "ordering", "overflow", "resets": watchdog_ns = 80000;
-      "crossing": watchdog_ns = 160000;
+      "crossing", "random": watchdog_ns = 160000;
       default: watchdog_ns = 40000;
     endcase
 

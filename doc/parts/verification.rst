@@ -69,6 +69,8 @@ Checks
      - With ``test_mode`` high, ``scan_frame`` toggles at exactly the phase-0 edges of ``test_clk``, counted from the first edge after ``test_mode`` rises. Edges 1, 5, 9 and so on fire phase 0, except the first edge of the frame that follows a change of ``scan_en``.
    * - memory test after an APB reset
      - After ``apb_presetn`` alone, ``BIST_BUSY`` reads clear within 2,860 ``clk`` cycles (the test's 2,600 with a 10% margin) of the write that could have started the test. A test that ran then reads ``BIST_DONE`` set, ``BIST_FAIL`` clear and ``BIST_RESULT`` 0xff00.
+   * - memory test length
+     - No done flag of ``BIST_RESULT`` reads set earlier than 2,304 ``clk`` cycles after the write that started the memory test, which is 90% of the 2,560 cycles that March C- needs for ten accesses to each of 256 words. A slice whose test skips reads ends early and fails this check.
    * - unknown values
      - No control output and no field of a taken beat is unknown after the first reset. Verilator has two states, so this check only acts in a four-state simulator.
    * - registers
@@ -96,7 +98,7 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - One entry of each leaf size in slice 0 and in slice 7, each alone in its bucket, at an address whose other two probes go to other slices. ``first_inv_cycles`` is the worst count of ``clk`` edges from the TLBI's acceptance to the first entry beat with ``inv_valid`` high and ``inv_ready`` held high. A 4 KB leaf is probed first, so its count is the one the specification bounds, and the 2 MB and 1 GB counts include the one or two cycles their probes follow it.
      -
    * - ``ordering``
-     - 150 fills queued for slice 3, then a TLBI for the last one, accepted after it and also offered with it. Evict and fill back to back on one bucket in both orders, and a fill followed by its own evict. Evicts of the two records at the head of a chain back to back, then probes and refills of that chain. A TLBI of a 300-entry chain with ``inv_ready`` at 60% while all 300 evicts come back. Last, with the TLB emptied, four rounds of the ``workload`` walks over chains of 448 records while fills stream in.
+     - 150 fills queued for slice 3, then a TLBI for the last one, accepted after it and also offered with it. Evict and fill back to back on one bucket in both orders, and a fill followed by its own evict. Evicts of the two records at the head of a chain back to back, then probes and refills of that chain. A TLBI of a 300-entry chain, in slice 2 and then in slice 6, with ``inv_ready`` at 15% while all 300 evicts come back. The TLB then takes fewer entries a cycle than the slice finds, so the slice's beat queue fills and wraps while it drains. Last, with the TLB emptied, four rounds of the ``workload`` walks over chains of 448 records while fills stream in.
      - DR-1, DR-2, DR-3, DR-9
    * - ``overflow``
      - Slice 0 filled with exactly 1,024 records, shuffled by evicts and refills so that the first and last records given out sit inside chains, and every entry named. Then 1,044 fills, so the last 20 are dropped. ``OVERFLOW``, ``STATUS`` and ``DROPS`` are read, writes to them are refused, a probe of a dropped leaf gives a VMID-wide beat, and the evicts that follow bring the count and the flag back to zero.
@@ -105,7 +107,7 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - Ranges of 1, 16 (``NUM`` 15 and ``SCALE`` 4) and 17 pages across a 2 MB boundary, ``TG`` 2, CMD_TLBI_S12_VMALL, ``TG`` 0 with ``NUM`` and ``SCALE`` set, an unknown opcode, two syncs back to back, entries of a second VMID and a 4 KB alias. Then 300 random commands and fills with ``inv_ready`` at 15%.
      -
    * - ``registers``
-     - Every register, writes to read-only and unmapped offsets, byte address bits 1:0. The memory test started, refused while it runs and while ``ENABLE`` is set, and passed. ENABLE after the test with exact tracking across all slices. Clearing ENABLE gives VMID-wide beats. An evict of an entry that is not in the map counts a protocol error, and the next ENABLE clears it. Fills of size 3 have no effect.
+     - Every register, writes to read-only and unmapped offsets, byte address bits 1:0. The memory test started, refused while it runs and while ``ENABLE`` is set, and passed, with each slice's done flag polled for the length check. ENABLE after the test with exact tracking across all slices. Clearing ENABLE gives VMID-wide beats. An evict of an entry that is not in the map counts a protocol error, and the next ENABLE clears it. Fills of size 3 have no effect.
      - DR-6
    * - ``resets``
      - ``rst_n`` held while registers are read (``ID`` succeeds, others fail). Each reset alone and both together, 40 ns each from random starts, in mid-traffic with a register read under way, with commands, fills and register reads offered in the first cycle after. VMID-wide beats until ENABLE is set again with the TLB empty. ``apb_presetn`` alone while slice 0 holds 600 records, then 1,024 fills into slice 0 without overflow.
@@ -117,7 +119,7 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - ``scan_frame`` and ``scan_out`` stay low with ``test_clk`` running and ``test_mode`` low. ``scan_en`` is set high a cycle before ``test_mode`` rises. ``scan_frame`` must then toggle at edges 1, 5 and 9. ``scan_en`` falls between edges 10 and 11, so edge 13 gives no toggle and capture toggles at 17, 21 and 25. It rises between edges 26 and 27, so edge 29 gives none and shift resumes at 33 and 37. ``test_mode`` then falls inside a frame for three cycles and rises again, and the toggles must start again at edge 1. Last, functional traffic with ``test_clk`` and ``scan_en`` still moving.
      -
    * - ``random``
-     - 2,500 random fills, evicts, TLBIs, ranges, VMID-wide and unknown commands and syncs on a small pool of colliding leaves and aliases, with gap and backpressure rates changed every 500 steps.
+     - 2,500 random fills, evicts, TLBIs, ranges, VMID-wide and unknown commands and syncs on a small pool of colliding leaves and aliases, with gap and backpressure rates changed every 500 steps. Then hot head words in each slice in turn: 24 leaves in eight buckets (two head words, since buckets 4w to 4w+3 share word w) take 700 steps of fills, evicts and TLBIs without gaps and with ``inv_ready`` high. A chain of 120 records of another VMID under bucket 4w keeps the walks long, and half of the evicts go to the entry filled last, so a freed record is soon written again. Exact tracking catches a head or node write that a later write to the same word lost. Last, each slice in turn gets a TLBI offered in every cycle for 1,500 cycles, which keeps its head table busy with probe reads, while fills to random buckets of the slice and evicts arrive without gaps, so many writes wait in the slice at once.
      -
 
 The ``workload`` run's chain length is bounded by capacity, because the chain and the fills of the stream must fit in the 1,024 records of a slice together. Each TLBI sends three probes, and the 2 MB and 1 GB probes of the targets are placed in buckets without a chain, so every slice also starts two short probes a round. A slice that spends c cycles starting each probe reaches at best 100 times 448 over (448 + 3c) nodes per 100 cycles, which is 98 for c of 3.
@@ -127,7 +129,7 @@ The record numbers that the slices give out cannot be seen at the ports. The ``o
 Results
 -------
 
-The table gives the runs as listed for sign-off, on the RTL as it stood when this page was written. Every run also passes with each of the seeds 1 to 12, which makes 132 runs.
+The table gives the runs as listed for sign-off, on the RTL as it stood when this page was written. Before the hot-word and probe-pressure traffic and the memory test length check were added, every run also passed with each of the seeds 1 to 12, which makes 132 runs. The new traffic has been run with the listed seeds only.
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +152,7 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
      - The walks under fills take 1,358 cycles for 3 rounds.
    * - ``test=resets,seed=8``, ``test=random,seed=11``, ``test=commands,seed=6``
      - pass
-     - 8, 14 and 9 required entries were not named but had their evict accepted before the sync completed, which the interface allows.
+     - 8, 28 and 9 required entries were not named but had their evict accepted before the sync completed, which the interface allows.
    * - ``test=crossing,seed=9``
      - pass
      - After ``apb_presetn`` the memory test ran to its end and passed. ``BIST_BUSY`` read clear 2,574 to 2,619 cycles after the write that started it, over all seeds.
@@ -159,6 +161,8 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
      -
 
 The changed checks and the checks on names were each seen to fail on a faulty copy of the top, made by wrapping the RTL in a model that alters its ports. Entry beats dropped now and then fail the ``ordering`` and ``resets`` runs with missing names, and beats with one index changed fail the ``commands`` and ``random`` runs with stray and missing names. A ``scan_frame`` that ignores a change of ``scan_en`` fails the ``scan`` run at edges 13 and 29, and one that toggles at every phase fails it at edge 2. A memory test that an APB reset stops and clears fails the ``crossing`` run on ``BIST_DONE`` and ``BIST_RESULT``, and a ``BIST_BUSY`` that stays set fails it 3,190 ns after the write.
+
+The mutant draw of sign-off was run on this bench. It catches 23 of 30 general mutants and 17 of 20 control mutants. The memory test length check catches a slice whose test skips its reads, the slow ``inv_ready`` of the long chain catches a wrong wrap of a slice's beat queue, and the probe pressure catches a node write that overwrites another word's waiting write. Three survivors change only clocking and reset paths that the ports cannot show in a zero-delay simulation, and four are in the slot choice and drain of the write buffer and need more writes waiting at once than the bench produces.
 
 Building and running
 --------------------

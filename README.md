@@ -31,7 +31,7 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. The bench f
 | top die | | 220.32 x 725.76 um | top_place_6 |
 | setup and hold in every mode, skew and insertion across the hierarchy | 100 ps skew, 600 ps and 700 ps | not run | |
 | SLVT share of cells | at most 32% | 33.5% over the block (36.1% in a slice, 15.2% at the top), at placement | slice_place_8, top_place_6 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 70% and 75%; slice 90% and 85% | `signoff run --only mutants` |
+| mutants caught | 85% of 30, 70% of 20 in control | top 76.7% and 85%; slice 90% and 85% | `signoff run --only mutants` |
 | static IR drop | 0.4% slice, 2.0% top | not run | |
 | DRC, LVS, GDS | clean | not run | |
 
@@ -48,7 +48,7 @@ Closed in this state of the design:
 
 Open, each listed in `signoff/pending` where `signoff` judges it:
 
-- Mutants through the top: 21 of 30 general mutants caught, against 26. Most survivors sit in the forwarding buffer's slot choice and key compares, and in test-mode clock and reset paths.
+- Mutants through the top: 23 of 30 general mutants caught, against 26. Five survivors sit in the forwarding buffer's slot choice and key compares, which need nearly all eleven slots full at once, and three in test-mode clock and reset paths that a zero-delay bench cannot show at the ports.
 - The SLVT share, 33.5% over the block at placement against 32%, because the flow has no Vt-swap step yet.
 - The slice's own clock tree, 241.4 ps against 200 ps: one buffer level too many above the clock gates.
 - Scan stitching, the top's clock trees, fast-corner hold repair, routing, GDS, the slice's routed abstract, IR drop, and every `signoff` check after placement.
