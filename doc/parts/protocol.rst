@@ -120,6 +120,7 @@ Left out
 * The pipeline model lets fills to other buckets run during a search, as the plan allows. The slice holds every later fill until the unlink is written, which is one of the modelled orders.
 * The free list has no prefetch queue in the model. A pop reads the list head's node in the fill's read cycle.
 * Output credits are modelled as walker stalls. The output queue itself is not.
+* The walker holds one probe at a time in the model. The slice now reads the next probe's head while a walk runs and marks both walks for deferred freeing, and each queued probe latches its stamp. Neither change is in the model yet, so they rest on the slice's unit bench (with a planted fault for each) and the top-level bench.
 
 Faults switched in
 ~~~~~~~~~~~~~~~~~~
