@@ -159,8 +159,11 @@ foreach label [list $into_label $from_label] arguments [list $into_args $from_ar
 
 # Clock insertion and skew
 # OpenSTA's latency report gives, for each clock, the earliest and latest arrival of
-# its rising edge at a register clock pin, source latency included. The skew across
-# the hierarchy is the spread over the clocks that reach the slices.
+# its rising edge at a register clock pin, source latency included. For a generated clock
+# the network latency already runs from the master clock's port, and the report adds the
+# path up to the generator as source latency once more (scan_ph0 at 835 ps for 632 ps in
+# top_final_2), so that source latency is taken off again. The skew across the hierarchy
+# is the spread over the clocks that reach the slices.
 set insertion_limit [setting INSERTION_PS [dict get {func 600 shift 700 capture 700} $mode]]
 set skew_limit [setting SKEW_PS 100]
 set skew_clocks [get_clocks -quiet scan_ph*]
@@ -187,6 +190,14 @@ foreach clock [all_clocks] {
       lappend failures "latency of $name missing"
     }
     continue
+  }
+  if {[get_property $clock is_generated]} {
+    if {![regexp {rise -> rise\n(?:.*\n)*?\s*(-?[0-9.]+)\s+(-?[0-9.]+) source latency\n} $text -> source_low source_high]} {
+      lappend failures "source latency of $name missing"
+      continue
+    }
+    set low [expr {$low - $source_low}]
+    set high [expr {$high - $source_high}]
   }
   judge "insertion delay of $name" $high $insertion_limit max
   if {$name in $skew_names} {

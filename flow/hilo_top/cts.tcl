@@ -16,6 +16,48 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock buffers in SLVT"
 
+# Registers off the core trees
+# The tree builder can copy a core tree's root buffer for a few outlying registers and
+# leave the copy's net without a tree, since that net is not in its list (six registers at
+# 293 ps against 437 in top_final_2). Those registers go to the nearest leaf of their tree.
+set strays 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^clone_[0-9]+_(core_clk_[a-z_]+)[0-9]+$} [$inst getName] -> group] } {
+    continue
+  }
+  set leaves {}
+  foreach leaf [$block getInsts] {
+    if { [string match clkbuf_leaf_*_${group}_out* [$leaf getName]] } {
+      lappend leaves $leaf
+    }
+  }
+  if { ![llength $leaves] } {
+    error "cts: no leaf buffers for the registers on [$inst getName]"
+  }
+  set copy_net [[$inst findITerm Y] getNet]
+  foreach load [$copy_net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    lassign [[$load getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+      if { $nearest == "" || $distance < $nearest_distance } {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+    $load disconnect
+    $load connect [[$nearest findITerm Y] getNet]
+    incr strays
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $copy_net
+}
+puts "cts: $strays core registers moved from copied roots to leaves"
+
 # Latency balance
 # The trunks bring every slice pin to the same arrival, and a slice adds its own tree. Each
 # core tree and the APB phase path are padded with buffers until their registers' mean

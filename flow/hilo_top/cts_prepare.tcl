@@ -155,8 +155,8 @@ foreach phase {0 1 2 3} {
 }
 
 # APB clock mux
-# It sits by the APB registers at the foot of the west spine, where phase 0 reaches it
-# down the spine.
+# It sits by the APB registers in the band below the slices, where phase 0 reaches it
+# from the gates.
 set apb_mux_box [[trunk_cell u_apb_clock_mux/_4_] getBBox]
 set apb_x [expr { [$apb_mux_box xMin] / double($::trunk_dbu) }]
 set apb_y [expr { [$apb_mux_box yMin] / double($::trunk_dbu) }]

@@ -23,7 +23,7 @@ set east_high [expr { 0.65 * $die_height }]
 set_io_pin_constraint -pin_names [port_names inv_*] -region right:$east_low-$east_high
 
 # APB takes the west half of the south edge, so the register file and the core side of its
-# crossing sit at the foot of the west spine, on the core clock's west tree.
+# crossing sit in the band below the slices, on the core clock's south-west tree.
 set die_width [expr { [[$block getDieArea] dx] / double($dbu) }]
 set_io_pin_constraint -pin_names [port_names apb_*] -region bottom:0-[expr { 0.5 * $die_width }]
 set_io_pin_constraint -pin_names {test_clk} -region bottom:0-[expr { 0.1 * $die_width }]

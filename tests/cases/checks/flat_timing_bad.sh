@@ -26,6 +26,10 @@ expect_fail flat_skew $CASE SDC="$ROOT/tests/cases/checks/flat_bad.sdc" ALLOW_NO
 # no output budget, so the section to the outputs is empty
 expect_fail flat_no_section $CASE SDC="$ROOT/tests/cases/checks/flat_bad_no_output.sdc" ALLOW_NO_SPEF=1
 
+# a generated clock 11 buffers deep, against an insertion limit of 100 ps
+expect_fail flat_generated_insertion $CASE SDC="$ROOT/tests/cases/checks/flat_bad_generated.sdc" ALLOW_NO_SPEF=1 \
+  INSERTION_PS=100
+
 # no parasitics given
 expect_fail flat_no_spef $CASE SDC="$ROOT/tests/cases/checks/flat_bad.sdc"
 
