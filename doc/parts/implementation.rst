@@ -27,7 +27,9 @@ At the top the trunks are built by ``flow/hilo_top/cts_prepare.tcl`` and the tre
 
 The core flops are split by place into three trees below a root buffer after the core clock mux: the south and the north half of the west spine, each fed by repeaters to the middle of its flops, and the east spine, fed through the channel between ``u_slice3`` and ``u_slice4`` (DR-11). The APB pins take the west half of the south edge, so the APB registers and the core side of their crossing sit in the south band, which the south tree of the west spine reaches (in top_final_2 the register file stands near the middle of the band). Clock nets route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``).
 
-After the tree builder, ``flow/hilo_top/cts.tcl`` balances the trees against the slices. A slice's registers are taken to be clocked at its pin arrival plus the mean of its abstract's ``min_clock_tree_path`` and ``max_clock_tree_path``. Each core tree is padded with ``BUFx2`` cells ahead of its root until the mean arrival of its registers at the slow corner meets the slices', with ``test_mode`` held low, and the phase 0 path to the APB clock mux is padded the same way with ``test_mode`` high. Arrivals are read after a global route, because the placement estimate put the long runs about 70 ps late, and the balance takes two passes. Timing repair from the tree on then reads the functional SDC, because with the phase clocks loaded at both corners the repair chased hold failures into the slices that neither corner has alone.
+The tree builder may copy a core tree's root buffer for a few outlying registers and leave the copy's net without a tree, since that net is not on its list. In top_final_2 six registers in the south band, ``frame_toggle`` among them, were clocked so at 293 ps against 437 ps for the rest, which set the flat functional skew of 143.5 ps. Hung on the nearest leaf of their tree they would be 195 ps late, since that tree's leaves all stand in the west spine, so ``flow/hilo_top/cts.tcl`` keeps each copy where the tree builder put it and pads it like a tree root.
+
+After the tree builder, ``cts.tcl`` balances the trees against the slices. A slice's registers are taken to be clocked at its pin arrival plus the mean of its abstract's ``min_clock_tree_path`` and ``max_clock_tree_path``. Each core tree, and each copied root, is padded with ``BUFx2`` cells ahead of its root until the mean arrival of its registers at the slow corner meets the slices', with ``test_mode`` held low, and the phase 0 path to the APB clock mux is padded the same way with ``test_mode`` high. Arrivals are read after a global route, because the placement estimate put the long runs about 70 ps late, and the balance takes two passes. Timing repair from the tree on then reads the functional SDC, because with the phase clocks loaded at both corners the repair chased hold failures into the slices that neither corner has alone.
 
 Routing and corners
 -------------------
@@ -39,7 +41,7 @@ ECO
 
 ``flow/common/eco.tcl`` is the last stage on the routed database, run as a script from the extracted SPEF at both corners. It first changes Vt only, since ASAP7's flavours share one footprint and a swap needs no new placement or routing. Cells on failing setup paths go to SLVT first. Then SLVT cells with at least 30 ps of setup slack go to LVT in batches of up to 400, most slack first, and a batch that takes setup below the slack left after the first step is undone, until 30% of the cells are SLVT. The level's own changes, if any, are in ``flow/LEVEL/eco.tcl``. The stage writes the final database, DEF and netlist, and the GDS is streamed from that DEF.
 
-The top has two more steps, both in ``flow/hilo_top/``. Ahead of the main session, ``eco_shift.tcl`` reads the shift SDC at both corners and repairs hold and removal, because the tree stage repairs against the functional SDC, in which the chains and the scan ports are held still. In the main session, ``eco.tcl`` renames any net that carries a cell's name, then repairs slew and hold against the functional SDC. Each repair is placed with the other cells held still, and the nets of new or resized cells are routed again incrementally (``eco_reroute.tcl``). With both corners loaded, the phases' latency up to their gates is taken from the slow corner at the fast one too, so the shift pass also mends some hold misses that sign-off, one corner at a time, does not see. The cost is extra hold buffers, not a miss.
+The top has two more steps, both in ``flow/hilo_top/``. Ahead of the main session, ``eco_shift.tcl`` reads the shift SDC and repairs hold and removal to a 10 ps margin, because the tree stage repairs against the functional SDC, in which the chains and the scan ports are held still. It loads the fast corner alone. With both corners loaded, the phases' latency up to their gates was taken from the slow corner at the fast one too, and in top_final_2 the pass left the APB inputs 15.4 ps short of hold in shift and capture, which sign-off reads one corner at a time. Shift setup has about 1.9 ns to spare, so the slow corner is not needed there. In the main session, ``eco.tcl`` renames any net that carries a cell's name, then repairs slew and hold against the functional SDC. Slew is repaired against the placement estimate, because ``repair_design`` buffers nothing once a SPEF is read, and hold against the routed top's SPEF at both corners. Each repair is placed with the other cells held still, and the nets of new or resized cells are routed again incrementally (``eco_reroute.tcl``).
 
 Hand-off views
 --------------
@@ -66,7 +68,7 @@ The project's own checks
    * - ``check-reset``
      - four-state Icarus simulation from an unknown start, each reset at its minimum length, no control output unknown afterwards
    * - ``check-flat``
-     - flat timing of the top and its eight slices with each SPEF, setup at the slow and hold at the fast corner in every mode, skew (100 ps) and insertion delay (600 ps functional, 700 ps shift)
+     - flat timing of the top and its eight slices with each SPEF, setup at the slow and hold at the fast corner in every mode, skew (100 ps) and insertion delay (600 ps functional, 700 ps shift), a phase's insertion counted from ``test_clk``
    * - ``check-slvt``
      - SLVT share of the cells over the block, at most 32%
    * - ``check-ir``

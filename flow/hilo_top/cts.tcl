@@ -16,47 +16,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $swapped clock buffers in SLVT"
 
-# Registers off the core trees
-# The tree builder can copy a core tree's root buffer for a few outlying registers and
-# leave the copy's net without a tree, since that net is not in its list (six registers at
-# 293 ps against 437 in top_final_2). Those registers go to the nearest leaf of their tree.
-set strays 0
+# Copied roots
+# The tree builder can copy a core tree's root buffer for a few outlying registers, and the
+# copy's net gets no tree, since it is not on the tree builder's list. In top_final_2 six
+# registers in the south band, 90 to 170 um east of the west spine, were clocked so at 293 ps
+# against 437 ps for the rest. Moved to the nearest leaf they were 195 ps late, so each copy
+# stays where the tree builder put it and is padded below like a tree root.
+set copies {}
 foreach inst [$block getInsts] {
-  if { ![regexp {^clone_[0-9]+_(core_clk_[a-z_]+)[0-9]+$} [$inst getName] -> group] } {
-    continue
+  if { [regexp {^clone_[0-9]+_core_clk_} [$inst getName]] } {
+    lappend copies $inst
   }
-  set leaves {}
-  foreach leaf [$block getInsts] {
-    if { [string match clkbuf_leaf_*_${group}_out* [$leaf getName]] } {
-      lappend leaves $leaf
-    }
-  }
-  if { ![llength $leaves] } {
-    error "cts: no leaf buffers for the registers on [$inst getName]"
-  }
-  set copy_net [[$inst findITerm Y] getNet]
-  foreach load [$copy_net getITerms] {
-    if { ![$load isInputSignal] } {
-      continue
-    }
-    lassign [[$load getInst] getLocation] x y
-    set nearest ""
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-      if { $nearest == "" || $distance < $nearest_distance } {
-        set nearest $leaf
-        set nearest_distance $distance
-      }
-    }
-    $load disconnect
-    $load connect [[$nearest findITerm Y] getNet]
-    incr strays
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $copy_net
 }
-puts "cts: $strays core registers moved from copied roots to leaves"
+puts "cts: [llength $copies] copied core roots"
 
 # Latency balance
 # The trunks bring every slice pin to the same arrival, and a slice adds its own tree. Each
@@ -147,11 +119,15 @@ foreach pass {1 2} {
   set target [expr { [mean_arrival $slice_pins] + $slice_tree_mean }]
   puts [format "cts: pass %d, slice registers at %.1f ps" $pass $target]
   set pads {}
+  set roots {}
   foreach group {west_south west_north east} {
-    set root [trunk_root core_clk_$group]
+    lappend roots [trunk_root core_clk_$group]
+  }
+  foreach root [concat $roots $copies] {
     set mean [mean_arrival [tree_sinks [[$root findITerm Y] getNet]]]
     set count [expr { int(floor(($target - $mean) / $pad_delay + 0.5)) }]
-    puts [format "cts: pass %d, %s core registers at %.1f ps, %d pad buffers" $pass $group $mean [expr { max($count, 0) }]]
+    puts [format "cts: pass %d, core registers below %s at %.1f ps, %d pad buffers" $pass [$root getName] $mean \
+      [expr { max($count, 0) }]]
     lappend pads $root $count
   }
 
