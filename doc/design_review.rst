@@ -68,12 +68,12 @@ A coverage entry marked *planned* names a test or run that has not been run yet.
      - serious
      - M7 is vertical, so no west-to-east wire can cross a slice. Through the south band the clock branch to the east spine is about 915 um (up to 635 ps of insertion) and slice 7's credit return about 1,195 um, over a cycle.
      - West-to-east wires cross in the channels on M4 and M6, and the clock branch takes the channel between ``u_slice3`` and ``u_slice4``.
-     - Top placement (top_place_6) with 5.27 um channels. In top_final_2 the east core tree is fed by a buffer at each end of that channel, the top routes without overflow, and flat timing reads 436.8 ps of insertion to the latest ``clk`` register (802 ps in top_final_1, before the top had its own trunk). Skew across the hierarchy is 143.5 ps, a miss.
+     - Top placement (top_place_6) with 5.27 um channels. In top_final_3 the east core tree is fed by a buffer at each end of that channel, the top routes without overflow, and flat timing reads 436.5 ps of insertion to the latest ``clk`` register (802 ps in top_final_1, before the top had its own trunk). Skew across the hierarchy is 124.7 ps, a miss.
    * - DR-12
      - serious
      - ``test_clk`` enters on the south edge, so the ``scan_ph3`` trunk to ``u_slice7`` is about 650 um. With a phase gate, a mux and a 250 ps slice tree, shift insertion reaches about 760 ps against 700 ps.
      - Budgets of 200 ps for a slice tree, 350 ps from ``clk`` to a slice pin and 450 ps from ``test_clk`` to a slice pin. Phase trunks on M7 with strong repeaters.
-     - Phase trunks on M6 and M7 with a repeater every 95 um reach the slice pins 415 ps after ``test_clk`` in top_final_2 (top-only timing on the routed SPEF). The flat-timing script still reads 828 to 848 ps from ``test_clk`` to the phase registers at the slow corner, a miss, most of it inside the slices, which is not yet traced. The slice's own tree is 218.5 ps (slice_final_3), also a miss.
+     - Phase trunks on M6 and M7 with a repeater every 95 um reach the slice pins 415 ps after ``test_clk`` in top_final_2 (top-only timing on the routed SPEF). Flat timing reads 632.2 to 647.2 ps from ``test_clk`` to the phase registers at the slow corner in top_final_3, within the 700 ps budget, once a phase's path to its gate is counted only once. Skew across the four phases is 152.5 ps in shift and 155.6 ps in capture, a miss. The slice's own tree is 218.5 ps (slice_final_3, unchanged in slice_final_5), also a miss.
    * - DR-13
      - minor
      - A chain crossing from an earlier phase to a later one makes the receiving flop take the value launched 1.25 ns before in the same frame, so a bit is lost, and timing still passes.

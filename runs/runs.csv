@@ -23,3 +23,5 @@ top_final_1,hilo_top,signoff,28.2,0.0,-42.4,0 in global route,0 router markers,,
 slice_final_3,hilo_slice,signoff,3.1,0.0,1.7,0 in global route,0 router markers,,scan_out port buffers; tree 218.5 ps from the pin; Vt and slew ECO; SLVT 29.0%
 slice_final_4,hilo_slice,signoff,4.1,0.0,1.5,0 in global route,0 router markers,,clean rebuild of every stage at eight threads; same layout and sign-off figures as slice_final_3; SIGNOFF PASS
 top_final_2,hilo_top,signoff,4.0,0.0,-15.4,0 in global route,0 router markers,3560.7,own clock trunks; slice pins 210 ps from clk and 415 ps from test_clk; two-pass ECO; drop 1.44%; functional timing met; open on test_mode slew and shift hold at APB inputs
+slice_final_5,hilo_slice,signoff,4.1,0.0,1.5,0 in global route,0 router markers,,make signoff from a clean checkout; netlist and abstract identical to slice_final_4; SIGNOFF PASS
+top_final_3,hilo_top,signoff,17.0,0.0,-14.5,0 in global route,0 router markers,3552.0,make signoff from a clean checkout; copied core root padded; shift ECO at FF alone; slew 84 pins up to 1.083 ns; shift hold -14.5 ps at APB inputs; flat skew 124.7 ps func

@@ -86,6 +86,8 @@ Own checks
 
 The functional skew comes from six core sinks, ``frame_toggle`` among them at 293 ps, that were left on a core tree's root net rather than on its leaves. In shift the phase trunks reach the slice pins 415 ps after ``test_clk`` (top-only timing on the routed SPEF), so about 430 ps of the flat figure lies inside the slices, against the slice's 218.5 ps functional tree. The cause has not been traced yet.
 
+Traced after this record was written: the flat script counted a phase's path from ``test_clk`` to its gate twice, because OpenSTA's latency report adds a generated clock's source latency to a network latency that already starts at the master clock's port. With the script corrected, ``check-flat`` in ``shift`` at the slow corner on this run's netlists and SPEF reads 624.5 to 644.5 ps of insertion (met) and 171.1 ps of skew, the earliest register being ``frame_toggle`` on the copied root. The latest ``scan_ph0`` register is a top core flop, ``u_distribute/probe_credits[7]``, at 631.5 ps.
+
 Before and after
 ----------------
 
