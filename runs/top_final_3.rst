@@ -46,7 +46,7 @@ Sign-off
 
 Functional setup (+17.0 ps) and hold are met at every corner. The clock figures are a latency of 560.7 ps, 64.1 ps of skew and 27.1 ps of port skew, and the drop is 1.436% (10.1 mV).
 
-The fast-only shift pass did not close hold at the APB inputs. That session reads the shift SDC before the SPEF, and the port budgets count from the registers' mean clock arrival, which is then taken without parasitics, so the pass's +10.0 ps is not the figure that sign-off reads. This is the likely cause and has not been tried. The typical corner is not repaired by any step. The slew repair buffered 9 nets, but the static ``test_mode`` nets are held by case analysis in the functional SDC, and the placement estimate understates the routed slew of nets that run the height of the column, so the slew misses grew from 71 to 84 pins.
+The fast-only shift pass did not close hold at the APB inputs, though it reported +10.0 ps after its repair. The nets it changed are timed in that session without extracted parasitics. An OpenROAD session on the final database with the shift SDC at the fast corner reads -36.1 ps at ``scan_in[68]`` to ``u_distribute/queue_entries[0][155]/SI`` (-39.7 ps with the SPEF read before the SDC), the same path and figure as flat timing, while sign-off meets that path and finds its worst at ``apb_paddr[6]``. That difference is not yet explained. The typical corner is not repaired by any step. The slew repair buffered 9 nets, but the static ``test_mode`` nets are held by case analysis in the functional SDC, and the placement estimate understates the routed slew of nets that run the height of the column, so the slew misses grew from 71 to 84 pins.
 
 Own checks
 ----------

@@ -41,7 +41,7 @@ ECO
 
 ``flow/common/eco.tcl`` is the last stage on the routed database, run as a script from the extracted SPEF at both corners. It first changes Vt only, since ASAP7's flavours share one footprint and a swap needs no new placement or routing. Cells on failing setup paths go to SLVT first. Then SLVT cells with at least 30 ps of setup slack go to LVT in batches of up to 400, most slack first, and a batch that takes setup below the slack left after the first step is undone, until 30% of the cells are SLVT. The level's own changes, if any, are in ``flow/LEVEL/eco.tcl``. The stage writes the final database, DEF and netlist, and the GDS is streamed from that DEF.
 
-The top has two more steps, both in ``flow/hilo_top/``. Ahead of the main session, ``eco_shift.tcl`` reads the shift SDC and repairs hold and removal to a 10 ps margin, because the tree stage repairs against the functional SDC, in which the chains and the scan ports are held still. It loads the fast corner alone. With both corners loaded, the phases' latency up to their gates was taken from the slow corner at the fast one too, and in top_final_2 the pass left the APB inputs 15.4 ps short of hold in shift and capture, which sign-off reads one corner at a time. Shift setup has about 1.9 ns to spare, so the slow corner is not needed there. In top_final_3 the fast-only pass still left those inputs 14.5 ps short at sign-off. The session reads the SDC before the SPEF, so the port budgets, which count from the registers' mean clock arrival, are set without parasitics, which is the likely cause. In the main session, ``eco.tcl`` renames any net that carries a cell's name, then repairs slew and hold against the functional SDC. Slew is repaired against the placement estimate, because ``repair_design`` buffers nothing once a SPEF is read, and hold against the routed top's SPEF at both corners. Each repair is placed with the other cells held still, and the nets of new or resized cells are routed again incrementally (``eco_reroute.tcl``).
+The top has two more steps, both in ``flow/hilo_top/``. Ahead of the main session, ``eco_shift.tcl`` reads the shift SDC and repairs hold and removal to a 10 ps margin, because the tree stage repairs against the functional SDC, in which the chains and the scan ports are held still. It loads the fast corner alone. With both corners loaded, the phases' latency up to their gates was taken from the slow corner at the fast one too, and in top_final_2 the pass left the APB inputs 15.4 ps short of hold in shift and capture, which sign-off reads one corner at a time. Shift setup has about 1.9 ns to spare, so the slow corner is not needed there. In top_final_3 the fast-only pass still left those inputs 14.5 ps short at sign-off, although it reported +10.0 ps after its repair. The nets it changed are timed there without extracted parasitics until the next session reads a new SPEF. In the main session, ``eco.tcl`` renames any net that carries a cell's name, then repairs slew and hold against the functional SDC. Slew is repaired against the placement estimate, because ``repair_design`` buffers nothing once a SPEF is read, and hold against the routed top's SPEF at both corners. Each repair is placed with the other cells held still, and the nets of new or resized cells are routed again incrementally (``eco_reroute.tcl``).
 
 Hand-off views
 --------------
