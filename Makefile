@@ -31,6 +31,10 @@ SLICE_SDC ?= constraints/hilo_slice_flow.sdc
 TOP_SDC ?= constraints/hilo_top_flow.sdc
 SOURCED_SDC = $(wildcard constraints/hilo_electrical.sdc constraints/hilo_slice_macros.sdc)
 
+# Stage inputs that only the top has: repair margins, and the ECO driver with its extraction
+EXTRA_VARS_hilo_top = print-SLEW_MARGIN print-CAP_MARGIN
+ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/common/extract.tcl
+
 SLICE ?= build/hilo_slice
 ECO_SDC_hilo_slice = $(SLICE_SDC)
 ECO_SDC_hilo_top = constraints/hilo_top_func.sdc
@@ -75,7 +79,7 @@ $(2)/floorplan.odb: $(2)/stamp/floorplan
 	cp $$($(1)_RESULTS)/2_floorplan.odb $$@
 
 $(2)/stamp/place: $(2)/floorplan.odb FORCE
-	@$(3) $$(call stage_vars,place) print-SCAN_PHASE_CLOCKS print-SCAN_CHAINS print-SCAN_SYNC_FIRST | $$(STAMP) $$@ $(2)/floorplan.odb $(5) $(8) \
+	@$(3) $$(call stage_vars,place) print-SCAN_PHASE_CLOCKS print-SCAN_CHAINS print-SCAN_SYNC_FIRST $$(EXTRA_VARS_$(1)) | $$(STAMP) $$@ $(2)/floorplan.odb $(5) $(8) \
 	  flow/common/report_place.tcl flow/common/stage_checks.tcl flow/common/global_place_hook.tcl \
 	  flow/common/scan_stitch.tcl rtl/hilo_pkg.sv
 
@@ -87,7 +91,7 @@ $(2)/placed.odb: $(2)/stamp/place
 
 # Clock tree, from ORFS's placed database
 $(2)/stamp/cts: $(2)/placed.odb FORCE
-	@$(3) $$(call stage_vars,cts) print-HILO_REPAIR_SDC | $$(STAMP) $$@ $(2)/placed.odb $(5) $(8) \
+	@$(3) $$(call stage_vars,cts) print-HILO_REPAIR_SDC $$(EXTRA_VARS_$(1)) | $$(STAMP) $$@ $(2)/placed.odb $(5) $(8) \
 	  $(ECO_SDC_$(1)) $$(wildcard flow/$(1)/cts*.tcl)
 
 $(2)/cts.odb: $(2)/stamp/cts
@@ -97,7 +101,7 @@ $(2)/cts.odb: $(2)/stamp/cts
 
 # Global and detailed routing, then fill and the final report
 $(2)/stamp/route: $(2)/cts.odb FORCE
-	@$(3) $$(call stage_vars,grt) $$(call stage_vars,route) $$(call stage_vars,final) | $$(STAMP) $$@ \
+	@$(3) $$(call stage_vars,grt) $$(call stage_vars,route) $$(call stage_vars,final) $$(EXTRA_VARS_$(1)) | $$(STAMP) $$@ \
 	  $(2)/cts.odb $(5) $(8) flow/common/report_route.tcl
 
 $(2)/routed.odb: $(2)/stamp/route
@@ -109,19 +113,16 @@ $(2)/routed.odb: $(2)/stamp/route
 # ECO on the routed database, then the layout
 $(2)/stamp/eco: $(2)/routed.odb FORCE
 	@$(3) $$(call stage_vars,final) | $$(STAMP) $$@ $(2)/routed.odb $(5) $(8) $(ECO_SDC_$(1)) flow/common/vt_swap.tcl flow/common/libraries.tcl \
-	  flow/common/eco.tcl $$(wildcard flow/$(1)/eco*.tcl)
+	  flow/common/eco.tcl $$(wildcard flow/$(1)/eco*.tcl) $$(ECO_EXTRA_$(1))
 
-# A level with a shift-mode pass runs it first, in a session of its own with the shift SDC.
-ECO_START_$(1) = $(if $(wildcard flow/$(1)/eco_shift.tcl),$(2)/eco/shift.odb,$(2)/routed.odb)
+# A level with its own ECO driver (eco.sh) runs its rounds through it; the others take one pass.
 $(2)/final.odb: $(2)/stamp/eco
-	$(if $(wildcard flow/$(1)/eco_shift.tcl),mkdir -p $(2)/eco && ODB=$(2)/routed.odb \
-	  SPEF=$$($(1)_RESULTS)/6_final.spef OUT=$(2)/eco SLICE_ABSTRACT=$(CURDIR)/$(SLICE)/abstract \
-	  openroad -no_init -threads $(THREADS) -exit flow/$(1)/eco_shift.tcl > $(2)/eco_shift.log 2>&1 || \
-	  { tail -20 $(2)/eco_shift.log; exit 1; })
-	ODB=$$(ECO_START_$(1)) SPEF=$$($(1)_RESULTS)/6_final.spef OUT=$(2)/eco LEVEL=$(1) SDC=$(ECO_SDC_$(1)) \
+	$(if $(wildcard flow/$(1)/eco.sh),flow/$(1)/eco.sh $(2)/routed.odb $(2)/eco $(THREADS) $(CURDIR)/$(SLICE)/abstract \
+	  > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; },\
+	ODB=$(2)/routed.odb SPEF=$$($(1)_RESULTS)/6_final.spef OUT=$(2)/eco LEVEL=$(1) SDC=$(ECO_SDC_$(1)) \
 	  SLICE_ABSTRACT=$(CURDIR)/$(SLICE)/abstract \
 	  openroad -no_init -threads $(THREADS) -exit flow/common/eco.tcl > $(2)/eco.log 2>&1 || \
-	  { tail -20 $(2)/eco.log; exit 1; }
+	  { tail -20 $(2)/eco.log; exit 1; })
 	cp $(2)/eco/final.def $$($(1)_RESULTS)/6_final.def
 	cp $(2)/eco/final.v $$($(1)_RESULTS)/6_final.v
 	rm -f $$($(1)_RESULTS)/6_final.gds $$($(1)_RESULTS)/6_1_merged.gds
@@ -129,6 +130,12 @@ $(2)/final.odb: $(2)/stamp/eco
 	cp $$($(1)_RESULTS)/6_final.gds $(2)/final.gds
 	cp $(2)/eco/final.v $(2)/final.v
 	cp $(2)/eco/final.odb $$@
+
+# Parasitics of the final database, with the kit's via resistances, for the abstract, the
+# flat timing, the IR maps and the views
+$(2)/final.spef: $(2)/final.odb flow/common/extract.tcl
+	ODB=$$< SPEF=$$@ openroad -no_init -threads $(THREADS) -exit flow/common/extract.tcl > $(2)/extract.log 2>&1 || \
+	  { tail -20 $(2)/extract.log; exit 1; }
 
 $(2)/%.png: $(2)/%.odb flow/common/picture.tcl flow/common/picture.py
 	ODB=$$< BOXES=$(2)/$$*.boxes openroad -no_init -exit flow/common/picture.tcl > $(2)/$$*.picture.log
@@ -153,9 +160,9 @@ slice-abstract: $(SLICE)/abstract/hilo_slice.lef
 # Abstract of the slice, one session a corner
 # The top is built on the routed slice. CI, which stops at placement, takes the placed one.
 ABSTRACT_FROM ?= final
-ABSTRACT_SPEF = $(if $(filter final,$(ABSTRACT_FROM)),$(hilo_slice_RESULTS)/6_final.spef)
-$(SLICE)/abstract/hilo_slice.lef: $(SLICE)/$(ABSTRACT_FROM).odb flow/hilo_slice/abstract.tcl flow/common/libraries.tcl \
-  constraints/hilo_slice_func.sdc
+ABSTRACT_SPEF = $(if $(filter final,$(ABSTRACT_FROM)),$(SLICE)/final.spef)
+$(SLICE)/abstract/hilo_slice.lef: $(SLICE)/$(ABSTRACT_FROM).odb $(ABSTRACT_SPEF) flow/hilo_slice/abstract.tcl \
+  flow/common/libraries.tcl constraints/hilo_slice_func.sdc
 	for corner in slow typical fast; do \
 	  CORNER_NAME=$$corner ODB=$(SLICE)/$(ABSTRACT_FROM).odb SDC=constraints/hilo_slice_func.sdc OUT=$(SLICE)/abstract \
 	    SPEF=$(ABSTRACT_SPEF) openroad -no_init -threads $(THREADS) -exit flow/hilo_slice/abstract.tcl \
@@ -184,11 +191,11 @@ top-final: $(TOP)/final.odb $(TOP)/final.png
 # runs even when an earlier one fails, so that the record is complete; make fails at the end.
 SIGNOFF = build/signoff
 OWN = build/own
-SLICE_SPEF = $(hilo_slice_RESULTS)/6_final.spef
-TOP_SPEF = $(hilo_top_RESULTS)/6_final.spef
+SLICE_SPEF = $(SLICE)/final.spef
+TOP_SPEF = $(TOP)/final.spef
 
 .PHONY: signoff signoff-runs own-checks views
-signoff: slice-final slice-abstract top-final views
+signoff: slice-final slice-abstract top-final $(SLICE_SPEF) $(TOP_SPEF) views
 	$(MAKE) --no-print-directory -k signoff-runs own-checks
 
 signoff-runs:

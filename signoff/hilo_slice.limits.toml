@@ -35,3 +35,8 @@ uncertainty_ns = [0.010, 0.150]
 name = ["*"]
 modes = ["func", "shift", "capture"]
 uncertainty_ns = [0.010, 0.0333]
+
+# Outline at RTL freeze: the 2:1 slice that 53% starting utilisation gives (13,212.6 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 13300

@@ -91,3 +91,8 @@ min = 98
 [[goal]]
 figure = "bench_min_slice_fills_per_1000_cycles"
 min = 495
+
+# Outline at RTL freeze: eight slices in one column with their channels, the two spines and the south band (159,899 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 160000

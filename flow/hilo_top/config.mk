@@ -58,6 +58,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {120 60}
 export POST_GLOBAL_PLACE_TCL = $(HILO_FLOW)/common/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(HILO_FLOW)/common/report_place.tcl
 
+# Repair
+# Sign-off read up to 0.42 ns of slew on data nets that the repairs had left within the
+# 0.25 ns limit (top_final_3), so every repair aims 20% inside the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Clock tree
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
 export CTS_BUF_DISTANCE = 200

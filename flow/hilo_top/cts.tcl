@@ -100,59 +100,92 @@ proc pad_group { root count } {
   }
 }
 
+# Pads in three passes
+# A pad's delay depends on the root's input slew, so the first pass places only 60% of the
+# estimate, and each later pass counts with the delay that the root's own pads gave in the
+# pass before. In top_final_3 a single estimate of 22 ps a pad overshot one tree by 35 ps,
+# which padding cannot take back.
+proc balance { label roots target_proc { sinks {} } } {
+  set pad_delay 22.0
+  set measured {}
+  set placed {}
+  foreach pass {1 2 3} {
+    routed_parasitics
+    set target [uplevel #0 $target_proc]
+    set pads {}
+    foreach root $roots {
+      set name [$root getName]
+      if { [llength $sinks] } {
+        set mean [mean_arrival $sinks]
+      } else {
+        set mean [mean_arrival [tree_sinks [[$root findITerm Y] getNet]]]
+      }
+      if { [dict exists $placed $name] && [dict get $placed $name] > 0 } {
+        set gained [expr { ($mean - [dict get $measured $name]) / [dict get $placed $name] }]
+        set delay [expr { max($gained, 5.0) }]
+      } else {
+        set delay $pad_delay
+      }
+      set share [expr { $pass == 1 ? 0.6 : 1.0 }]
+      set count [expr { max(int(floor($share * ($target - $mean) / $delay + 0.5)), 0) }]
+      puts [format "cts: %s pass %d, %s at %.1f ps against %.1f, %.1f ps a pad, %d pads" $label $pass $name \
+        $mean $target $delay $count]
+      dict set measured $name $mean
+      dict set placed $name $count
+      lappend pads $root $count
+    }
+
+    # Cells can be inserted only against placement parasitics.
+    estimate_parasitics -placement
+    foreach {root count} $pads {
+      pad_group $root $count
+    }
+  }
+}
+
+proc group_root { group } {
+  set net [$::cts_block findNet [dict get $::trunk_nets core_clk_$group]]
+  if { $net == "NULL" } {
+    error "cts: no root net for core group $group"
+  }
+  return [[$net getFirstOutput] getInst]
+}
+
 # The flow's own constraints are still loaded here, with the functional clocks and the
 # phases together.
 set_propagated_clock [all_clocks]
 set ::cts_block $block
-set slice_pins {}
+set ::slice_pins {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "hilo_slice" } {
-    lappend slice_pins [$inst findITerm clk]
+    lappend ::slice_pins [$inst findITerm clk]
   }
+}
+set ::slice_tree_mean $slice_tree_mean
+set core_roots {}
+foreach group $::core_groups {
+  lappend core_roots [group_root $group]
 }
 
 # Functional clocks: the core trees against the slices
 set_case_analysis 0 [get_ports test_mode]
-set pad_delay 22.0
-foreach pass {1 2} {
-  routed_parasitics
-  set target [expr { [mean_arrival $slice_pins] + $slice_tree_mean }]
-  puts [format "cts: pass %d, slice registers at %.1f ps" $pass $target]
-  set pads {}
-  set roots {}
-  foreach group {west_south west_north east} {
-    lappend roots [trunk_root core_clk_$group]
-  }
-  foreach root [concat $roots $copies] {
-    set mean [mean_arrival [tree_sinks [[$root findITerm Y] getNet]]]
-    set count [expr { int(floor(($target - $mean) / $pad_delay + 0.5)) }]
-    puts [format "cts: pass %d, core registers below %s at %.1f ps, %d pad buffers" $pass [$root getName] $mean \
-      [expr { max($count, 0) }]]
-    lappend pads $root $count
-  }
+balance func [concat $core_roots $copies] { expr { [mean_arrival $::slice_pins] + $::slice_tree_mean } }
 
-  # Cells can be inserted only against placement parasitics.
-  estimate_parasitics -placement
-  foreach {root count} $pads {
-    pad_group $root $count
-  }
-}
-
-# Test mode: the APB registers against the slices on phase 0
+# Test mode: the APB registers and the core trees against slices 0 and 1 on phase 0
+# The core trees are padded on the phase 0 leg of the core clock mux, ahead of the pads
+# above, which both modes share.
 set_case_analysis 1 [get_ports test_mode]
-set phase0_pins [list [[$block findInst u_slice0] findITerm clk] [[$block findInst u_slice1] findITerm clk]]
-foreach pass {1 2} {
-  routed_parasitics
-  set target [expr { [mean_arrival $phase0_pins] + $slice_tree_mean }]
-  set root [trunk_root phase0_apb_foot]
-  set apb_root [[[[$block findInst u_apb_clock_mux/_4_] findITerm Y] getNet] getName]
-  set mean [mean_arrival [tree_sinks [$block findNet $apb_root]]]
-  set count [expr { int(floor(($target - $mean) / $pad_delay + 0.5)) }]
-  puts [format "cts: pass %d, APB registers on phase 0 at %.1f ps against %.1f, %d pad buffers" $pass $mean $target \
-    [expr { max($count, 0) }]]
-  estimate_parasitics -placement
-  pad_group $root $count
+set ::phase0_pins [list [[$block findInst u_slice0] findITerm clk] [[$block findInst u_slice1] findITerm clk]]
+set phase0_target { expr { [mean_arrival $::phase0_pins] + $::slice_tree_mean } }
+set apb_net [[[$block findInst u_apb_clock_mux/_4_] findITerm Y] getNet]
+balance apb [list [trunk_root phase0_apb_foot]] $phase0_target [tree_sinks $apb_net]
+
+# The pads go in front of the mux's phase input, and they are counted on all the core registers.
+set core_sinks {}
+foreach root [concat $core_roots $copies] {
+  lappend core_sinks {*}[tree_sinks [[$root findITerm Y] getNet]]
 }
+balance phase0_core [list [$block findInst u_core_clock_mux/_3_]] $phase0_target $core_sinks
 unset_case_analysis [get_ports test_mode]
 
 # Constraints against the built trees

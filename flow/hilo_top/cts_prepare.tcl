@@ -75,9 +75,12 @@ set slice_east [expr { [[[trunk_cell u_slice0] getBBox] xMax] / double($::trunk_
 set east_spine_x [expr { $slice_east + 6.0 }]
 
 # Clock muxes at the slice pins
+# The test_mode inverter goes with its mux. Left where the placer put it, at mid-column, its
+# INVx1 drove the mux input 300 um away at up to 1.08 ns of slew (top_final_3).
 foreach slice {0 1 2 3 4 5 6 7} y $slice_pin_y {
   trunk_move "gen_slice_clock\\\[$slice\\\].u_clock_mux/_4_" $mux_x $y
   trunk_move "gen_slice_clock\\\[$slice\\\].u_clock_mux/_3_" [expr { $mux_x - 2.0 }] $y
+  trunk_move "gen_slice_clock\\\[$slice\\\].u_clock_mux/_2_" [expr { $mux_x - 4.0 }] $y
 }
 
 # Core clock mux and the test clock unit at the clk pin
@@ -85,6 +88,7 @@ foreach slice {0 1 2 3 4 5 6 7} y $slice_pin_y {
 # all four phases and each phase trunk then follows clk's path to its slices.
 trunk_move u_core_clock_mux/_4_ [expr { $trunk_x + 3.0 }] $root_y
 trunk_move u_core_clock_mux/_3_ [expr { $trunk_x + 1.0 }] [expr { $root_y - 1.0 }]
+trunk_move u_core_clock_mux/_2_ [expr { $trunk_x + 1.0 }] [expr { $root_y + 1.0 }]
 set gate_y [expr { $root_y - 12.0 }]
 foreach phase {0 1 2 3} {
   trunk_move u_test_clock/u_phase${phase}_gate [expr { $trunk_x - 4.0 }] [expr { $gate_y - 1.0 * $phase }]
@@ -161,6 +165,7 @@ set apb_mux_box [[trunk_cell u_apb_clock_mux/_4_] getBBox]
 set apb_x [expr { [$apb_mux_box xMin] / double($::trunk_dbu) }]
 set apb_y [expr { [$apb_mux_box yMin] / double($::trunk_dbu) }]
 trunk_move u_apb_clock_mux/_3_ [expr { $apb_x - 2.0 }] $apb_y
+trunk_move u_apb_clock_mux/_2_ [expr { $apb_x - 2.0 }] [expr { $apb_y + 1.0 }]
 set apb_input [trunk_buffer phase0_apb_foot BUFx12f_ASAP7_75t_SL [expr { $apb_x - 4.0 }] $apb_y \
   [list [trunk_pin u_apb_clock_mux/_3_ A]]]
 trunk_run phase0_apb_run BUFx16f_ASAP7_75t_SL [expr { $trunk_x - 2.0 }] $gate_y $apb_x $apb_y [list $apb_input]
@@ -192,46 +197,179 @@ set test_pin_input [trunk_buffer test_clk_trunk_pin BUFx16f_ASAP7_75t_SL $test_x
 trunk_run test_clk_trunk_run BUFx16f_ASAP7_75t_SL $test_x 3.0 $trunk_x [expr { $gate_y - 6.0 }] [list $test_unit_input]
 
 # Core tree split
-# The core flops lie in both spines. The east spine gets its own tree, fed through the
-# channel between u_slice3 and u_slice4, so no clock wire crosses a slice. The west spine
-# is split at the root into a north and a south tree, each about half the column long.
+# The core flops lie in both spines. The east spine gets its own trees, fed through the
+# channel between u_slice3 and u_slice4, so no clock wire crosses a slice. Each spine is cut
+# into trees of about two slices' height, since a tree over half the column spread its
+# registers over 100 ps (top_final_3), and the pads after the tree stage then balance the
+# trees against each other.
 set core_net [[trunk_pin u_core_clock_mux/_4_ Y] getNet]
 set east_edge [expr { ($slice_east - 2.0) * $::trunk_dbu }]
 set band_top [expr { [[[trunk_cell u_slice0] getBBox] yMin] }]
-set groups [dict create west_south {} west_north {} east {}]
+set west_cuts {}
+foreach slice {2 4 6} {
+  lappend west_cuts [expr { [[[trunk_cell u_slice$slice] getBBox] yMin] }]
+}
+set channel_dbu [expr { $channel_y * $::trunk_dbu }]
+set ::core_groups {west_0 west_1 west_2 west_3 east_south east_north}
+set groups [dict create]
+foreach group $::core_groups {
+  dict set groups $group {}
+}
 foreach load [$core_net getITerms] {
   if { ![$load isInputSignal] } {
     continue
   }
   lassign [[$load getInst] getLocation] x y
   if { $x > $east_edge && $y > $band_top } {
-    dict lappend groups east $load
-  } elseif { $y > $root_y * $::trunk_dbu } {
-    dict lappend groups west_north $load
+    dict lappend groups [expr { $y < $channel_dbu ? "east_south" : "east_north" }] $load
   } else {
-    dict lappend groups west_south $load
+    set band 0
+    foreach cut $west_cuts {
+      if { $y >= $cut } {
+        incr band
+      }
+    }
+    dict lappend groups west_$band $load
   }
 }
-set all_core [concat {*}[dict values $groups]]
-trunk_buffer core_clk_root BUFx16f_ASAP7_75t_SL [expr { $trunk_x + 5.0 }] $root_y $all_core
-foreach group {west_south west_north} {
-  set loads [dict get $groups $group]
+proc middle_y { loads } {
   set total 0
   foreach load $loads {
     set total [expr { $total + [lindex [[$load getInst] getLocation] 1] }]
   }
-  set middle_y [expr { $total / double([llength $loads]) / $::trunk_dbu }]
-  set group_input [trunk_buffer core_clk_$group BUFx16f_ASAP7_75t_SL [expr { $trunk_x + 7.0 }] $middle_y $loads]
-  trunk_run core_clk_${group}_run BUFx16f_ASAP7_75t_SL [expr { $trunk_x + 6.0 }] $root_y \
-    [expr { $trunk_x + 6.0 }] $middle_y [list $group_input]
+  return [expr { $total / double([llength $loads]) / $::trunk_dbu }]
 }
-set east_loads [dict get $groups east]
+set all_core [concat {*}[dict values $groups]]
+trunk_buffer core_clk_root BUFx16f_ASAP7_75t_SL [expr { $trunk_x + 5.0 }] $root_y $all_core
+foreach group {west_0 west_1 west_2 west_3} {
+  set loads [dict get $groups $group]
+  set group_y [middle_y $loads]
+  set group_input [trunk_buffer core_clk_$group BUFx16f_ASAP7_75t_SL [expr { $trunk_x + 7.0 }] $group_y $loads]
+  trunk_run core_clk_${group}_run BUFx16f_ASAP7_75t_SL [expr { $trunk_x + 6.0 }] $root_y \
+    [expr { $trunk_x + 6.0 }] $group_y [list $group_input]
+}
+set east_loads [concat [dict get $groups east_south] [dict get $groups east_north]]
 trunk_buffer core_clk_channel BUFx16f_ASAP7_75t_SL [expr { $slice_west - 1.0 }] $channel_y $east_loads
 trunk_buffer core_clk_east BUFx16f_ASAP7_75t_SL $east_spine_x $channel_y $east_loads
+foreach group {east_south east_north} {
+  set loads [dict get $groups $group]
+  set group_y [middle_y $loads]
+  set group_input [trunk_buffer core_clk_$group BUFx16f_ASAP7_75t_SL [expr { $east_spine_x + 1.0 }] $group_y $loads]
+  trunk_run core_clk_${group}_run BUFx16f_ASAP7_75t_SL [expr { $east_spine_x + 1.0 }] $channel_y \
+    [expr { $east_spine_x + 1.0 }] $group_y [list $group_input]
+}
 dict for {group loads} $groups {
   puts "cts_prepare: [llength $loads] core clock sinks in $group"
 }
 puts "cts_prepare: $::trunk_buffers trunk buffers"
+
+# Static nets along the column
+# Nets that the functional mode holds constant (test_mode and what it drives alone) get no
+# repair from the flow, whose repair constraints hold test_mode low, and in top_final_3
+# they ran the height of the column from one buffer. Each one that spans more than 150 um
+# gets a chain of repeaters in the spine, one at each slice band, and every band's sinks hang
+# on the repeater of their band. Sinks east of the slices get a repeater of their own in
+# the east spine.
+set_case_analysis 0 [get_ports test_mode]
+set band_y [concat [expr { $band_top / double($::trunk_dbu) - 15.0 }] $slice_pin_y \
+  [expr { [[[trunk_cell u_slice7] getBBox] yMax] / double($::trunk_dbu) + 2.0 }]]
+set static_nets {}
+foreach net [$::trunk_block getNets] {
+  if { [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set loads {}
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      lappend loads $load
+    }
+  }
+  if { [llength $loads] < 2 } {
+    continue
+  }
+  set load_pin [get_pins [[[lindex $loads 0] getInst] getName]/[[[lindex $loads 0] getMTerm] getName]]
+  if { [sta::pin_sim_logic_value $load_pin] ni {0 1} } {
+    continue
+  }
+  set low {}
+  set high {}
+  foreach load $loads {
+    set y [lindex [$load getAvgXY] 2]
+    if { $low == {} || $y < $low } { set low $y }
+    if { $high == {} || $y > $high } { set high $y }
+  }
+  set span [expr { ($high - $low) / double($::trunk_dbu) }]
+  if { $span > 150.0 } {
+    puts [format "cts_prepare: static net %s, %d sinks over %.0f um" [$net getName] [llength $loads] $span]
+    lappend static_nets $net
+  }
+}
+
+proc nearest_band { y bands } {
+  set best 0
+  foreach band_center $bands index [lsearch -all $bands *] {
+    if { abs($y - $band_center) < abs($y - [lindex $bands $best]) } {
+      set best $index
+    }
+  }
+  return $best
+}
+
+set chain_buffers 0
+foreach net $static_nets {
+  set name [$net getName]
+  set driver [$net getFirstOutput]
+  if { $driver != "NULL" } {
+    set driver_y [expr { [lindex [[$driver getInst] getLocation] 1] / double($::trunk_dbu) }]
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set driver_y [expr { [$box yMin] / double($::trunk_dbu) }]
+  }
+  set home [nearest_band $driver_y $band_y]
+  set sinks {}
+  foreach load [$net getITerms] {
+    if { ![$load isInputSignal] } {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    set side [expr { $x > $east_edge ? "east" : "west" }]
+    dict lappend sinks [nearest_band [expr { $y / double($::trunk_dbu) }] $band_y] $side $load
+  }
+
+  # From the far end of each direction back to the driver's band, with a repeater in every
+  # band between
+  set bands [lsort -integer [dict keys $sinks]]
+  set north {}
+  for { set band [lindex $bands end] } { $band > $home } { incr band -1 } {
+    lappend north $band
+  }
+  set south {}
+  for { set band [lindex $bands 0] } { $band < $home } { incr band } {
+    lappend south $band
+  }
+  regsub -all {[^A-Za-z0-9_]} $name _ label
+  foreach direction [list $north $south] {
+    set next {}
+    foreach band $direction {
+      set y [lindex $band_y $band]
+      set west_loads $next
+      set east_loads {}
+      if { [dict exists $sinks $band] } {
+        foreach {side load} [dict get $sinks $band] {
+          if { $side == "east" } { lappend east_loads $load } else { lappend west_loads $load }
+        }
+      }
+      if { [llength $east_loads] } {
+        lappend west_loads [trunk_buffer ${label}_east_$band BUFx4_ASAP7_75t_R $east_spine_x $y $east_loads]
+        incr chain_buffers
+      }
+      set next [list [trunk_buffer ${label}_band_$band BUFx4_ASAP7_75t_R [expr { $mux_x - 6.0 }] $y $west_loads]]
+      incr chain_buffers
+    }
+  }
+}
+puts "cts_prepare: [llength $static_nets] static nets over 150 um, $chain_buffers repeaters"
+unset_case_analysis [get_ports test_mode]
 
 # Tree builder
 # Only the leaf nets get trees. The trunks above are left as built.

@@ -24,7 +24,7 @@ source [file dirname [info script]]/eco_reroute.tcl
 eco_repair_and_reroute {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   read_spef -corner slow $::env(SPEF)
   read_spef -corner fast $::env(SPEF)
   repair_timing -hold -hold_margin 5 -skip_gate_cloning -verbose
