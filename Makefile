@@ -161,11 +161,11 @@ slice-abstract: $(SLICE)/abstract/hilo_slice.lef
 # The top is built on the routed slice. CI, which stops at placement, takes the placed one.
 ABSTRACT_FROM ?= final
 ABSTRACT_SPEF = $(if $(filter final,$(ABSTRACT_FROM)),$(SLICE)/final.spef)
-$(SLICE)/abstract/hilo_slice.lef: $(SLICE)/$(ABSTRACT_FROM).odb $(ABSTRACT_SPEF) flow/hilo_slice/abstract.tcl \
+$(SLICE)/abstract/hilo_slice.lef: $(SLICE)/$(ABSTRACT_FROM).odb $(ABSTRACT_SPEF) flow/common/abstract.tcl \
   flow/common/libraries.tcl constraints/hilo_slice_func.sdc
 	for corner in slow typical fast; do \
 	  CORNER_NAME=$$corner ODB=$(SLICE)/$(ABSTRACT_FROM).odb SDC=constraints/hilo_slice_func.sdc OUT=$(SLICE)/abstract \
-	    SPEF=$(ABSTRACT_SPEF) openroad -no_init -threads $(THREADS) -exit flow/hilo_slice/abstract.tcl \
+	    SPEF=$(ABSTRACT_SPEF) openroad -no_init -threads $(THREADS) -exit flow/common/abstract.tcl \
 	    > $(SLICE)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
 $(SLICE)/abstract/hilo_slice_slow.lib $(SLICE)/abstract/hilo_slice_fast.lib: $(SLICE)/abstract/hilo_slice.lef ;
@@ -194,9 +194,9 @@ OWN = build/own
 SLICE_SPEF = $(SLICE)/final.spef
 TOP_SPEF = $(TOP)/final.spef
 
-.PHONY: signoff signoff-runs own-checks views
+.PHONY: signoff signoff-runs own-checks views views-ir
 signoff: slice-final slice-abstract top-final $(SLICE_SPEF) $(TOP_SPEF) views
-	$(MAKE) --no-print-directory -k signoff-runs own-checks
+	$(MAKE) --no-print-directory -k signoff-runs own-checks views-ir
 
 signoff-runs:
 	signoff run signoff/hilo_slice.toml --record --out $(SIGNOFF)/hilo_slice > $(SIGNOFF)-hilo_slice.log 2>&1; \
@@ -279,18 +279,37 @@ check-ir:
 # ---------------------------------------------------------------- hand-off views
 
 VIEWS = build/views
-views: slice-final slice-abstract top-final
-	mkdir -p $(VIEWS)/hilo_slice $(VIEWS)/hilo_top
+TOP_VIEW = CORNER_NAME=$$corner ODB=$(TOP)/final.odb SDC=constraints/hilo_top_func.sdc SPEF=$(TOP_SPEF) \
+  BLOCK_VIEWS=$(SLICE)/abstract OUT=$(VIEWS)/hilo_top openroad -no_init -threads $(THREADS) -exit flow/common/abstract.tcl
+views: slice-final slice-abstract top-final $(SLICE_SPEF) $(TOP_SPEF)
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/hilo_slice $(VIEWS)/hilo_top $(VIEWS)/scan $(VIEWS)/ir
 	cp $(SLICE)/final.gds $(VIEWS)/hilo_slice/hilo_slice.gds
 	cp $(SLICE)/final.v $(VIEWS)/hilo_slice/hilo_slice.v
 	cp $(SLICE_SPEF) $(VIEWS)/hilo_slice/hilo_slice.spef
-	cp $(SLICE)/abstract/* $(VIEWS)/hilo_slice/
+	cp $(SLICE)/abstract/hilo_slice.lef $(SLICE)/abstract/hilo_slice_*.lib $(VIEWS)/hilo_slice/
 	cp constraints/hilo_slice_func.sdc constraints/hilo_slice_shift.sdc constraints/hilo_slice_capture.sdc $(VIEWS)/hilo_slice/
 	cp $(TOP)/final.gds $(VIEWS)/hilo_top/hilo_top.gds
 	cp $(TOP)/final.v $(VIEWS)/hilo_top/hilo_top.v
+	cp $(SLICE)/final.v $(VIEWS)/hilo_top/hilo_slice.v
 	cp $(TOP_SPEF) $(VIEWS)/hilo_top/hilo_top.spef
+	cp $(SLICE_SPEF) $(VIEWS)/hilo_top/hilo_slice.spef
+	for corner in slow fast; do \
+	  $(TOP_VIEW) > $(VIEWS)/hilo_top_$$corner.log 2>&1 || { tail -20 $(VIEWS)/hilo_top_$$corner.log; exit 1; }; \
+	done
 	cp constraints/hilo_top_func.sdc constraints/hilo_top_shift.sdc constraints/hilo_top_capture.sdc $(VIEWS)/hilo_top/
+	cp scan/hilo_slice_chains.txt scan/hilo_top_chains.txt $(VIEWS)/scan/
 	ls -l $(VIEWS)/*
+
+# The IR maps come from check-ir, so they join the views after the own checks.
+views-ir:
+	for map in slice_functional slice_shift top_functional top_shift; do \
+	  for net in VDD VSS; do \
+	    for kind in voltage.csv png; do \
+	      cp $(IR)/$$map/$$net.$$kind $(VIEWS)/ir/$${map}_$$net.$$kind || exit 1; \
+	    done; \
+	  done; \
+	done
 
 # ---------------------------------------------------------------- continuous integration
 

@@ -89,14 +89,17 @@ proc routed_parasitics { } {
   estimate_parasitics -global_routing
 }
 
+# A pad joins its root's module, so it is named from the root's own name without the module's
+# path. With the path the SPEF named the APB pads twice over, and no timer found them.
 proc pad_group { root count } {
+  set base [lindex [split [$root getName] /] end]
   for { set step 0 } { $step < $count } { incr step } {
     set input [$root findITerm A]
     set location [$root getLocation]
     insert_buffer -net [get_nets [[$input getNet] getName]] \
       -load_pins [get_pins [$root getName]/A] -buffer_cell BUFx2_ASAP7_75t_L \
       -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
-      -buffer_name [$root getName]_pad -net_name [$root getName]_pad
+      -buffer_name ${base}_pad -net_name ${base}_pad
   }
 }
 

@@ -1,20 +1,26 @@
-# Slice abstract for the top: LEF and one Liberty view per session
+# Abstract of a level: LEF and one Liberty view per session
 #
-# Usage: CORNER_NAME=slow|typical|fast ODB=... SDC=... OUT=... openroad -exit abstract.tcl
+# Usage: CORNER_NAME=slow|typical|fast ODB=... SDC=... OUT=... [SPEF=...] [BLOCK_VIEWS=folder]
+#   openroad -exit abstract.tcl
 # One corner is loaded a session, because with several loaded every view gets the slow
-# clock-to-output and the top would read hold from the wrong corner.
+# clock-to-output and the level above would read hold from the wrong corner. A top names
+# the folder of its slice views in BLOCK_VIEWS.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set process [dict get {slow SS typical TT fast FF} $::env(CORNER_NAME)]
 
-source [file dirname [file normalize [info script]]]/../common/libraries.tcl
+source [file dirname [file normalize [info script]]]/libraries.tcl
 read_kit_corner $process
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+if { [info exists ::env(BLOCK_VIEWS)] && $::env(BLOCK_VIEWS) != "" } {
+  read_liberty $::env(BLOCK_VIEWS)/hilo_slice_$::env(CORNER_NAME).lib
+}
 read_db $::env(ODB)
+set level [[ord::get_db_block] getName]
 
 # Constraints without driving cells
 # write_timing_model counts an input's driving cell into every arc, which makes hold at the
-# top look better than flat timing, so the SDC is read with that command muted.
+# level above look better than flat timing, so the SDC is read with that command muted.
 rename set_driving_cell set_driving_cell_muted
 proc set_driving_cell { args } { }
 read_sdc $::env(SDC)
@@ -30,7 +36,7 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) != "" } {
 set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(OUT)
-write_timing_model -library_name hilo_slice_$::env(CORNER_NAME) $::env(OUT)/hilo_slice_$::env(CORNER_NAME).lib
+write_timing_model -library_name ${level}_$::env(CORNER_NAME) $::env(OUT)/${level}_$::env(CORNER_NAME).lib
 if { $::env(CORNER_NAME) == "slow" } {
-  write_abstract_lef -bloat_occupied_layers $::env(OUT)/hilo_slice.lef
+  write_abstract_lef -bloat_occupied_layers $::env(OUT)/$level.lef
 }
