@@ -22,7 +22,8 @@ puts "cts_prepare: [llength $::macro_clock_pins] macro clock pins taken off clk"
 # Clock gates sized by their sinks
 # Synthesis leaves every gate at ICGx1, whose output slew on a 137-sink branch added about
 # 50 ps to the gated flops. The tree builder balances the free registers against the slowest
-# gate, so the larger gates shorten the whole tree.
+# gate, so the larger gates shorten the whole tree. They are SLVT like the tree's buffers,
+# which took the tree stage's estimate from 271.4 to 256.0 ps in a trial.
 set resized 0
 foreach inst [[ord::get_db_block] getInsts] {
   if { ![string match ICGx1_* [[$inst getMaster] getName]] } {
@@ -38,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   set size [expr { $sinks <= 24 ? "x3" : ($sinks <= 64 ? "x4" : "x5") }]
-  $inst swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_R]
+  $inst swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_SL]
   incr resized
 }
 puts "cts_prepare: $resized clock gates resized"
