@@ -194,9 +194,16 @@ OWN = build/own
 SLICE_SPEF = $(SLICE)/final.spef
 TOP_SPEF = $(TOP)/final.spef
 
-.PHONY: signoff signoff-runs own-checks views views-ir
+.PHONY: signoff signoff-runs own-checks views views-ir report-cells
 signoff: slice-final slice-abstract top-final $(SLICE_SPEF) $(TOP_SPEF) views
-	$(MAKE) --no-print-directory -k signoff-runs own-checks views-ir
+	$(MAKE) --no-print-directory -k signoff-runs own-checks views-ir report-cells
+
+# Cells added after placement, per level and kind
+report-cells:
+	LEVEL=hilo_slice PLACED_ODB=$(SLICE)/placed.odb FINAL_ODB=$(SLICE)/final.odb \
+	  openroad -no_init -exit scripts/cell_breakdown.tcl | grep '^CELLS'
+	LEVEL=hilo_top PLACED_ODB=$(TOP)/placed.odb FINAL_ODB=$(TOP)/final.odb \
+	  openroad -no_init -exit scripts/cell_breakdown.tcl | grep '^CELLS'
 
 signoff-runs:
 	signoff run signoff/hilo_slice.toml --record --out $(SIGNOFF)/hilo_slice > $(SIGNOFF)-hilo_slice.log 2>&1; \
@@ -205,7 +212,8 @@ signoff-runs:
 	  top=$$?; tail -3 $(SIGNOFF)-hilo_top.log; \
 	test $$slice = 0 -a $$top = 0
 
-OWN_CHECKS = check-final-floorplan check-final-chains check-scan-shift check-reset check-flat check-slvt check-ir
+OWN_CHECKS = check-final-floorplan check-final-chains check-scan-shift check-reset check-bist check-dr14 check-flat \
+  check-slvt check-ir
 .PHONY: $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -229,6 +237,8 @@ check-reset:
 check-slvt:
 	SLICE_ODB=$(SLICE)/final.odb TOP_ODB=$(TOP)/final.odb LIMIT_PCT=32 \
 	  openroad -no_init -exit scripts/check_slvt.tcl
+
+include scripts/netlist_sim/netlist_sim.mk
 
 # One corner and one mode a session: setup at the slow corner, hold at the fast one.
 # Like the other checks it reads what is built and builds nothing, since a call with another

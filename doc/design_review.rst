@@ -83,7 +83,7 @@ A coverage entry marked *planned* names a test or run that has not been run yet.
      - serious
      - With ``test_clk`` stopped, the retimed ``scan_en`` can stay high and hold the block in shift in functional mode.
      - The retimed ``scan_en`` is ANDed with ``test_mode`` before any SE pin or clock-gate test enable.
-     - Unit bench of the test clock unit (scan enable low whenever ``test_mode`` is low) and bench ``scan`` run (functional traffic with ``test_clk`` and ``scan_en`` moving). Planned: functional netlist simulation with ``test_clk`` stopped from a random start.
+     - Unit bench of the test clock unit (scan enable low whenever ``test_mode`` is low), bench ``scan`` run (functional traffic with ``test_clk`` and ``scan_en`` moving), and the own check ``check-dr14``: the final netlists of the top and the slices in functional mode with ``test_clk`` stopped, from three random start states of every flop, with every SE net watched.
    * - DR-15
      - serious
      - A fill still waiting at the port escapes a TLBI accepted before it, leaving a stale translation after CMD_SYNC.

@@ -36,7 +36,26 @@ if {[llength $libraries] != 15} {
 }
 # fakeram_256x64 has only a typical view, which serves both corners with the SDC's derate.
 lappend libraries $platform/lib/NLDM/fakeram_256x64.lib
+
+# The clock gates' arcs from CLK to GCLK hold only "when" ENA or SE is high, and OpenSTA then
+# passes no rising edge through a gate whose SE the test modes hold at 1, so the registers
+# behind every slice clock gate read a wrong arrival in shift and capture. A run-time copy
+# of each sequential library without that condition is read instead.
+file mkdir $out/liberty
 foreach library $libraries {
+  if {[string match *_SEQ_* [file tail $library]]} {
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    set removed [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+    if {$removed == 0} {
+      error "FLAT_TIMING FAIL: no clock gate condition found in $library"
+    }
+    set library $out/liberty/[file tail $library]
+    set handle [open $library w]
+    puts -nonewline $handle $text
+    close $handle
+  }
   read_liberty $library
 }
 
@@ -78,15 +97,39 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   error "FLAT_TIMING FAIL: no SPEF given; set ALLOW_NO_SPEF=1 to time without wires"
 }
 puts "FLAT_TIMING parasitics: $parasitics"
+# A driver without parasitics is allowed only where nothing loads it (a tree's dummy load,
+# an unread input).
 if {$parasitics ne "none"} {
-  report_parasitic_annotation > $out/${mode}_${corner}_annotation.rpt
+  report_parasitic_annotation -report_unannotated > $out/${mode}_${corner}_annotation.rpt
   set handle [open $out/${mode}_${corner}_annotation.rpt]
+  set unannotated {}
   foreach line [split [read $handle] "\n"] {
     if {[string match Found* $line]} {
       puts "FLAT_TIMING annotation: $line"
+    } elseif {[string trim $line] ne ""} {
+      lappend unannotated [string trim $line]
     }
   }
   close $handle
+  set loaded {}
+  foreach name $unannotated {
+    set driver [get_pins -quiet $name]
+    if {$driver ne ""} {
+      set net [get_nets -quiet -of_objects $driver]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
+      error "FLAT_TIMING FAIL: unannotated driver $name is not in the netlist"
+    }
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+      lappend loaded $name
+    }
+  }
+  puts "FLAT_TIMING annotation: [llength $loaded] of [llength $unannotated] drivers without parasitics have loads"
+  if {[llength $loaded]} {
+    error "FLAT_TIMING FAIL: loaded drivers without parasitics, such as [join [lrange $loaded 0 4] {, }]"
+  }
 }
 
 # Constraints

@@ -168,3 +168,14 @@ Building and running
 --------------------
 
 The bench is built by Verilator with ``--binary --timing`` from the project root, with ``rtl/hilo_pkg.sv`` first, then the rest of ``rtl/``, ``model/``, ``tb/models/fakeram_256x64.sv`` and ``tb/``, and top module ``hilo_tb``. Each run is the binary with its plusargs and ``+period_ns=1.111``.
+
+Netlist simulations
+-------------------
+
+Two own checks simulate the final netlists of the top and its eight slices together in Verilator, with the cell functions taken from the kit's Liberty and the testbench's macro model. Every flop and macro word starts at a random value. Flops with an asynchronous set or reset use a model that follows the level of those pins, because the model derived from Liberty reacts only to an edge.
+
+``check-bist`` starts the memory test through ``BIST_CTRL`` and polls STATUS until ``BIST_DONE``. It passes when ``BIST_RESULT`` reads 0xff00 and a monitor at the pins of every macro saw the 2,560 March C- accesses in order. ``check-dr14`` runs from three seeds with ``test_clk`` stopped and ``test_mode`` and ``scan_en`` low. It resets both domains for 40 ns, writes and reads back CTRL, and sends one TLBI and a sync while tracking is off. It then sets ENABLE and puts one fill into each slice, followed by a TLBI by IPA of each and a sync, then the evicts. The SE net of every scan flop and clock gate must stay low throughout.
+
+``tests/cases/checks/netlist_sim_bad.sh`` fails each check once, with a stuck bit in one macro (``BIST_RESULT`` 0xff20) and with the ``test_mode`` input of the scan-enable gate tied high in a copy of the top netlist.
+
+Verilator has two states, so neither check sees unknowns; that stays the job of the four-state reset simulation in Icarus. ``check-bist`` runs one seed.

@@ -33,4 +33,33 @@ expect_fail flat_generated_insertion $CASE SDC="$ROOT/tests/cases/checks/flat_ba
 # no parasitics given
 expect_fail flat_no_spef $CASE SDC="$ROOT/tests/cases/checks/flat_bad.sdc"
 
+# parasitics for one net only, so loaded drivers go without wires
+cat > "$BAD/flat_bad_partial.spef" <<'END'
+*SPEF "IEEE 1481-1998"
+*DESIGN "flat_bad"
+*DATE "written by flat_timing_bad.sh"
+*VENDOR "hand written"
+*PROGRAM "hand written"
+*VERSION "1"
+*DESIGN_FLOW "PIN_CAP NONE"
+*DIVIDER /
+*DELIMITER :
+*BUS_DELIMITER [ ]
+*T_UNIT 1 PS
+*C_UNIT 1 FF
+*R_UNIT 1 KOHM
+*L_UNIT 1 HENRY
+
+*D_NET c1 0.5
+*CONN
+*I b1:Y O
+*I b2:A I
+*CAP
+1 c1 0.5
+*RES
+1 b1:Y b2:A 0.01
+*END
+END
+expect_fail flat_partial_spef $CASE SDC="$ROOT/tests/cases/checks/flat_bad.sdc" SPEF="$BAD/flat_bad_partial.spef"
+
 exit $missed
