@@ -31,8 +31,10 @@ SLICE_SDC ?= constraints/hilo_slice_flow.sdc
 TOP_SDC ?= constraints/hilo_top_flow.sdc
 SOURCED_SDC = $(wildcard constraints/hilo_electrical.sdc constraints/hilo_slice_macros.sdc)
 
-# Stage inputs that only the top has: repair margins, and the ECO driver with its extraction
+# Stage inputs that only the top has: repair margins, the clock pads, and the ECO driver with
+# its extraction
 EXTRA_VARS_hilo_top = print-SLEW_MARGIN print-CAP_MARGIN
+CTS_EXTRA_hilo_top = flow/common/clock_pads.tcl
 ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/common/extract.tcl
 
 SLICE ?= build/hilo_slice
@@ -92,7 +94,7 @@ $(2)/placed.odb: $(2)/stamp/place
 # Clock tree, from ORFS's placed database
 $(2)/stamp/cts: $(2)/placed.odb FORCE
 	@$(3) $$(call stage_vars,cts) print-HILO_REPAIR_SDC $$(EXTRA_VARS_$(1)) | $$(STAMP) $$@ $(2)/placed.odb $(5) $(8) \
-	  $(ECO_SDC_$(1)) $$(wildcard flow/$(1)/cts*.tcl)
+	  $(ECO_SDC_$(1)) $$(wildcard flow/$(1)/cts*.tcl) $$(CTS_EXTRA_$(1))
 
 $(2)/cts.odb: $(2)/stamp/cts
 	$(3) do-cts

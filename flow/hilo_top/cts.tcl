@@ -49,34 +49,8 @@ foreach kind {min max} {
 }
 set slice_tree_mean [expr { ([lindex $slice_tree 0] + [lindex $slice_tree 1]) / 2.0 }]
 
-proc tree_sinks { net } {
-  set sinks {}
-  foreach load [$net getITerms] {
-    if { ![$load isInputSignal] } {
-      continue
-    }
-    set inst [$load getInst]
-    set output [$inst findITerm Y]
-    if { [string match BUF* [[$inst getMaster] getName]] && $output != "NULL" && [$output getNet] != "NULL" } {
-      lappend sinks {*}[tree_sinks [$output getNet]]
-    } else {
-      lappend sinks $load
-    }
-  }
-  return $sinks
-}
-
-proc mean_arrival { sinks } {
-  set total 0.0
-  foreach sink $sinks {
-    set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
-  }
-  return [expr { $total / [llength $sinks] }]
-}
-
 proc trunk_root { prefix } {
-  foreach inst [$::cts_block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if { [regexp "(^|/)${prefix}\[0-9\]+\$" [$inst getName]] } {
       return $inst
     }
@@ -84,67 +58,7 @@ proc trunk_root { prefix } {
   error "cts: no trunk buffer $prefix"
 }
 
-proc routed_parasitics { } {
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-}
-
-# A pad joins its root's module, so it is named from the root's own name without the module's
-# path. With the path the SPEF named the APB pads twice over, and no timer found them.
-proc pad_group { root count } {
-  set base [lindex [split [$root getName] /] end]
-  for { set step 0 } { $step < $count } { incr step } {
-    set input [$root findITerm A]
-    set location [$root getLocation]
-    insert_buffer -net [get_nets [[$input getNet] getName]] \
-      -load_pins [get_pins [$root getName]/A] -buffer_cell BUFx2_ASAP7_75t_L \
-      -location [list [expr { [lindex $location 0] / 1000.0 }] [expr { [lindex $location 1] / 1000.0 }]] \
-      -buffer_name ${base}_pad -net_name ${base}_pad
-  }
-}
-
-# Pads in three passes
-# A pad's delay depends on the root's input slew, so the first pass places only 60% of the
-# estimate, and each later pass counts with the delay that the root's own pads gave in the
-# pass before. In top_final_3 a single estimate of 22 ps a pad overshot one tree by 35 ps,
-# which padding cannot take back.
-proc balance { label roots target_proc { sinks {} } } {
-  set pad_delay 22.0
-  set measured {}
-  set placed {}
-  foreach pass {1 2 3} {
-    routed_parasitics
-    set target [uplevel #0 $target_proc]
-    set pads {}
-    foreach root $roots {
-      set name [$root getName]
-      if { [llength $sinks] } {
-        set mean [mean_arrival $sinks]
-      } else {
-        set mean [mean_arrival [tree_sinks [[$root findITerm Y] getNet]]]
-      }
-      if { [dict exists $placed $name] && [dict get $placed $name] > 0 } {
-        set gained [expr { ($mean - [dict get $measured $name]) / [dict get $placed $name] }]
-        set delay [expr { max($gained, 5.0) }]
-      } else {
-        set delay $pad_delay
-      }
-      set share [expr { $pass == 1 ? 0.6 : 1.0 }]
-      set count [expr { max(int(floor($share * ($target - $mean) / $delay + 0.5)), 0) }]
-      puts [format "cts: %s pass %d, %s at %.1f ps against %.1f, %.1f ps a pad, %d pads" $label $pass $name \
-        $mean $target $delay $count]
-      dict set measured $name $mean
-      dict set placed $name $count
-      lappend pads $root $count
-    }
-
-    # Cells can be inserted only against placement parasitics.
-    estimate_parasitics -placement
-    foreach {root count} $pads {
-      pad_group $root $count
-    }
-  }
-}
+source $::env(HILO_FLOW)/common/clock_pads.tcl
 
 proc group_root { group } {
   set net [$::cts_block findNet [dict get $::trunk_nets core_clk_$group]]
@@ -181,14 +95,14 @@ set_case_analysis 1 [get_ports test_mode]
 set ::phase0_pins [list [[$block findInst u_slice0] findITerm clk] [[$block findInst u_slice1] findITerm clk]]
 set phase0_target { expr { [mean_arrival $::phase0_pins] + $::slice_tree_mean } }
 set apb_net [[[$block findInst u_apb_clock_mux/_4_] findITerm Y] getNet]
-balance apb [list [trunk_root phase0_apb_foot]] $phase0_target [tree_sinks $apb_net]
+balance apb [list [trunk_root phase0_apb_foot]] $phase0_target [list [tree_sinks $apb_net]]
 
 # The pads go in front of the mux's phase input, and they are counted on all the core registers.
 set core_sinks {}
 foreach root [concat $core_roots $copies] {
   lappend core_sinks {*}[tree_sinks [[$root findITerm Y] getNet]]
 }
-balance phase0_core [list [$block findInst u_core_clock_mux/_3_]] $phase0_target $core_sinks
+balance phase0_core [list [$block findInst u_core_clock_mux/_3_]] $phase0_target [list $core_sinks]
 unset_case_analysis [get_ports test_mode]
 
 # Constraints against the built trees
