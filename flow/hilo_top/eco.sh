@@ -7,8 +7,8 @@
 # as sign-off does. The flow's SPEF of the routed stage has vias at zero ohms, which read
 # shift hold at the APB inputs 25 ps better than sign-off (top_final_3). A round repairs
 # shift hold at the fast and then the typical corner, then runs the functional pass (Vt
-# swap, slew and hold), and checks both modes on the result. A second round follows when
-# shift hold is still missed.
+# swap, slew, setup and hold), and checks both modes on the result. Another round follows,
+# up to three, while any check misses setup, hold or slew.
 set -euo pipefail
 routed=$1
 out=$2
@@ -35,7 +35,7 @@ check() {
 
 cp "$routed" "$out/round0.odb"
 current=round0
-for round in 1 2; do
+for round in 1 2 3; do
   extract "$out/$current.odb" "$out/$current.spef"
 
   # Shift hold, one corner a session
@@ -62,8 +62,7 @@ for round in 1 2; do
   for check in "func SS" "func FF" "shift FF" "shift TT"; do
     line=$(check "$name" $check)
     echo "$line"
-    hold=$(echo "$line" | awk '{ print $7 }')
-    if [ "${check%% *}" = shift ] && awk -v hold="$hold" 'BEGIN { exit !(hold < 0) }'; then
+    if echo "$line" | awk '{ exit !($5 < 0 || $7 < 0 || $9 > 0) }'; then
       missed=1
     fi
   done
