@@ -8,7 +8,8 @@
 # shift hold at the APB inputs 25 ps better than sign-off (top_final_3). A round repairs
 # shift hold at the fast and then the typical corner, then runs the functional pass (Vt
 # swap, slew, setup and hold), and checks both modes on the result. Another round follows,
-# up to three, while any check misses setup, hold or slew.
+# up to three, while any check misses setup or hold. Slew misses are reported but start no
+# round, since the drivers left over the limit after the first are at their largest size.
 set -euo pipefail
 routed=$1
 out=$2
@@ -62,7 +63,7 @@ for round in 1 2 3; do
   for check in "func SS" "func FF" "shift FF" "shift TT"; do
     line=$(check "$name" $check)
     echo "$line"
-    if echo "$line" | awk '{ exit !($5 < 0 || $7 < 0 || $9 > 0) }'; then
+    if echo "$line" | awk '{ exit !($5 < 0 || $7 < 0) }'; then
       missed=1
     fi
   done
