@@ -243,6 +243,11 @@ foreach clock [all_clocks] {
     set high [expr {$high - $source_high}]
   }
   judge "insertion delay of $name" $high $insertion_limit max
+  set rise_part [lindex [split [string map {"fall -> fall" \x01} $text] \x01] 0]
+  set registers [regexp -all -inline {network latency (\S+)} $rise_part]
+  if {[llength $registers] >= 4} {
+    puts "FLAT_TIMING $name earliest [lindex $registers 1], latest [lindex $registers 3]"
+  }
   if {$name in $skew_names} {
     lappend earliest $low
     lappend latest $high
@@ -253,6 +258,36 @@ if {[llength $latest]} {
   judge "clock skew over $skew_names" $spread $skew_limit max
 }
 report_clock_skew -setup -digits 1 > $out/${mode}_${corner}_skew.rpt
+
+# The spread above takes the earliest arrival with the early derate and the latest with the
+# late one, 5% each way on the whole tree. The same spread without derates is reported
+# beside it, not judged.
+if {[llength $latest]} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set nominal_low {}
+  set nominal_high {}
+  foreach clock $skew_clocks {
+    set nominal_file $out/${mode}_${corner}_nominal_latency_[get_full_name $clock].rpt
+    report_clock_latency -clocks $clock -digits 2 > $nominal_file
+    set handle [open $nominal_file]
+    set text [read $handle]
+    close $handle
+    if {[regexp {rise -> rise\n(?:.*\n)*?\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n} $text -> low high]} {
+      if {[get_property $clock is_generated]
+          && [regexp {rise -> rise\n(?:.*\n)*?\s*(-?[0-9.]+)\s+(-?[0-9.]+) source latency\n} $text -> source_low source_high]} {
+        set low [expr {$low - $source_low}]
+        set high [expr {$high - $source_high}]
+      }
+      lappend nominal_low $low
+      lappend nominal_high $high
+    }
+  }
+  if {[llength $nominal_high]} {
+    puts [format "FLAT_TIMING clock spread over %s without derates %.1f ps (not judged)" $skew_names \
+      [expr {[tcl::mathfunc::max {*}$nominal_high] - [tcl::mathfunc::min {*}$nominal_low]}]]
+  }
+}
 
 # Insertion and skew are judged at the slow corner, where their budgets stand, and
 # only reported at the fast one.
