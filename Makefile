@@ -347,8 +347,8 @@ CI = build/ci
 .PHONY: ci
 ci:
 	signoff lock
-	signoff run signoff/hilo_top.toml --only lock,design,bench,mutants --out $(CI)/top-bench
-	signoff run signoff/hilo_slice.toml --only lock,design,bench,mutants --out $(CI)/slice-bench
+	signoff run signoff/hilo_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top-bench
+	signoff run signoff/hilo_slice.toml --only lock,design,bench,coverage,mutants --out $(CI)/slice-bench
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slice-place slice-abstract top-synth ABSTRACT_FROM=placed
 	signoff run signoff/hilo_slice.toml --early $(SLICE)/placed.odb --out $(CI)/slice-early

@@ -25,3 +25,5 @@ slice_final_4,hilo_slice,signoff,4.1,0.0,1.5,0 in global route,0 router markers,
 top_final_2,hilo_top,signoff,4.0,0.0,-15.4,0 in global route,0 router markers,3560.7,own clock trunks; slice pins 210 ps from clk and 415 ps from test_clk; two-pass ECO; drop 1.44%; functional timing met; open on test_mode slew and shift hold at APB inputs
 slice_final_5,hilo_slice,signoff,4.1,0.0,1.5,0 in global route,0 router markers,,make signoff from a clean checkout; netlist and abstract identical to slice_final_4; SIGNOFF PASS
 top_final_3,hilo_top,signoff,17.0,0.0,-14.5,0 in global route,0 router markers,3552.0,make signoff from a clean checkout; copied core root padded; shift ECO at FF alone; slew 84 pins up to 1.083 ns; shift hold -14.5 ps at APB inputs; flat skew 124.7 ps func
+slice_final_6,hilo_slice,signoff,3.2,0.0,0.7,0 in global route,0 router markers,3125.8,SLVT clock gates and M5 straps at 2.7 um; drop 0.187%; tree 203.6 ps from the pin; SIGNOFF PASS
+top_final_4,hilo_top,signoff,-11.0,-11.0,1.9,0 in global route,0 router markers,3522.8,own extraction for every ECO pass; shift hold met at every corner; static test_mode nets repeated; six core trees; slew 32 pins up to 0.549 ns between the spines; setup -11.0 ps on one endpoint

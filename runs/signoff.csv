@@ -5,18 +5,18 @@ hilo_slice,bench_slice_pairs_per_1000_cycles,170.7
 hilo_slice,bench_walk_nodes_per_100_cycles,98.6
 hilo_slice,bench_workload_from_ns,5084.6
 hilo_slice,bench_workload_to_ns,8619.7
-hilo_slice,cell_area_um2,3157.53
+hilo_slice,cell_area_um2,3125.81
 hilo_slice,core_area_um2,12136.5
 hilo_slice,die_area_um2,13212.6
 hilo_slice,excepted_endpoints,0
 hilo_slice,exceptions,3
-hilo_slice,hold_slack_ns,0.001464
+hilo_slice,hold_slack_ns,0.000676
 hilo_slice,period_ns,1.111
-hilo_slice,power_mw,16.0427
-hilo_slice,setup_slack_ns,0.004111
+hilo_slice,power_mw,16.0129
+hilo_slice,setup_slack_ns,0.00319
 hilo_slice,synth_cells,22203
 hilo_slice,timed_endpoints,19306
-hilo_slice,wire_length_um,177326
+hilo_slice,wire_length_um,177049
 hilo_top,bench_first_inv_cycles,12
 hilo_top,bench_slice_fills_per_1000_cycles,500
 hilo_top,bench_slice_pairs_per_1000_cycles,170.7

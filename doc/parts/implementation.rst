@@ -19,34 +19,40 @@ The slice's chains end on its ``scan_out`` pins directly. The top's ten chains e
 Clock trees
 -----------
 
-The slice's tree is built by the tree builder with ``BUFx16f`` at a spacing of 200 um. Before it runs, each clock gate is sized by its sinks (``ICGx3`` up to 24, ``ICGx4`` up to 64, ``ICGx5`` above), because synthesis leaves every gate at ``ICGx1`` and the tree builder pads every other branch to the slowest gated one. The macros' clock pins are taken off the clock before the tree is built and each gets its own leaf buffer afterwards, fed from the net that feeds the nearest register leaf, and placed in the rows north of its macro. Every clock buffer is then swapped to SLVT. A gated branch has six stages from the pin, and the LVT leaf buffers alone were 30 to 67 ps each.
+The slice's tree is built by the tree builder with ``BUFx16f`` at a spacing of 200 um. Before it runs, each clock gate is sized by its sinks (``ICGx3`` up to 24, ``ICGx4`` up to 64, ``ICGx5`` above) and taken to SLVT, because synthesis leaves every gate at ``ICGx1`` and the tree builder pads every other branch to the slowest gated one. The macros' clock pins are taken off the clock before the tree is built and each gets its own leaf buffer afterwards, fed from the net that feeds the nearest register leaf, and placed in the rows north of its macro. Every clock buffer is then swapped to SLVT. A gated branch has six stages from the pin, and the LVT leaf buffers alone were 30 to 67 ps each.
 
 The insertion delay of the slice's own tree is read at the slow corner, with the 5% late derate, as the latest register clock arrival less the arrival at the slice's ``clk`` pin. The 40 to 53 ps ahead of the pin is the port's driving cell in the slice's SDC, which stands for the top's tree.
 
-At the top the trunks are built by ``flow/hilo_top/cts_prepare.tcl`` and the tree builder only makes the leaf trees below them. The clock muxes are moved next to the slices' ``clk`` pins, and the core clock mux and the four phase gates next to the ``clk`` pin at mid-height on the west edge. From that pin ``clk`` runs through a root buffer to one buffer at the middle of each half of the column and then to one buffer between the two slices of each pair, with a repeater about every 95 um on the long runs, so that every slice pin is the same distance from the root. Phase *k* clocks slices 2\ *k* and 2\ *k* + 1, and its trunk follows the ``clk`` trunk's path to its pair, so the four phases reach their slice pins together in capture mode. ``test_clk`` enters at the south-west corner and runs up the west spine to the phase gates through four repeaters. Phase 0 also feeds the core clock mux beside it and runs down the spine to the APB clock mux.
+At the top the trunks are built by ``flow/hilo_top/cts_prepare.tcl`` and the tree builder only makes the leaf trees below them. The clock muxes, with their ``test_mode`` inverters, are moved next to the slices' ``clk`` pins, and the core clock mux and the four phase gates next to the ``clk`` pin at mid-height on the west edge. From that pin ``clk`` runs through a root buffer to one buffer at the middle of each half of the column and then to one buffer between the two slices of each pair, with a repeater about every 95 um on the long runs, so that every slice pin is the same distance from the root. Phase *k* clocks slices 2\ *k* and 2\ *k* + 1, and its trunk follows the ``clk`` trunk's path to its pair, so the four phases reach their slice pins together in capture mode. ``test_clk`` enters at the south-west corner and runs up the west spine to the phase gates through four repeaters. Phase 0 also feeds the core clock mux beside it and runs down the spine to the APB clock mux.
 
-The core flops are split by place into three trees below a root buffer after the core clock mux: the south and the north half of the west spine, each fed by repeaters to the middle of its flops, and the east spine, fed through the channel between ``u_slice3`` and ``u_slice4`` (DR-11). The APB pins take the west half of the south edge, so the APB registers and the core side of their crossing sit in the south band, which the south tree of the west spine reaches (in top_final_2 the register file stands near the middle of the band). Clock nets route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``).
+The core flops are split by place into six trees below a root buffer after the core clock mux: four in the west spine, each about two slices high and fed by repeaters to the middle of its flops, and two in the east spine, north and south of the channel between ``u_slice3`` and ``u_slice4`` through which they are fed (DR-11). With three trees, each half a column high, a tree spread its own registers over 100 ps (top_final_3). The APB pins take the west half of the south edge, so the APB registers and the core side of their crossing sit in the south band, which the south tree of the west spine reaches (in top_final_2 the register file stands near the middle of the band). Clock nets route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``).
 
 The tree builder may copy a core tree's root buffer for a few outlying registers and leave the copy's net without a tree, since that net is not on its list. In top_final_2 six registers in the south band, ``frame_toggle`` among them, were clocked so at 293 ps against 437 ps for the rest, which set the flat functional skew of 143.5 ps. Hung on the nearest leaf of their tree they would be 195 ps late, since that tree's leaves all stand in the west spine, so ``flow/hilo_top/cts.tcl`` keeps each copy where the tree builder put it and pads it like a tree root.
 
-After the tree builder, ``cts.tcl`` balances the trees against the slices. A slice's registers are taken to be clocked at its pin arrival plus the mean of its abstract's ``min_clock_tree_path`` and ``max_clock_tree_path``. Each core tree, and each copied root, is padded with ``BUFx2`` cells ahead of its root until the mean arrival of its registers at the slow corner meets the slices', with ``test_mode`` held low, and the phase 0 path to the APB clock mux is padded the same way with ``test_mode`` high. Arrivals are read after a global route, because the placement estimate put the long runs about 70 ps late, and the balance takes two passes. Timing repair from the tree on then reads the functional SDC, because with the phase clocks loaded at both corners the repair chased hold failures into the slices that neither corner has alone.
+After the tree builder, ``cts.tcl`` balances the trees against the slices. A slice's registers are taken to be clocked at its pin arrival plus the mean of its abstract's ``min_clock_tree_path`` and ``max_clock_tree_path``. Each core tree, and each copied root, is padded with ``BUFx2`` cells ahead of its root until the mean arrival of its registers at the slow corner meets the slices', with ``test_mode`` held low, and the phase 0 path to the APB clock mux is padded the same way with ``test_mode`` high. Arrivals are read after a global route, because the placement estimate put the long runs about 70 ps late. The balance takes three passes (``flow/common/clock_pads.tcl``). A pad's delay depends on the slew into the root, so the first pass places 60% of the estimate and each later pass counts with the delay that the root's own pads gave. The core trees are also padded on the phase 0 leg of the core clock mux against slices 0 and 1 in test mode, where that leg is not already late. Timing repair from the tree on then reads the functional SDC, because with the phase clocks loaded at both corners the repair chased hold failures into the slices that neither corner has alone.
+
+The same script repeats the static nets along the column. A net that the functional mode holds constant gets no repair from the flow, whose repair constraints hold ``test_mode`` low, and in top_final_3 the ``test_mode`` nets ran the height of the column from one buffer to 1.08 ns of slew. Each such net that spans more than 150 um, found by case analysis in the tree stage, gets a ``BUFx4`` repeater in the west spine at every slice band, and its sinks east of the slices one in the east spine.
 
 Routing and corners
 -------------------
 
-From placement on the flow loads the slow and the fast corner, repairs setup at the first and hold at the second with a 5 ps hold margin, and routes with signal layers M2 to M6 in the slice and M2 to M7 at the top. After global routing ``flow/common/report_route.tcl`` writes the walker loop, the worst paths and the slack at each corner.
+From placement on the flow loads the slow and the fast corner, repairs setup at the first and hold at the second with a 5 ps hold margin, aims 20% inside the slew and capacitance limits at the top, and routes with signal layers M2 to M6 in the slice and M2 to M7 at the top. After global routing ``flow/common/report_route.tcl`` writes the walker loop, the worst paths and the slack at each corner.
 
 ECO
 ---
 
 ``flow/common/eco.tcl`` is the last stage on the routed database, run as a script from the extracted SPEF at both corners. It first changes Vt only, since ASAP7's flavours share one footprint and a swap needs no new placement or routing. Cells on failing setup paths go to SLVT first. Then SLVT cells with at least 30 ps of setup slack go to LVT in batches of up to 400, most slack first, and a batch that takes setup below the slack left after the first step is undone, until 30% of the cells are SLVT. The level's own changes, if any, are in ``flow/LEVEL/eco.tcl``. The stage writes the final database, DEF and netlist, and the GDS is streamed from that DEF.
 
-The top has two more steps, both in ``flow/hilo_top/``. Ahead of the main session, ``eco_shift.tcl`` reads the shift SDC and repairs hold and removal to a 10 ps margin, because the tree stage repairs against the functional SDC, in which the chains and the scan ports are held still. It loads the fast corner alone. With both corners loaded, the phases' latency up to their gates was taken from the slow corner at the fast one too, and in top_final_2 the pass left the APB inputs 15.4 ps short of hold in shift and capture, which sign-off reads one corner at a time. Shift setup has about 1.9 ns to spare, so the slow corner is not needed there. In top_final_3 the fast-only pass still left those inputs 14.5 ps short at sign-off, although it reported +10.0 ps after its repair. The nets it changed are timed there without extracted parasitics until the next session reads a new SPEF. In the main session, ``eco.tcl`` renames any net that carries a cell's name, then repairs slew and hold against the functional SDC. Slew is repaired against the placement estimate, because ``repair_design`` buffers nothing once a SPEF is read, and hold against the routed top's SPEF at both corners. Each repair is placed with the other cells held still, and the nets of new or resized cells are routed again incrementally (``eco_reroute.tcl``).
+Every ECO session reads parasitics extracted from the database it starts from by ``flow/common/extract.tcl``, which sets the platform's cut resistances first (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). The technology LEF has none, so an extraction without them has every via at zero ohms. With the flow's own SPEF of the routed stage, which also predates the ECO, the top's shift hold at the APB inputs read 25 ps better than at sign-off (top_final_3), and a session on sign-off's own SPEF reproduced sign-off to the picosecond.
+
+The top's ECO is driven by ``flow/hilo_top/eco.sh`` in rounds, each timed on a fresh extraction. ``eco_shift.tcl`` reads the shift SDC with removal checks on and repairs hold and removal to a 10 ps margin, first at the fast corner and then at the typical one, each in a session of its own. The tree stage repairs against the functional SDC, in which the chains and the scan ports are held still, and with two corners loaded the phases' latency up to their gates is taken from the slow corner at the fast one too. Then ``flow/common/eco.tcl`` runs the Vt step and the top's own ``eco.tcl``. That renames any net that carries a cell's name, takes the driver of each pin over its slew limit on the extracted parasitics to a stronger size, repairs slew on the placement estimate (``repair_design`` buffers nothing once a SPEF is read), and then setup by sizing alone and hold on the extracted parasitics. Each repair is placed with the other cells held still, and the nets of new or resized cells are routed again incrementally (``eco_reroute.tcl``). ``eco_check.tcl`` then times the result in ``func`` at SS and FF and in ``shift`` at FF and TT, and another round follows, up to three, while setup or hold is missed. In top_final_4 its figures equalled sign-off's.
+
+Cells added after placement are counted by ``make report-cells`` (``scripts/cell_breakdown.tcl``), by kind and, for hold buffers, by what their chain ends on. In slice_final_5 only 8 of 2,203 hold buffers ended on a macro input and 1,521 on scan inputs, so the macro clock pins stay on the register tree's leaves rather than being taken earlier.
 
 Hand-off views
 --------------
 
-``make views`` collects, for each level, the GDS, the final netlist, the SPEF and the three SDC files, and for the slice its LEF and its Liberty views at the slow, typical and fast corners. Each Liberty view is written in a session of its own from the functional SDC with the driving cells muted, so that the fast view keeps the fast clock-to-output and the top sees hold as it is.
+``make views`` collects in ``build/views`` for each level the GDS (the top's with the slices merged in), the final netlists, each level's own extraction and the three SDC files. The slice has its LEF and Liberty views at the slow, typical and fast corners, and the top its LEF and views at the slow and fast corners, written by ``flow/common/abstract.tcl``. Each Liberty view is written in a session of its own from the functional SDC with the driving cells muted, so that the fast view keeps the fast clock-to-output and the level above sees hold as it is. The chain lists go to ``scan/``, and after the own checks ``make views-ir`` adds the drop maps of both levels at the functional and the shift peak, as data and picture. The SRAM has only a typical view, so the slice's slow and fast views are estimates for the paths through its macros.
 
 The project's own checks
 ------------------------
@@ -67,8 +73,12 @@ The project's own checks
      - shift, capture and shift through all 74 chains on the final netlists of the top and its slices, driven from ``test_clk`` through the phase gates
    * - ``check-reset``
      - four-state Icarus simulation from an unknown start, each reset at its minimum length, no control output unknown afterwards
+   * - ``check-bist``
+     - the memory test started and read through APB on the final netlists of the top and its slices, with a monitor at every macro's pins
+   * - ``check-dr14``
+     - functional mode on the final netlists with ``test_clk`` stopped, from three random start states of every flop, with every SE net watched
    * - ``check-flat``
-     - flat timing of the top and its eight slices with each SPEF, setup at the slow and hold at the fast corner in every mode, skew (100 ps) and insertion delay (600 ps functional, 700 ps shift), a phase's insertion counted from ``test_clk``
+     - flat timing of the top and its eight slices with each level's own extraction, setup at the slow and hold at the fast corner in every mode, skew (100 ps, earliest arrival with the early derate against the latest with the late one) and insertion delay (600 ps functional, 700 ps shift), a phase's insertion counted from ``test_clk``. It fails on a loaded driver without parasitics, names the earliest and latest register of each clock, and reads the clock gates without their ``when`` condition, which OpenSTA applies wrongly where SE is held at 1
    * - ``check-slvt``
      - SLVT share of the cells over the block, at most 32%
    * - ``check-ir``
