@@ -458,6 +458,12 @@ module hilo_tb;
     key_in = steer_key(size, vmid, slice, bucket, random64());
   endfunction
 
+  // the leaf of another size that contains the same address
+  function automatic leaf_key_t key_with_size(leaf_key_t key, logic [1:0] size);
+    key_with_size = key;
+    key_with_size.size = size;
+  endfunction
+
   function automatic leaf_key_t random_key(logic [1:0] size, logic [15:0] vmid);
     leaf_key_t key;
     key.size = size;
@@ -833,8 +839,51 @@ module hilo_tb;
             worst = latency_result;
         end
       end
+      size3_ahead(slices[position], VMID);
     end
     $display("FIGURE first_inv_cycles %0d", worst);
+  endtask
+
+  // A fill word of size 3 is consumed without effect, so the evict of such a leaf,
+  // offered one or two cycles ahead of a TLBI, must not delay the TLBI's first beat,
+  // even when the leaf's bucket holds a chain that a search would walk.
+  task automatic size3_ahead(int slice, logic [15:0] vmid);
+    localparam logic [15:0] CHAIN_VMID = 16'h0079;
+    localparam int STAGES = 10;
+    leaf_key_t key;
+    int chain_bucket;
+
+    do begin
+      key = key_in(SIZE_4K, vmid, slice, $urandom_range(BUCKETS - 1));
+      chain_bucket = $urandom_range(BUCKETS - 1);
+    end while (chain_bucket == key_bucket(key) || key_slice(key_with_size(key, SIZE_2M)) == slice
+               || key_slice(key_with_size(key, SIZE_1G)) == slice);
+    for (int node = 0; node < 12; node++)
+      void'(tlb_fill(key_in(SIZE_4K, CHAIN_VMID, slice, chain_bucket)));
+    void'(tlb_fill(key));
+    drain(2000, "size 3 ahead setup");
+
+    for (int ahead = 1; ahead <= 2; ahead++) begin
+      int odd_index;
+      odd_index = tlb_fill(key_in(2'd3, CHAIN_VMID, slice, chain_bucket));
+      drain(2000, "size 3 ahead fill");
+      wait_cycles(40);
+      tlb_evict(odd_index);
+      wait_cycles(ahead);
+      latency_result = -1;
+      latency_cmd_cycle = -1;
+      latency_armed = 1;
+      tlbi(key);
+      for (int waited = 0; latency_armed && waited < 200; waited++)
+        @(posedge clk);
+      latency_armed = 0;
+      sync_and_drain(2000, "size 3 ahead sync");
+      if (latency_result != STAGES)
+        fail($sformatf("latency: slice %0d took %0d cycles with a size 3 evict %0d cycles ahead, the path has %0d stages",
+                       slice, latency_result, ahead, STAGES));
+      void'(tlb_fill(key));
+    end
+    flush_tlb(4000);
   endtask
 
   // Ordering cases: a TLBI behind a saturated slice, evicts and fills meeting on one
@@ -1200,6 +1249,7 @@ module hilo_tb;
     leaf_key_t keys[$];
     leaf_key_t stray;
     int stray_index;
+    int size3_index[$];
     bit done;
     real start_ns;
     logic [31:0] result;
@@ -1293,15 +1343,22 @@ module hilo_tb;
     flush_tlb(8000);
 
     // An evict of an entry filled while tracking was off is a protocol error. The TLB
-    // breaks the rule for ENABLE on purpose here, and no TLBI covers the entry.
+    // breaks the rule for ENABLE on purpose here, and no TLBI covers the entry. Fills
+    // of size 3 in every slice go with it, and their evicts must count nothing, since
+    // size 3 is consumed without effect whenever it comes.
     stray = key_in(SIZE_4K, 16'h007f, 6, $urandom_range(BUCKETS - 1));
     stray_index = tlb_fill(stray);
+    for (int slice = 0; slice < SLICES; slice++)
+      size3_index.push_back(tlb_fill(key_in(2'd3, 16'h007e, slice, $urandom_range(BUCKETS - 1))));
     drain(1000, "stray fill");
     start_tracking();
     tlb_evict(stray_index);
+    foreach (size3_index[k])
+      tlb_evict(size3_index[k]);
     drain(1000, "stray evict");
     wait_cycles(50);
-    check_slice_counts(6, 0, 1);
+    for (int slice = 0; slice < SLICES; slice++)
+      check_slice_counts(slice, 0, slice == 6 ? 1 : 0);
     apb_write(REG_CTRL, 32'h0);
     start_tracking();
     check_slice_counts(6, 0, 0);
