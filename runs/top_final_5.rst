@@ -1,0 +1,47 @@
+The top on slice_final_6, with ECO rounds that repair setup: top_final_5
+=========================================================================
+
+top_final_5 is the top rebuilt from synthesis on slice_final_6's abstract, in the checkout that built that slice, at 39b39fd: the flow of top_final_4 with the pad procedures in ``flow/common/clock_pads.tcl`` and the ECO's setup and slew steps. It was built at eight threads with ``make top-final`` beside other runs, 57 minutes to the routed database and 86 minutes for three ECO rounds.
+
+.. image:: top_final_5.png
+   :width: 240
+
+Tree and routing
+----------------
+
+Three static nets got ten repeaters, and the six core trees came within 16 ps of their target:
+
+.. code-block:: text
+
+   cts: func pass 3, core_clk_west_010677 at 395.3 ps against 402.5, 19.7 ps a pad, 0 pads
+   cts: func pass 3, core_clk_east_north10688 at 394.5 ps against 402.5, 18.5 ps a pad, 0 pads
+   cts: func pass 3, clone_1_core_clk_west_010677 at 387.0 ps against 402.5, 19.3 ps a pad, 1 pads
+   cts: apb pass 3, u_apb_clock_mux/phase0_apb_foot10663 at 576.4 ps against 590.0, 18.6 ps a pad, 1 pads
+
+Global routing had no overflow (M7 1.25%), with setup +0.7 ps and hold +5.1 ps. Detailed routing converged in five iterations (6,368, 675, 367, 19 and 0 violations).
+
+ECO rounds
+----------
+
+Each round ran the shift passes at FF and TT, the functional pass, and the four checks, each on its own extraction:
+
+.. code-block:: text
+
+   round 1  eco_shift FF -41.6 -> +10.0 ps (440 hold buffers); TT -20.4 -> +11.3 ps
+            func SS setup -59.9  func FF hold -1.4  shift FF hold -4.3  shift TT hold +7.3  slew 30 pins
+   round 2  func SS setup -15.7  func FF hold +8.4  shift FF hold +8.4  shift TT hold +11.6  slew 26 pins
+   round 3  func SS setup -4.6   func FF hold +7.3  shift FF hold +10.0 shift TT hold +11.6  slew 27 pins
+
+The first round's setup miss was a path from ``u_ctrl/bist_start`` to ``u_slice7`` with 253 ps on one repair buffer's net between the spines. Sizing in the later rounds took it back. The last miss is again the ``fill_valid`` port path to ``u_distribute/fill_ready``. The worst slew is 604 ps at ``u_merge/wire10385/A``, on a net between the spines like those of top_final_4. Three rounds is the limit, so the ECO stopped with setup missed.
+
+Cells
+-----
+
+.. code-block:: text
+
+   CELLS hilo_top   repair  3532 -> 3819 (+287)   clock 0 -> 393   hold 0 -> 1574 (541 to scan inputs, 1033 to data, 0 to macros)
+
+Sign-off
+--------
+
+Sign-off had not finished when this record was written.

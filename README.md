@@ -43,7 +43,7 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | SLVT share over the block | at most 32% | 28.09% (30.1% in the slice, 14.3% at the top) | top_final_3 (`check-slvt`) |
 | top static drop at the workload | 2.0% | 1.44% VDD | top_final_4 (signoff) |
 | top DRC, LVS, routing | clean | clean | top_final_4 (signoff) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 90%; slice 90% and 85% | top_final_4, slice_final_6 (signoff) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95% with the bench of 06f8b8b (90% before); slice 90% and 85% | signoff --only mutants on the RTL, slice_final_6 (signoff) |
 | coverage | 90% of lines and branches | passes on both levels | top_final_4, slice_final_6 (signoff) |
 
 ## Closed and open
