@@ -27,3 +27,4 @@ slice_final_5,hilo_slice,signoff,4.1,0.0,1.5,0 in global route,0 router markers,
 top_final_3,hilo_top,signoff,17.0,0.0,-14.5,0 in global route,0 router markers,3552.0,make signoff from a clean checkout; copied core root padded; shift ECO at FF alone; slew 84 pins up to 1.083 ns; shift hold -14.5 ps at APB inputs; flat skew 124.7 ps func
 slice_final_6,hilo_slice,signoff,3.2,0.0,0.7,0 in global route,0 router markers,3125.8,SLVT clock gates and M5 straps at 2.7 um; drop 0.187%; tree 203.6 ps from the pin; SIGNOFF PASS
 top_final_4,hilo_top,signoff,-11.0,-11.0,1.9,0 in global route,0 router markers,3522.8,own extraction for every ECO pass; shift hold met at every corner; static test_mode nets repeated; six core trees; slew 32 pins up to 0.549 ns between the spines; setup -11.0 ps on one endpoint
+top_final_5,hilo_top,signoff,-4.6,-4.8,-3.1,0 in global route,0 router markers,,top on slice_final_6; three ECO rounds with setup sizing; capture hold -3.1 ps and clock pin slew 65.7 ps at TT not repaired by the ECO; flat spread without derates 91.2 ps func and 95.6 ps shift

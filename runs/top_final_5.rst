@@ -44,4 +44,24 @@ Cells
 Sign-off
 --------
 
-Sign-off had not finished when this record was written.
+``signoff run signoff/hilo_top.toml --record`` read the same setup as the ECO's last check, and two misses that the ECO does not look for:
+
+.. code-block:: text
+
+   OPEN  slack       setup/func/SS: -0.004572 ns, fill_valid to u_distribute/fill_ready/D; 2 of 8490 endpoints
+                     hold/capture/FF: -0.003088 ns, u_slice4/out_vmid[12] to u_merge/queue_entries[1][102]/D; 34 endpoints
+   FAIL  clocks      slew/func/TT: 65.651 ps (at most 60), u_distribute/queue_count[10]/CLK; 9 of 3753 pins
+   OPEN  electrical  slew on the nets between the spines, as in top_final_4
+
+The ECO repairs and checks shift hold but not capture, where the slices' outputs reach the core registers on different phases, so the capture SDC needs a pass of its own. The clock pin slew at the typical corner was met in top_final_4, so the leaf clusters of the core trees need margin there. The drc check and the rest had not finished when this record was written, and the own checks were not run on top_final_5.
+
+Flat timing on both levels' own extraction:
+
+.. code-block:: text
+
+   func slow    setup -22.7 ps (fill_valid); insertion 429.9 ps; skew 127.6 ps, 91.2 ps without derates
+                earliest u_ctrl/access_word[8], latest u_slice1/u_bist/fail
+   shift fast   hold +0.5 ps; skew 125.6 ps, 87.6 ps without derates
+   shift slow   setup +181.3 ps; insertion 628.4 ps; skew 150.7 ps, 95.6 ps without derates
+
+Without derates the spread across the hierarchy is under 100 ps in both modes. The judged figure takes the early derate on the earliest register and the late one on the latest, which adds about 5% of 430 to 630 ps at each end. top_final_4 remains the better top on its own (one setup endpoint at -11.0 ps, no capture or clock slew miss), while top_final_5 carries the better slice.

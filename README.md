@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The last full `make signoff` from a clean checkout gave slice_final_5 and top_final_3. Since then the slice has been rebuilt as slice_final_6 (SLVT clock gates, M5 straps at 2.7 um), which gives SIGNOFF PASS with a drop of 0.187%, and the top as top_final_4 on slice_final_5's abstract, with every ECO pass timed on its own extraction. top_final_4 meets hold and removal in every mode and at every corner, DRC, LVS, routing and the static drop. Its sign-off stays open on functional setup (-11.0 ps on one endpoint) and on slew (32 pins up to 0.549 ns) on nets that cross between the spines in the channels between slices. Flat timing misses the 100 ps skew target. Each miss is listed in `signoff/pending` with its figure and cause. These runs were made with `make` stage targets in build checkouts, not by one `make signoff` from a clean checkout.
+**The design is not signed off.** The last full `make signoff` from a clean checkout gave slice_final_5 and top_final_3. Since then the slice has been rebuilt as slice_final_6 (SLVT clock gates, M5 straps at 2.7 um), which gives SIGNOFF PASS with a drop of 0.187%, and the top as top_final_4 on slice_final_5's abstract, with every ECO pass timed on its own extraction. top_final_4 meets hold and removal in every mode and at every corner, DRC, LVS, routing and the static drop. Its sign-off stays open on functional setup (-11.0 ps on one endpoint) and on slew (32 pins up to 0.549 ns) on nets that cross between the spines in the channels between slices. Flat timing misses the 100 ps skew target. Each miss is listed in `signoff/pending` with its figure and cause. top_final_5, the top on slice_final_6 with the ECO's setup sizing, ends at -4.6 ps of setup but misses capture hold by 3.1 ps and the clock pin slew at the typical corner on 9 pins (runs/top_final_5.rst). Without derates the flat spread is 91.2 ps in `func` and 95.6 ps in `shift` on top_final_5. These runs were made with `make` stage targets in build checkouts, not by one `make signoff` from a clean checkout.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
