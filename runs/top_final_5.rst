@@ -53,7 +53,7 @@ Sign-off
    FAIL  clocks      slew/func/TT: 65.651 ps (at most 60), u_distribute/queue_count[10]/CLK; 9 of 3753 pins
    OPEN  electrical  slew on the nets between the spines, as in top_final_4
 
-The ECO repairs and checks shift hold but not capture, where the slices' outputs reach the core registers on different phases, so the capture SDC needs a pass of its own. The clock pin slew at the typical corner was met in top_final_4, so the leaf clusters of the core trees need margin there. The drc check and the rest had not finished when this record was written, and the own checks were not run on top_final_5.
+The ECO repairs and checks shift hold but not capture, where the slices' outputs reach the core registers on different phases, so the capture SDC needs a pass of its own. The clock pin slew at the typical corner was met in top_final_4, so the leaf clusters of the core trees need margin there. The run ended SIGNOFF FAIL, with 20 checks passing. DRC, LVS, power, IR and levels could not run: they read the slice's GDS from ``build/views``, and ``make views`` had not been run in that checkout, so they were not judged on top_final_5. The own checks other than flat timing were not run on it either.
 
 Flat timing on both levels' own extraction:
 
