@@ -35,7 +35,8 @@ SOURCED_SDC = $(wildcard constraints/hilo_electrical.sdc constraints/hilo_slice_
 # its extraction
 EXTRA_VARS_hilo_top = print-SLEW_MARGIN print-CAP_MARGIN
 CTS_EXTRA_hilo_top = flow/common/clock_pads.tcl
-ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/common/extract.tcl
+ROUTE_EXTRA_hilo_top = flow/hilo_top/channels.tcl
+ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/common/extract.tcl flow/hilo_top/channels.tcl
 
 SLICE ?= build/hilo_slice
 ECO_SDC_hilo_slice = $(SLICE_SDC)
@@ -104,7 +105,7 @@ $(2)/cts.odb: $(2)/stamp/cts
 # Global and detailed routing, then fill and the final report
 $(2)/stamp/route: $(2)/cts.odb FORCE
 	@$(3) $$(call stage_vars,grt) $$(call stage_vars,route) $$(call stage_vars,final) $$(EXTRA_VARS_$(1)) | $$(STAMP) $$@ \
-	  $(2)/cts.odb $(5) $(8) flow/common/report_route.tcl
+	  $(2)/cts.odb $(5) $(8) flow/common/report_route.tcl $$(ROUTE_EXTRA_$(1))
 
 $(2)/routed.odb: $(2)/stamp/route
 	$(3) do-grt

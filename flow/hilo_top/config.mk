@@ -44,6 +44,9 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# West-to-east wires cross in the channels on M4 and M6, not on M2 (channels.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(HILO_FLOW)/hilo_top/channels.tcl
+
 # Placement
 # Routability-driven placement is off here. The slice abstracts block M1 to M6, so its
 # congestion map reads the 62% of tiles over the slices as overflowed wherever the top's

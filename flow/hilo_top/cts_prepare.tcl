@@ -382,7 +382,11 @@ foreach name $tree_nets {
     error "cts_prepare: no net $name for the tree builder"
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
+# The spines are 26 um wide, so the builder's default 50 um clusters come out as tall strips:
+# in top_final_5 a leaf buffer drove 20 clock pins over 44 um of spine and 51 um of wire,
+# and 9 of those pins read 65.7 ps of clock slew at the typical corner against 60 ps. A
+# 30 um diameter keeps each leaf's wire to about two thirds of that.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
 
 global_connect

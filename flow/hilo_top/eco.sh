@@ -6,8 +6,8 @@
 # Every pass times the database on its own fresh extraction, with the kit's via resistances,
 # as sign-off does. The flow's SPEF of the routed stage has vias at zero ohms, which read
 # shift hold at the APB inputs 25 ps better than sign-off (top_final_3). A round repairs
-# shift hold at the fast and then the typical corner, then runs the functional pass (Vt
-# swap, slew, setup and hold), and checks both modes on the result. Another round follows,
+# shift and then capture hold, each at the fast and then the typical corner, then runs the
+# functional pass (Vt swap, slew, setup and hold), and checks all three modes on the result. Another round follows,
 # up to three, while any check misses setup or hold. Slew misses are reported but start no
 # round, since the drivers left over the limit after the first are at their largest size.
 set -euo pipefail
@@ -39,15 +39,17 @@ current=round0
 for round in 1 2 3; do
   extract "$out/$current.odb" "$out/$current.spef"
 
-  # Shift hold, one corner a session
+  # Shift and capture hold, one mode and corner a session
   previous=$current
-  for corner in FF TT; do
-    name=round${round}_shift_$corner
-    CORNER=$corner ODB=$out/$previous.odb SPEF=$out/$previous.spef OUT=$out NAME=$name \
-      run "$name" openroad -no_init -threads "$threads" -exit flow/hilo_top/eco_shift.tcl
-    grep '^eco_shift:' "$out/$name.log"
-    extract "$out/$name.odb" "$out/$name.spef"
-    previous=$name
+  for mode in shift capture; do
+    for corner in FF TT; do
+      name=round${round}_${mode}_$corner
+      MODE=$mode CORNER=$corner ODB=$out/$previous.odb SPEF=$out/$previous.spef OUT=$out NAME=$name \
+        run "$name" openroad -no_init -threads "$threads" -exit flow/hilo_top/eco_test_hold.tcl
+      grep '^eco_test_hold:' "$out/$name.log"
+      extract "$out/$name.odb" "$out/$name.spef"
+      previous=$name
+    done
   done
 
   # Functional pass, which writes the outputs
@@ -60,7 +62,7 @@ for round in 1 2 3; do
 
   # Both modes on the result
   missed=0
-  for check in "func SS" "func FF" "shift FF" "shift TT"; do
+  for check in "func SS" "func FF" "shift FF" "shift TT" "capture FF" "capture TT"; do
     line=$(check "$name" $check)
     echo "$line"
     if echo "$line" | awk '{ exit !($5 < 0 || $7 < 0) }'; then

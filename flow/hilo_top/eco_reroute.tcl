@@ -2,6 +2,7 @@
 
 # Runs the repair script given, places what it added or resized, and reroutes every net
 # whose pins were added or moved. The other cells are held in place, so they keep their wires.
+set ::eco_reroute_dir [file dirname [file normalize [info script]]]
 proc eco_repair_and_reroute { repair } {
   set block [ord::get_db_block]
 
@@ -19,6 +20,9 @@ proc eco_repair_and_reroute { repair } {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+  # The channels keep the layers that the global route gave them, so a crossing net
+  # rerouted here goes back to M4 or M6.
+  source $::eco_reroute_dir/channels.tcl
   global_route -start_incremental
   uplevel #0 $repair
 
