@@ -350,6 +350,7 @@ ci:
 	signoff lock
 	signoff run signoff/hilo_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top-bench
 	signoff run signoff/hilo_slice.toml --only lock,design,bench,coverage,mutants --out $(CI)/slice-bench
+	$(MAKE) --no-print-directory proofs
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slice-place slice-abstract top-synth ABSTRACT_FROM=placed
 	signoff run signoff/hilo_slice.toml --early $(SLICE)/placed.odb --out $(CI)/slice-early
@@ -359,5 +360,11 @@ ci:
 
 model:
 	$(MAKE) -C model/murphi
+
+# ---------------------------------------------------------------- proofs
+
+.PHONY: proofs
+proofs:
+	tests/proofs/run.sh build/proofs
 
 FORCE:

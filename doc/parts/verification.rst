@@ -162,7 +162,7 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
 
 The changed checks and the checks on names were each seen to fail on a faulty copy of the top, made by wrapping the RTL in a model that alters its ports. Entry beats dropped now and then fail the ``ordering`` and ``resets`` runs with missing names, and beats with one index changed fail the ``commands`` and ``random`` runs with stray and missing names. A ``scan_frame`` that ignores a change of ``scan_en`` fails the ``scan`` run at edges 13 and 29, and one that toggles at every phase fails it at edge 2. A memory test that an APB reset stops and clears fails the ``crossing`` run on ``BIST_DONE`` and ``BIST_RESULT``, and a ``BIST_BUSY`` that stays set fails it 3,190 ns after the write.
 
-The mutant draw of sign-off was run on this bench through the top. It catches 26 of 30 general mutants (86.7%, bar 85%, one more proved equivalent) and, before the size-3 case below, 18 of 20 control mutants. The reset release check catches the core reset skipping its synchroniser, the per-slice latency catches slice 4 clocked on the falling edge, the test-mode entry with ``test_clk`` high catches phase gates that open with ``test_mode`` low, and the buffer pressure phase catches a slot's gate enable. With the ``size3_ahead`` case of the ``latency`` run (in each slice, an evict of a size-3 leaf offered one or two cycles ahead of a TLBI must leave the first invalidation at exactly 10 register stages, with a 12-record chain in the leaf's bucket), the draw through the top catches 26 of 30 general mutants (86.7%, bar 85%) and 19 of 20 control mutants. The ``registers`` run also checks that size-3 fills made while tracking is off and evicted after ENABLE count no protocol error. One surviving general mutant, the compare of a head lookup against a head write entering slot 10, was shown equivalent by an sby proof (abc pdr) that no head write can enter slot 10 after reset, run on ``hilo_update`` and ``hilo_fwd_buffer`` as the slice wires them, with every other input free. That proof ran in a scratch folder on copies of the RTL with the clock gates written as flop enables, and it is not yet in the repository. Three general mutants in the forwarding buffer (a node write lost with slots 2 to 10 full, a bank-0 node write from slot 0 to the wrong word, slot 5 overwritten while it holds the only copy of a pending write) and one control mutant in the walker (an unlink deferred while a headed probe waits) survive. Each needs node writes held in a nearly full buffer, which no run produces, and a bounded search over the whole slice found no trace to depth 36. They are weaknesses of the bench. The result sits exactly at the bar.
+The mutant draw of sign-off was run on this bench through the top. It catches 26 of 30 general mutants (86.7%, bar 85%, one more proved equivalent) and, before the size-3 case below, 18 of 20 control mutants. The reset release check catches the core reset skipping its synchroniser, the per-slice latency catches slice 4 clocked on the falling edge, the test-mode entry with ``test_clk`` high catches phase gates that open with ``test_mode`` low, and the buffer pressure phase catches a slot's gate enable. With the ``size3_ahead`` case of the ``latency`` run (in each slice, an evict of a size-3 leaf offered one or two cycles ahead of a TLBI must leave the first invalidation at exactly 10 register stages, with a 12-record chain in the leaf's bucket), the draw through the top catches 26 of 30 general mutants (86.7%, bar 85%) and 19 of 20 control mutants. The ``registers`` run also checks that size-3 fills made while tracking is off and evicted after ENABLE count no protocol error. One surviving general mutant, the compare of a head lookup against a head write entering slot 10, was shown equivalent by an sby proof (abc pdr) that no head write can enter slot 10 after reset, run on ``hilo_update`` and ``hilo_fwd_buffer`` as the slice wires them, with every other input free. The proof is kept in ``tests/proofs/`` and runs with ``make proofs``, which CI runs too. ``gated_copies.py`` writes copies of ``hilo_update.sv`` and ``hilo_fwd_buffer.sv`` into ``build/proofs/gated`` in which every flop behind a clock gate is clocked by ``clk`` and loads when the gate's enable or ``scan_en`` is high, and it stops when it does not find exactly one such block in the update pipeline and three in the buffer. ``proof_top.sv`` joins the two copies as ``hilo_slice`` does, and ``head_grant_rule.sv`` assumes that the head port is granted to the update pipeline only in a cycle of its own read. ``head_slot.sby`` proves the assertion of ``head_slot_check.sv`` with abc pdr in 3 to 7 s, and ``head_slot_cover.sby`` reaches a head write entering slot 9 after 14 cycles with ``scan_en`` low since reset, so the proof is not vacuous. The bad case ``tests/cases/checks/head_slot_no_grant.sby`` leaves out the grant rule and must fail, because a grant without a read then moves an unlink to its head write with the buffer full. ``tests/proofs/run.sh`` fails unless all three give these results. Two limits stay with it: the proof runs on the rewritten copies rather than on the RTL itself, and the grant rule is assumed, not proved against the slice's memory arbiter. Three general mutants in the forwarding buffer (a node write lost with slots 2 to 10 full, a bank-0 node write from slot 0 to the wrong word, slot 5 overwritten while it holds the only copy of a pending write) and one control mutant in the walker (an unlink deferred while a headed probe waits) survive. Each needs node writes held in a nearly full buffer, which no run produces, and a bounded search over the whole slice found no trace to depth 36. They are weaknesses of the bench. The result sits exactly at the bar.
 
 Building and running
 --------------------
