@@ -33,11 +33,13 @@ proc hilo_channel_adjustments { } {
     set x0 [expr { (max([lindex $lower 2], [lindex $upper 2])) / double($dbu) + 1.0 }]
     set x1 [expr { (min([lindex $lower 3], [lindex $upper 3])) / double($dbu) - 1.0 }]
     # The slice's abstract leaves the top 0.77 um of its outline free of obstructions, where
-    # a first trial of these adjustments still found nine M2 crossings, so each channel is
-    # taken a micron into both slices.
-    set y0 [expr { [lindex $lower 1] / double($dbu) - 1.0 }]
-    set y1 [expr { [lindex $upper 0] / double($dbu) + 1.0 }]
-    if { $y1 <= $y0 + 2.0 || $x1 <= $x0 } {
+    # a first trial of these adjustments still found nine M2 crossings. Taken a micron into
+    # the slices, the region still cut a routing cell that straddles the obstruction's edge,
+    # and an ECO reroute left one M2 crossing overflowed there, so each channel is taken two
+    # microns into both slices, where M2 and M4 are otherwise blocked.
+    set y0 [expr { [lindex $lower 1] / double($dbu) - 2.0 }]
+    set y1 [expr { [lindex $upper 0] / double($dbu) + 2.0 }]
+    if { $y1 <= $y0 + 4.0 || $x1 <= $x0 } {
       error "hilo_channel_adjustments: no channel between slices at y $y0 and $y1"
     }
     set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer M2 -adjustment 1.0

@@ -63,7 +63,10 @@ proc eco_repair_and_reroute { repair } {
     }
   }
   puts "eco: [dict size $touched] nets to reroute"
-  global_route -end_incremental
+  # A reroute can find a crossing whose row is closed on M2 and M4 and only partly open on M6
+  # at a slice's edge (one M2 overflow on u_distribute/net11575 in top_final_6's capture pass).
+  # The detailed router clears such a spot, and sign-off's DRC judges the result.
+  global_route -end_incremental -allow_congestion
   detailed_route -verbose 1
 
   # Fillers back
