@@ -36,7 +36,11 @@ The same script repeats the static nets along the column. A net that the functio
 Routing and corners
 -------------------
 
-From placement on the flow loads the slow and the fast corner, repairs setup at the first and hold at the second with a 5 ps hold margin, aims 20% inside the slew and capacitance limits at the top, and routes with signal layers M2 to M6 in the slice and M2 to M7 at the top. After global routing ``flow/common/report_route.tcl`` writes the walker loop, the worst paths and the slack at each corner.
+From placement on the flow loads the slow and the fast corner, repairs setup at the first and hold at the second with a 5 ps hold margin, aims 20% inside the slew and capacitance limits at the top, and routes with signal layers M2 to M6 in the slice and M2 to M7 at the top.
+
+The slices block M1 to M6 and M7 runs north to south, so every wire between the two spines crosses the column in a channel, about 162 um without a row for a repeater. Left to itself the global router took the first free horizontal layer, and in top_final_5 36 of the 54 crossings ran on M2 at about 46 ohm/um, up to 6.9 kohm and 0.60 ns of slew at sign-off. ``flow/hilo_top/channels.tcl`` therefore closes M2 and M4 in every channel, two microns into the slices on either side, before each global route of the top and each ECO reroute, so the crossings take M6 at about 12 ohm/um. The channels are found from the placed slices. In the global route of top_final_6 all 53 crossings ran on M6.
+
+After global routing ``flow/common/report_route.tcl`` writes the walker loop, the worst paths and the slack at each corner.
 
 ECO
 ---

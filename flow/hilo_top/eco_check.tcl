@@ -2,7 +2,7 @@
 #
 # Usage: MODE=func|shift CORNER=SS|TT|FF ODB=... SPEF=... SLICE_ABSTRACT=... openroad -exit eco_check.tcl
 #
-# Prints "eco_check: MODE CORNER setup S hold H slew_violations N" (slack in ps), which
+# Prints "eco_check: MODE CORNER setup S hold H slew_violations N clock_pin_slew C" (ps), which
 # eco.sh reads to decide on another shift round.
 set flow [file dirname [file normalize [info script]]]
 set corner $::env(CORNER)
@@ -24,5 +24,12 @@ sta::set_recovery_removal_checks_enabled 1
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_check_types -max_slew -violators -digits 3
-puts [format "eco_check: %s %s setup %.1f hold %.1f slew_violations %d" $::env(MODE) $corner \
-  [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+set clock_slew 0.0
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max_rise]
+  if { $slew != "" && $slew > $clock_slew } {
+    set clock_slew $slew
+  }
+}
+puts [format "eco_check: %s %s setup %.1f hold %.1f slew_violations %d clock_pin_slew %.1f" $::env(MODE) $corner \
+  [sta::worst_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count] $clock_slew]
