@@ -210,7 +210,13 @@ foreach slice {2 4 6} {
   lappend west_cuts [expr { [[[trunk_cell u_slice$slice] getBBox] yMin] }]
 }
 set channel_dbu [expr { $channel_y * $::trunk_dbu }]
-set ::core_groups {west_0 west_1 west_2 west_3 east_south east_north}
+
+# The east spine south of u_slice2 holds only a few core flops (the u_ctrl request
+# synchroniser and a credit register in top_final_6), which the tree builder hung on one
+# leaf with flops 150 um away, to 122 ps of clock pin slew at the typical corner. They get
+# a tree of their own.
+set east_cut [[[trunk_cell u_slice2] getBBox] yMin]
+set ::core_groups {west_0 west_1 west_2 west_3 east_0 east_south east_north}
 set groups [dict create]
 foreach group $::core_groups {
   dict set groups $group {}
@@ -221,7 +227,13 @@ foreach load [$core_net getITerms] {
   }
   lassign [[$load getInst] getLocation] x y
   if { $x > $east_edge && $y > $band_top } {
-    dict lappend groups [expr { $y < $channel_dbu ? "east_south" : "east_north" }] $load
+    if { $y >= $channel_dbu } {
+      dict lappend groups east_north $load
+    } elseif { $y >= $east_cut } {
+      dict lappend groups east_south $load
+    } else {
+      dict lappend groups east_0 $load
+    }
   } else {
     set band 0
     foreach cut $west_cuts {
@@ -248,10 +260,17 @@ foreach group {west_0 west_1 west_2 west_3} {
   trunk_run core_clk_${group}_run BUFx16f_ASAP7_75t_SL [expr { $trunk_x + 6.0 }] $root_y \
     [expr { $trunk_x + 6.0 }] $group_y [list $group_input]
 }
-set east_loads [concat [dict get $groups east_south] [dict get $groups east_north]]
+dict for {group loads} $groups {
+  if { [llength $loads] == 0 } {
+    set groups [dict remove $groups $group]
+    set ::core_groups [lsearch -all -inline -not -exact $::core_groups $group]
+  }
+}
+set east_groups [lsearch -all -inline -glob $::core_groups east_*]
+set east_loads [concat {*}[lmap group $east_groups { dict get $groups $group }]]
 trunk_buffer core_clk_channel BUFx16f_ASAP7_75t_SL [expr { $slice_west - 1.0 }] $channel_y $east_loads
 trunk_buffer core_clk_east BUFx16f_ASAP7_75t_SL $east_spine_x $channel_y $east_loads
-foreach group {east_south east_north} {
+foreach group $east_groups {
   set loads [dict get $groups $group]
   set group_y [middle_y $loads]
   set group_input [trunk_buffer core_clk_$group BUFx16f_ASAP7_75t_SL [expr { $east_spine_x + 1.0 }] $group_y $loads]
@@ -382,11 +401,12 @@ foreach name $tree_nets {
     error "cts_prepare: no net $name for the tree builder"
   }
 }
-# The spines are 26 um wide, so the builder's default 50 um clusters come out as tall strips:
+# The spines are 26 um wide, so the builder's default clusters of 20 come out as tall strips:
 # in top_final_5 a leaf buffer drove 20 clock pins over 44 um of spine and 51 um of wire,
-# and 9 of those pins read 65.7 ps of clock slew at the typical corner against 60 ps. A
-# 30 um diameter keeps each leaf's wire to about two thirds of that.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 30 \
+# and 9 of those pins read 65.7 ps of clock slew at the typical corner against 60 ps.
+# Clusters of 14 keep the leaves shorter. A 30 um diameter instead (top_final_6) left the
+# outlying flops of the east spine on one 165 um leaf.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 14 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
 
 global_connect
