@@ -25,7 +25,7 @@ The insertion delay of the slice's own tree is read at the slow corner, with the
 
 At the top the trunks are built by ``flow/hilo_top/cts_prepare.tcl`` and the tree builder only makes the leaf trees below them. The clock muxes, with their ``test_mode`` inverters, are moved next to the slices' ``clk`` pins, and the core clock mux and the four phase gates next to the ``clk`` pin at mid-height on the west edge. From that pin ``clk`` runs through a root buffer to one buffer at the middle of each half of the column and then to one buffer between the two slices of each pair, with a repeater about every 95 um on the long runs, so that every slice pin is the same distance from the root. Phase *k* clocks slices 2\ *k* and 2\ *k* + 1, and its trunk follows the ``clk`` trunk's path to its pair, so the four phases reach their slice pins together in capture mode. ``test_clk`` enters at the south-west corner and runs up the west spine to the phase gates through four repeaters. Phase 0 also feeds the core clock mux beside it and runs down the spine to the APB clock mux.
 
-The core flops are split by place into six trees below a root buffer after the core clock mux: four in the west spine, each about two slices high and fed by repeaters to the middle of its flops, and two in the east spine, north and south of the channel between ``u_slice3`` and ``u_slice4`` through which they are fed (DR-11). With three trees, each half a column high, a tree spread its own registers over 100 ps (top_final_3). The APB pins take the west half of the south edge, so the APB registers and the core side of their crossing sit in the south band, which the south tree of the west spine reaches (in top_final_2 the register file stands near the middle of the band). Clock nets route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``).
+The core flops are split by place into six trees below a root buffer after the core clock mux: four in the west spine, each about two slices high and fed by repeaters to the middle of its flops, and two in the east spine, north and south of the channel between ``u_slice3`` and ``u_slice4`` through which they are fed (DR-11). With three trees, each half a column high, a tree spread its own registers over 100 ps (top_final_3). The APB pins take the west half of the south edge, so the APB registers and the core side of their crossing sit in the south band, which the south tree of the west spine reaches (in top_final_2 the register file stands near the middle of the band). Clock nets route on M6 and M7 (``MIN_CLK_ROUTING_LAYER``). The tree builder makes clusters of at most 14 sinks, since the spines are only 26 um wide and clusters of 20 ran 44 um tall (65.7 ps of clock pin slew at the typical corner in top_final_5). The few core flops of the east spine south of ``u_slice2`` get a tree of their own (``east_0``), because the builder otherwise hangs them on a leaf 150 um away (122 ps in top_final_6).
 
 The tree builder may copy a core tree's root buffer for a few outlying registers and leave the copy's net without a tree, since that net is not on its list. In top_final_2 six registers in the south band, ``frame_toggle`` among them, were clocked so at 293 ps against 437 ps for the rest, which set the flat functional skew of 143.5 ps. Hung on the nearest leaf of their tree they would be 195 ps late, since that tree's leaves all stand in the west spine, so ``flow/hilo_top/cts.tcl`` keeps each copy where the tree builder put it and pads it like a tree root.
 
@@ -38,7 +38,7 @@ Routing and corners
 
 From placement on the flow loads the slow and the fast corner, repairs setup at the first and hold at the second with a 5 ps hold margin, aims 20% inside the slew and capacitance limits at the top, and routes with signal layers M2 to M6 in the slice and M2 to M7 at the top.
 
-The slices block M1 to M6 and M7 runs north to south, so every wire between the two spines crosses the column in a channel, about 162 um without a row for a repeater. Left to itself the global router took the first free horizontal layer, and in top_final_5 36 of the 54 crossings ran on M2 at about 46 ohm/um, up to 6.9 kohm and 0.60 ns of slew at sign-off. ``flow/hilo_top/channels.tcl`` therefore closes M2 and M4 in every channel, two microns into the slices on either side, before each global route of the top and each ECO reroute, so the crossings take M6 at about 12 ohm/um. The channels are found from the placed slices. In the global route of top_final_6 all 53 crossings ran on M6.
+The slices block M1 to M6 and M7 runs north to south, so every wire between the two spines crosses the column in a channel, about 162 um without a row for a repeater. Left to itself the global router took the first free horizontal layer, and in top_final_5 36 of the 54 crossings ran on M2 at about 46 ohm/um, up to 6.9 kohm and 0.60 ns of slew at sign-off. ``flow/hilo_top/channels.tcl`` therefore closes M2 and M4 in every channel, two microns into the slices on either side, before each global route of the top and each ECO reroute, so the crossings take M6 at about 12 ohm/um. The channels are found from the placed slices. In the global route of top_final_6 all 53 crossings ran on M6, and the worst slew at sign-off fell from 0.60 to 0.35 ns. A crossing on M6 still reads 4.3 kohm and 47 fF in sign-off's slow SPEF, so wider wires on the crossings are the next step.
 
 After global routing ``flow/common/report_route.tcl`` writes the walker loop, the worst paths and the slack at each corner.
 

@@ -2,17 +2,17 @@
 
 Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every stage-2 leaf that the TLB has used, it keeps the list of combined stage-1/stage-2 entries built from that leaf. A stage-2 TLBI by IPA then invalidates just those entries instead of the whole VMID, and each CMD_SYNC completes only after they have left the block. It is built in ASAP7 at 900 MHz as eight hardened slices (`hilo_slice`, five 256x64 SRAM macros each) stacked in one column under a top level (`hilo_top`), with staggered-clock scan in functional, shift and capture modes.
 
-![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_4.png)
+![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_6.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The last full `make signoff` from a clean checkout gave slice_final_5 and top_final_3. Since then the slice has been rebuilt as slice_final_6 (SLVT clock gates, M5 straps at 2.7 um), which gives SIGNOFF PASS with a drop of 0.187%, and the top as top_final_4 on slice_final_5's abstract, with every ECO pass timed on its own extraction. top_final_4 meets hold and removal in every mode and at every corner, DRC, LVS, routing and the static drop. Its sign-off stays open on functional setup (-11.0 ps on one endpoint) and on slew (32 pins up to 0.549 ns) on nets that cross between the spines in the channels between slices. Flat timing misses the 100 ps skew target. Each miss is listed in `signoff/pending` with its figure and cause. top_final_5, the top on slice_final_6 with the ECO's setup sizing, ends at -4.6 ps of setup but misses capture hold by 3.1 ps and the clock pin slew at the typical corner on 9 pins (runs/top_final_5.rst). Without derates the flat spread is 91.2 ps in `func` and 95.6 ps in `shift` on top_final_5. These runs were made with `make` stage targets in build checkouts, not by one `make signoff` from a clean checkout.
+**The design is not signed off.** The latest build, top_final_6, started from an empty build folder in a fresh clone. Its slice came out byte for byte equal to slice_final_6 and again gave SIGNOFF PASS. The top stages ran once each, but at three commits (e656fbc for the slice, 81034cc up to the tree, 99ecfdc from routing on), so the build was not one `make signoff` from one commit (runs/top_final_6.rst). On top_final_6 the top meets setup and hold in `func`, `shift` and `capture` at every corner (setup +2.1 ps, hold +9.9 ps). The crossings between the spines now run on M6, which took the worst slew from 604 ps on 27 pins to 352 ps on 14 pins. Two items stay open. Slew is still over 250 ps on the longest crossings and on one spine net. The clock pin slew at the typical corner reads 122 ps on 5 pins, from a tree setting that has since been corrected (40.6 ps on a routed database of 56f79cd, not yet signed off). DRC, IR and the flat timing of top_final_6 had not finished when it was recorded. Each miss is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figures are from `signoff run --record` on slice_final_6 (`runs/signoff.csv`), the top's from `signoff run` on top_final_4, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
+Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figures are from `signoff run --record` on slice_final_6 (`runs/signoff.csv`), the top's from `signoff run` on top_final_6 where that run gave them and on top_final_4 otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -26,18 +26,19 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | slice static drop at the workload | 0.4% | 0.187% | slice_final_6 (signoff) |
 | slice DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | slice_final_6 (signoff) |
 | scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_3 (`check-final-chains`) |
-| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_3 (`check-scan-shift`) |
-| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes; the stuck-bit case fails | top_final_3 netlists (`check-bist`) |
+| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_6 (`check-scan-shift`) |
+| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes (top_final_6); the stuck-bit case fails (top_final_3) | top_final_6 and top_final_3 netlists (`check-bist`) |
 | functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds, every SE net low | top_final_3 netlists (`check-dr14`) |
-| four-state reset simulation, final netlists | no control output unknown | passes | top_final_3 (`check-reset`) |
+| four-state reset simulation, final netlists | no control output unknown | passes | top_final_6 (`check-reset`) |
 | slice starting utilisation | 53% | 53.3% | top_final_3 (`check-final-floorplan`) |
 | channels between slices | at most 10 um | 5.15 um | top_final_3 (`check-final-floorplan`) |
 | top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_4 |
 | `clk` to a slice clock pin | at most 350 ps | 212 ps (tree stage estimate) | top_final_3 |
 | `test_clk` to a slice clock pin | at most 450 ps | 415 ps to `u_slice7` (routed, top only) | top_final_2 |
-| top setup, functional | met | -11.0 ps at SS on one endpoint | top_final_4 (signoff) |
-| top hold and removal, every mode | met | met at every corner | top_final_4 (signoff) |
-| slew at the top | 250 ps | 32 pins over, worst 549 ps | top_final_4 (signoff) |
+| top setup, functional | met | +2.1 ps at SS | top_final_6 (signoff) |
+| top hold and removal, every mode | met | +9.9 ps at FF, met at every corner in `func`, `shift` and `capture` | top_final_6 (signoff) |
+| slew at the top | 250 ps | 14 pins over, worst 352 ps (604 ps on 27 pins in top_final_5) | top_final_6 (signoff) |
+| clock pin slew at the typical corner | 60 ps | 122.2 ps on 5 of 3,753 pins; 40.6 ps on the routed database of the corrected tree, not yet signed off | top_final_6 (signoff); 56f79cd (own extraction) |
 | insertion delay across the hierarchy | 600 ps func, 700 ps shift | 436.9 ps func; 623.2 to 627.6 ps shift | top_final_4 (flat timing) |
 | clock skew across the hierarchy | at most 100 ps | 130.0 ps func, 152.1 ps shift (early against late derate) | top_final_4 (flat timing) |
 | SLVT share over the block | at most 32% | 28.09% (30.1% in the slice, 14.3% at the top) | top_final_3 (`check-slvt`) |
@@ -61,13 +62,17 @@ Closed in this state of the design:
 - The static `test_mode` nets, now repeated at every slice band (worst 0.285 ns, from 1.083 ns).
 - Flat hold in shift and capture (+1.7 ps): the -36.1 ps of top_final_3 came from a SPEF that predated the ECO.
 - Memory BIST and functional mode with `test_clk` stopped (DR-14), simulated on the final netlists of the whole block.
+- Setup and hold at the top in every mode and corner (top_final_6). The ECO now repairs capture hold as well as shift hold.
+- The crossings between the spines route on M6, with M2 and M4 closed in the channels (`flow/hilo_top/channels.tcl`).
+- The equivalence proof of the surviving head-slot mutant runs in CI (`make proofs`).
 
 Open, each listed in `signoff/pending`:
 
 - The slice's own clock tree, 203.6 ps against 200 ps.
-- Slew on 32 pins up to 549 ps and functional setup -11.0 ps at the top, both on nets that cross between the spines in the 5.15 um channels between slices, on M2 to M4 with no rows for a repeater. Rows or wider channels at the crossings, or those nets on M6, come next.
-- Flat timing: skew of 130.0 ps in `func` and 152.1 ps in `shift`, and functional setup of -29.3 ps on the same port path. A top-only session reads the earliest register 45 ps later than the flat check does, which is not explained yet.
-- Four forwarding-buffer mutants survive through the top; the bench passes the bar with one to spare.
+- Slew at the top on 14 pins up to 352 ps: the longest crossings on M6 still read 0.32 to 0.35 ns, and one net along the west spine 0.31 ns. Wider wires on the crossings and a repeater on the spine net come next.
+- Clock pin slew at the typical corner, 122.2 ps on top_final_6. The corrected tree (clusters of 14 and an `east_0` tree) reads 40.6 ps on its routed database and goes through the ECO and sign-off next.
+- Flat timing: skew of 130.0 ps in `func` and 152.1 ps in `shift` with derates on top_final_4 (91.2 and 95.6 ps without derates on top_final_5), and functional setup of -29.3 ps on the `fill_valid` port path. A top-only session reads the earliest register 45 ps later than the flat check does, which is not explained yet.
+- Three forwarding-buffer mutants and one walker mutant survive through the top. The bench passes the bar with one to spare.
 
 ## Building and testing
 
