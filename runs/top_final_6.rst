@@ -64,4 +64,20 @@ Sign-off
 
 The one failing item of ``slack`` is the pending row itself: setup, hold, recovery and removal are met in ``func``, ``shift`` and ``capture`` at every corner, for the first time at the top, so the ``hilo_top:slack`` row leaves ``signoff/pending``. The worst slew is now on crossings that do run on M6: ``u_distribute/wire10304/A`` has 163 um of M6, 43 um of M5 and 34 um of M3, and in sign-off's slow SPEF that net reads 4.3 kohm and 47 fF, of which 33 fF is coupling, so a run across the column still reaches 0.32 to 0.35 ns on M6. The third worst, ``place10156/A``, is a net along the west spine with 153 um of M3. Wider wires on the crossings and a repeater on that net come next.
 
-DRC, IR and the remaining checks had not finished when this record was written, so they are not judged here. The own checks run on this build passed scan shift through all 74 chains, the four-state reset simulation and memory BIST through APB on the final netlists. The other own checks, flat timing among them, had not finished either.
+DRC and IR then passed too (the IR check is static, at the 675 VSS and 504 VDD points of the bumps). The checks that come after them (routing, levels and the record) had not finished when this record was written, so the run has no verdict line here, and ``make signoff``'s own recorded top run was still going.
+
+The project's own checks on this build, run from the same folder:
+
+.. code-block:: text
+
+   check-final-floorplan, check-final-chains   pass on both levels
+   SCAN SHIFT PASS: 74 chains
+   RESET_SIM PASS
+   BIST PASS cycles 2590 BIST_RESULT 0x0000ff00 STATUS 0x00000008   (40 macros, March C-)
+   DR14 PASS seeds 1 2 3
+   FLAT_TIMING setup worst slack                   2.1 ps  limit >= 0.0  met
+   FLAT_TIMING insertion delay of clk            429.3 ps  limit <= 600.0  met
+   FLAT_TIMING clock skew over clk               139.0 ps  limit <= 100.0  MISSED
+   FLAT_TIMING clock spread over clk without derates 103.3 ps (not judged)
+
+Flat setup now equals the top's own figure. The flat skew got worse than top_final_5's (127.6 ps, 91.2 ps without derates). The earliest register is ``u_ctrl/access_word[9]`` on a core tree and the latest ``u_slice0/u_bist/fail`` on the slice's free tree. Flat timing in ``shift`` and ``capture``, the SLVT share and the IR maps had not run when this record was written.

@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The latest build, top_final_6, started from an empty build folder in a fresh clone. Its slice came out byte for byte equal to slice_final_6 and again gave SIGNOFF PASS. The top stages ran once each, but at three commits (e656fbc for the slice, 81034cc up to the tree, 99ecfdc from routing on), so the build was not one `make signoff` from one commit (runs/top_final_6.rst). On top_final_6 the top meets setup and hold in `func`, `shift` and `capture` at every corner (setup +2.1 ps, hold +9.9 ps). The crossings between the spines now run on M6, which took the worst slew from 604 ps on 27 pins to 352 ps on 14 pins. Two items stay open. Slew is still over 250 ps on the longest crossings and on one spine net. The clock pin slew at the typical corner reads 122 ps on 5 pins, from a tree setting that has since been corrected (40.6 ps on a routed database of 56f79cd, not yet signed off). DRC, IR and the flat timing of top_final_6 had not finished when it was recorded. Each miss is listed in `signoff/pending` with its figure and cause.
+**The design is not signed off.** The latest build, top_final_6, started from an empty build folder in a fresh clone. Its slice came out byte for byte equal to slice_final_6 and again gave SIGNOFF PASS. The top stages ran once each, but at three commits (e656fbc for the slice, 81034cc up to the tree, 99ecfdc from routing on), so the build was not one `make signoff` from one commit (runs/top_final_6.rst). On top_final_6 the top meets setup and hold in `func`, `shift` and `capture` at every corner (setup +2.1 ps, hold +9.9 ps). The crossings between the spines now run on M6, which took the worst slew from 604 ps on 27 pins to 352 ps on 14 pins. Two items stay open. Slew is still over 250 ps on the longest crossings and on one spine net. The clock pin slew at the typical corner reads 122 ps on 5 pins, from a tree setting that has since been corrected (40.6 ps on a routed database of 56f79cd, not yet signed off). DRC, LVS and IR pass on top_final_6. Flat timing meets setup (+2.1 ps) but misses the 100 ps skew target (139.0 ps with derates, 103.3 ps without). Each miss is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -40,10 +40,10 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | slew at the top | 250 ps | 14 pins over, worst 352 ps (604 ps on 27 pins in top_final_5) | top_final_6 (signoff) |
 | clock pin slew at the typical corner | 60 ps | 122.2 ps on 5 of 3,753 pins; 40.6 ps on the routed database of the corrected tree, not yet signed off | top_final_6 (signoff); 56f79cd (own extraction) |
 | insertion delay across the hierarchy | 600 ps func, 700 ps shift | 436.9 ps func; 623.2 to 627.6 ps shift | top_final_4 (flat timing) |
-| clock skew across the hierarchy | at most 100 ps | 130.0 ps func, 152.1 ps shift (early against late derate) | top_final_4 (flat timing) |
+| clock skew across the hierarchy | at most 100 ps | 139.0 ps func (early against late derate; 103.3 ps without) on top_final_6; 152.1 ps shift on top_final_4 | top_final_6, top_final_4 (flat timing) |
 | SLVT share over the block | at most 32% | 28.09% (30.1% in the slice, 14.3% at the top) | top_final_3 (`check-slvt`) |
-| top static drop at the workload | 2.0% | 1.44% VDD | top_final_4 (signoff) |
-| top DRC, LVS, routing | clean | clean | top_final_4 (signoff) |
+| top static drop at the workload | 2.0% | 1.44% VDD (top_final_4); passes on top_final_6 | top_final_4, top_final_6 (signoff) |
+| top DRC, LVS, routing | clean | DRC and LVS clean (top_final_6); routing clean (top_final_4) | top_final_6, top_final_4 (signoff) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95% with the bench of 06f8b8b (90% before); slice 90% and 85% | signoff --only mutants on the RTL, slice_final_6 (signoff) |
 | coverage | 90% of lines and branches | passes on both levels | top_final_4, slice_final_6 (signoff) |
 
@@ -71,7 +71,7 @@ Open, each listed in `signoff/pending`:
 - The slice's own clock tree, 203.6 ps against 200 ps.
 - Slew at the top on 14 pins up to 352 ps: the longest crossings on M6 still read 0.32 to 0.35 ns, and one net along the west spine 0.31 ns. Wider wires on the crossings and a repeater on the spine net come next.
 - Clock pin slew at the typical corner, 122.2 ps on top_final_6. The corrected tree (clusters of 14 and an `east_0` tree) reads 40.6 ps on its routed database and goes through the ECO and sign-off next.
-- Flat timing: skew of 130.0 ps in `func` and 152.1 ps in `shift` with derates on top_final_4 (91.2 and 95.6 ps without derates on top_final_5), and functional setup of -29.3 ps on the `fill_valid` port path. A top-only session reads the earliest register 45 ps later than the flat check does, which is not explained yet.
+- Flat skew: 139.0 ps in `func` with derates on top_final_6 (103.3 ps without), and 152.1 ps in `shift` on top_final_4. Flat setup is now met (+2.1 ps). A top-only session read top_final_4's earliest register 45 ps later than the flat check does, which is not explained yet.
 - Three forwarding-buffer mutants and one walker mutant survive through the top. The bench passes the bar with one to spare.
 
 ## Building and testing
