@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The latest build, top_final_6, started from an empty build folder in a fresh clone. Its slice came out byte for byte equal to slice_final_6 and again gave SIGNOFF PASS. The top stages ran once each, but at three commits (e656fbc for the slice, 81034cc up to the tree, 99ecfdc from routing on), so the build was not one `make signoff` from one commit (runs/top_final_6.rst). On top_final_6 the top meets setup and hold in `func`, `shift` and `capture` at every corner (setup +2.1 ps, hold +9.9 ps). The crossings between the spines now run on M6, which took the worst slew from 604 ps on 27 pins to 352 ps on 14 pins. Two items stay open. Slew is still over 250 ps on the longest crossings and on one spine net. The clock pin slew at the typical corner reads 122 ps on 5 pins, from a tree setting that has since been corrected (40.6 ps on a routed database of 56f79cd, not yet signed off). DRC, LVS and IR pass on top_final_6. Flat timing meets setup (+2.1 ps) but misses the 100 ps skew target (139.0 ps with derates, 103.3 ps without). Each miss is listed in `signoff/pending` with its figure and cause.
+**The design is not signed off.** The latest build, top_final_6, started from an empty build folder in a fresh clone. Its slice came out byte for byte equal to slice_final_6 and again gave SIGNOFF PASS. The top stages ran once each, but at three commits (e656fbc for the slice, 81034cc up to the tree, 99ecfdc from routing on), so the build was not one `make signoff` from one commit (runs/top_final_6.rst). On top_final_6 the top meets setup and hold in `func`, `shift` and `capture` at every corner (setup +2.1 ps, hold +9.9 ps). The crossings between the spines now run on M6, which took the worst slew from 604 ps on 27 pins to 352 ps on 14 pins. Two sign-off items stay open at the top. Slew is still over 250 ps on the longest crossings and on one spine net. The clock pin slew at the typical corner reads 122 ps on 5 pins, from a tree setting that has since been corrected (40.6 ps on a routed database of 56f79cd, not yet signed off). DRC, LVS and IR pass on top_final_6. Flat timing meets setup (+2.1 ps) but misses the 100 ps skew target (139.0 ps with derates, 103.3 ps without). Each miss is listed in `signoff/pending` with its figure and cause.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
