@@ -34,6 +34,8 @@ proc eco_stronger { master } {
   }
   return ""
 }
+source [file dirname [info script]]/crossings.tcl
+set long_net_loads [hilo_long_net_loads]
 set weak_drivers {}
 foreach pin [vt_slew_violators] {
   set object [get_pins -quiet $pin]
@@ -56,8 +58,25 @@ eco_repair_and_reroute {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
+  hilo_crossing_mouths
+  hilo_split_long_nets $::long_net_loads
   read_spef -corner slow $::env(SPEF)
   read_spef -corner fast $::env(SPEF)
   repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_pin_swap -verbose
   repair_timing -hold -hold_margin 5 -skip_gate_cloning -verbose
 }
+
+# Setup on the rerouted wires
+# In the session above the new and moved cells' nets carry no extracted parasitics, so its
+# slack reads better than the rerouted database: +7.0 ps in the session against -30.5 ps on
+# the extraction that followed (top_final_6, first round), which took two more rounds. The
+# rerouted database is extracted here as the checks extract it, and the Vt swap runs again
+# on that. A swap keeps the cell's footprint and pins, so it needs no new routing.
+write_db $::env(OUT)/rerouted.odb
+exec env ODB=$::env(OUT)/rerouted.odb SPEF=$::env(OUT)/rerouted.spef openroad -no_init -exit [file dirname [info script]]/../common/extract.tcl \
+  > $::env(OUT)/rerouted_extract.log 2>@1
+file delete $::env(OUT)/rerouted.odb
+read_spef -corner slow $::env(OUT)/rerouted.spef
+read_spef -corner fast $::env(OUT)/rerouted.spef
+puts [format "eco: setup %.1f ps and hold %.1f ps on the rerouted extraction" [sta::worst_slack -max] [sta::worst_slack -min]]
+source [file dirname [info script]]/../common/vt_swap.tcl
