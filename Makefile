@@ -36,7 +36,7 @@ SOURCED_SDC = $(wildcard constraints/hilo_electrical.sdc constraints/hilo_slice_
 EXTRA_VARS_hilo_top = print-SLEW_MARGIN print-CAP_MARGIN
 CTS_EXTRA_hilo_top = flow/common/clock_pads.tcl
 ROUTE_EXTRA_hilo_top = flow/hilo_top/channels.tcl
-ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/common/extract.tcl flow/hilo_top/channels.tcl
+ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/common/extract.tcl flow/hilo_top/channels.tcl flow/hilo_top/crossings.tcl
 
 SLICE ?= build/hilo_slice
 ECO_SDC_hilo_slice = $(SLICE_SDC)
