@@ -29,8 +29,9 @@ proc eco_repair_and_reroute { repair } {
   set held {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    # Only cells that kept their place and master are held; a moved cell must be legalised.
     if { [$inst getPlacementStatus] == "PLACED" && [dict exists $before $name]
-         && [lindex [dict get $before $name] 1] == [[$inst getMaster] getName] } {
+         && [dict get $before $name] == [list [$inst getLocation] [[$inst getMaster] getName]] } {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
