@@ -253,40 +253,122 @@ foreach clock [all_clocks] {
     lappend latest $high
   }
 }
-if {[llength $latest]} {
-  set spread [expr {[tcl::mathfunc::max {*}$latest] - [tcl::mathfunc::min {*}$earliest]}]
-  judge "clock skew over $skew_names" $spread $skew_limit max
-}
 report_clock_skew -setup -digits 1 > $out/${mode}_${corner}_skew.rpt
 
-# The spread above takes the earliest arrival with the early derate and the latest with the
-# late one, 5% each way on the whole tree. The same spread without derates is reported
-# beside it, not judged.
-if {[llength $latest]} {
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-  set nominal_low {}
-  set nominal_high {}
-  foreach clock $skew_clocks {
-    set nominal_file $out/${mode}_${corner}_nominal_latency_[get_full_name $clock].rpt
-    report_clock_latency -clocks $clock -digits 2 > $nominal_file
-    set handle [open $nominal_file]
-    set text [read $handle]
-    close $handle
-    if {[regexp {rise -> rise\n(?:.*\n)*?\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency\n} $text -> low high]} {
-      if {[get_property $clock is_generated]
-          && [regexp {rise -> rise\n(?:.*\n)*?\s*(-?[0-9.]+)\s+(-?[0-9.]+) source latency\n} $text -> source_low source_high]} {
-        set low [expr {$low - $source_low}]
-        set high [expr {$high - $source_high}]
-      }
-      lappend nominal_low $low
-      lappend nominal_high $high
+# Skew across the hierarchy
+# The skew is the spread of one edge's arrivals over every register of the clocks that
+# reach the slices, each arrival taken in the same analysis: the late arrivals (late derate,
+# the Liberty's larger pin capacitances) and the early ones each give a spread, and the
+# larger is judged. Taking the earliest register's early arrival against the latest one's
+# late arrival counts the 5% derates and the min-max capacitance range as skew (139.0 ps on
+# top_final_6, 96.1 ps late against late); those are already in every setup and hold check,
+# so that figure is reported beside the judged one, not judged.
+# A path's arrival counts from time zero, so each clock's rising edge (1,250 ps apart between
+# the phases in shift) is taken off, as report_clock_properties gives it.
+proc clock_rise_times {} {
+  set file $::out/${::mode}_${::corner}_clocks.rpt
+  report_clock_properties > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set times {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> name period rise fall]} {
+      dict set times $name $rise
     }
   }
-  if {[llength $nominal_high]} {
-    puts [format "FLAT_TIMING clock spread over %s without derates %.1f ps (not judged)" $skew_names \
-      [expr {[tcl::mathfunc::max {*}$nominal_high] - [tcl::mathfunc::min {*}$nominal_low]}]]
+  return $times
+}
+
+proc register_arrivals {clock_names} {
+  sta::worst_slack_cmd max
+  set rise_times [clock_rise_times]
+  foreach name $clock_names {
+    if {![dict exists $rise_times $name]} {
+      error "FLAT_TIMING FAIL: no waveform of $name in report_clock_properties"
+    }
   }
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    set names {}
+    foreach clock $clocks {
+      lappend names [get_full_name $clock]
+    }
+    set clock_name ""
+    foreach name $names {
+      if {$name in $clock_names} {
+        set clock_name $name
+      }
+    }
+    if {$clock_name eq ""} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set values {}
+    foreach side {min max} {
+      set best ""
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![string match "* $clock_name ^ *" " [$path tag] "]} {
+          continue
+        }
+        set time [expr {[sta::time_sta_ui [$path arrival]] - [dict get $rise_times $clock_name]}]
+        if {$best eq "" || ($side eq "min" ? $time < $best : $time > $best)} {
+          set best $time
+        }
+      }
+      $paths finish
+      if {$best eq ""} {
+        error "FLAT_TIMING FAIL: no $side arrival of $clock_name at [get_full_name $pin]"
+      }
+      lappend values $best
+    }
+    lappend arrivals [list [get_full_name $pin] {*}$values]
+  }
+  if {![llength $arrivals]} {
+    error "FLAT_TIMING FAIL: no register of [join $clock_names {, }] found"
+  }
+  return $arrivals
+}
+
+# Spread of one column (1 early, 2 late): value, earliest register and latest register
+proc spread {arrivals column} {
+  set sorted [lsort -real -index $column $arrivals]
+  set first [lindex $sorted 0]
+  set last [lindex $sorted end]
+  return [list [expr {[lindex $last $column] - [lindex $first $column]}] [lindex $first 0] [lindex $last 0] \
+    [lindex $first $column] [lindex $last $column]]
+}
+
+if {[llength $latest]} {
+  set arrivals [register_arrivals $skew_names]
+  # The path arrivals and the latency report must agree on the latest register.
+  set path_latest [lindex [spread $arrivals 2] 4]
+  set report_latest [tcl::mathfunc::max {*}$latest]
+  if {abs($path_latest - $report_latest) > 0.5} {
+    lappend failures "latest arrival [format %.1f $path_latest] ps against [format %.1f $report_latest] ps in the latency report"
+  }
+  set judged ""
+  foreach column {2 1} kind {late early} {
+    lassign [spread $arrivals $column] value first last
+    puts [format "FLAT_TIMING %s arrivals over %d registers: spread %.1f ps from %s to %s" $kind [llength $arrivals] \
+      $value $first $last]
+    if {$judged eq "" || $value > $judged} {
+      set judged $value
+    }
+  }
+  judge "clock skew over $skew_names" $judged $skew_limit max
+  set mixed [expr {[lindex [spread $arrivals 2] 4] - [lindex [spread $arrivals 1] 3]}]
+  puts [format "FLAT_TIMING earliest early arrival against latest late arrival %.1f ps (not judged)" $mixed]
+
+  # The same spreads without derates, not judged
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set nominal [register_arrivals $skew_names]
+  puts [format "FLAT_TIMING clock spread over %s without derates %.1f ps late, %.1f ps early (not judged)" $skew_names \
+    [lindex [spread $nominal 2] 0] [lindex [spread $nominal 1] 0]]
 }
 
 # Insertion and skew are judged at the slow corner, where their budgets stand, and

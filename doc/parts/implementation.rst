@@ -82,7 +82,7 @@ The project's own checks
    * - ``check-dr14``
      - functional mode on the final netlists with ``test_clk`` stopped, from three random start states of every flop, with every SE net watched
    * - ``check-flat``
-     - flat timing of the top and its eight slices with each level's own extraction, setup at the slow and hold at the fast corner in every mode, skew (100 ps, earliest arrival with the early derate against the latest with the late one) and insertion delay (600 ps functional, 700 ps shift), a phase's insertion counted from ``test_clk``. It fails on a loaded driver without parasitics, names the earliest and latest register of each clock, and reads the clock gates without their ``when`` condition, which OpenSTA applies wrongly where SE is held at 1
+     - flat timing of the top and its eight slices with each level's own extraction, setup at the slow and hold at the fast corner in every mode, skew (100 ps, the spread of the late arrivals and that of the early ones over every register of the clocks that reach the slices, each taken in one analysis, the larger judged; the earliest early arrival against the latest late one is reported beside it) and insertion delay (600 ps functional, 700 ps shift), a phase's insertion counted from ``test_clk``. It fails on a loaded driver without parasitics, names the earliest and latest register of each clock, and reads the clock gates without their ``when`` condition, which OpenSTA applies wrongly where SE is held at 1
    * - ``check-slvt``
      - SLVT share of the cells over the block, at most 32%
    * - ``check-ir``

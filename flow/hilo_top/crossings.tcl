@@ -121,7 +121,7 @@ proc hilo_terms { block dnet } {
 # Crossing nets: a cell at both mouths of the nearest channel
 # A crossing net has its driver on one side of the column and a load on the other. Clock
 # nets (a load on a clock pin) belong to the trees and are left alone. With report set, the
-# nets are listed and nothing changes.
+# nets are listed and nothing changes. Returns the nets that now run from mouth to mouth.
 proc hilo_crossing_mouths { { report 0 } } {
   set block [ord::get_db_block]
   lassign [hilo_column $block] west east channels
@@ -131,6 +131,7 @@ proc hilo_crossing_mouths { { report 0 } } {
   set inserted 0
   set nets 0
   set crossing {}
+  set runs {}
   foreach dnet [$block getNets] {
     if { [$dnet getSigType] != "SIGNAL" } {
       continue
@@ -212,9 +213,10 @@ proc hilo_crossing_mouths { { report 0 } } {
       hilo_insert [list $far_pin] [dict get $mouth $near] $channel
       incr inserted
     }
+    lappend runs [get_full_name [get_nets -of_objects $far_pin]]
   }
   puts "hilo_crossings: $nets crossing nets, $moved repeaters moved to a channel mouth, $inserted inserted"
-  return $nets
+  return $runs
 }
 
 # Long nets near their slew limit: a buffer halfway along

@@ -55,10 +55,16 @@ eco_repair_and_reroute {
   dict for {cell master} $::weak_drivers {
     replace_cell [get_cells $cell] $master
   }
+  # The placement estimate sees a crossing as one straight wire, and repair_design put a
+  # buffer halfway along each of the 52 of top_final_6, over the column, from where
+  # legalisation took it to a spine up to 50 um off the channel. The mouth-to-mouth runs
+  # are therefore kept out of repair_design, and their slew is judged on the extraction.
+  set crossing_runs [hilo_crossing_mouths]
+  set_dont_touch [get_nets $crossing_runs]
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 20
-  hilo_crossing_mouths
+  unset_dont_touch [get_nets $crossing_runs]
   hilo_split_long_nets $::long_net_loads
   read_spef -corner slow $::env(SPEF)
   read_spef -corner fast $::env(SPEF)
