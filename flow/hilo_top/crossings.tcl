@@ -220,76 +220,98 @@ proc hilo_crossing_mouths { { report 0 } } {
 }
 
 # Long nets near their slew limit: a buffer halfway along
-# Candidates are the single-load nets of at least min_length microns (driver to load) on one
-# side of the column whose load reads a slew over the threshold, taken on the extracted
-# parasitics before any change: 0.2 ns, 50 ps inside the SDC's 250 ps, since a net that
-# reads 0.24 ns in the ECO session can read over the limit in sign-off's extraction.
+# Candidates are the loads at least min_length microns from their driver, on the driver's
+# side of the column, that read a slew over the threshold on the extracted parasitics before
+# any change, crossings aside: 0.2 ns, 50 ps inside the SDC's 250 ps, since a net that reads 0.24 ns in the
+# ECO session can read over the limit in sign-off's extraction. A signal net qualifies with
+# one load only. A clock net may have more, and a buffer or gate that it feeds 360 um away
+# (a copied core root in the south band, 0.36 ns on the routed database of 56f79cd) gets a
+# clock buffer halfway; register clock pins are left to the tree.
+set ::hilo_clock_repeater BUFx16f_ASAP7_75t_SL
 proc hilo_long_net_loads { { threshold 0.200 } { min_length 60.0 } } {
   set block [ord::get_db_block]
   lassign [hilo_column $block] west east channels
   set loads {}
   foreach dnet [$block getNets] {
-    if { [$dnet getSigType] != "SIGNAL" } {
+    set type [$dnet getSigType]
+    if { $type ni {SIGNAL CLOCK} } {
       continue
     }
     set terms [hilo_terms $block $dnet]
-    if { [llength $terms] != 2 || [lsearch -index 4 $terms 1] >= 0 } {
-      continue
-    }
     set drivers [lsearch -all -inline -index 3 $terms 1]
     set others [lsearch -all -inline -index 3 $terms 0]
-    if { [llength $drivers] != 1 || [llength $others] != 1 } {
+    if { [llength $drivers] != 1 || $others == {} } {
+      continue
+    }
+    if { $type == "SIGNAL" && ([llength $others] != 1 || [lsearch -index 4 $terms 1] >= 0) } {
       continue
     }
     lassign [lindex $drivers 0] driver dx dy
-    lassign [lindex $others 0] load lx ly
-    if { [hilo_side $dx $west $east] != [hilo_side $lx $west $east] } {
-      continue
-    }
-    if { abs($dx - $lx) + abs($dy - $ly) < $min_length } {
-      continue
-    }
-    set pin [hilo_sta_pin $load]
-    set slew 0.0
-    foreach property {slew_max_rise slew_max_fall} {
-      set value [get_property $pin $property]
-      if { $value == "" } {
-        error "hilo_long_net_loads: no $property on $load"
+    foreach other $others {
+      lassign $other load lx ly out clock_pin
+      set sides [lsort [list [hilo_side $dx $west $east] [hilo_side $lx $west $east]]]
+      if { $clock_pin || $sides == {east west} } {
+        continue
       }
-      # In seconds, whatever the SDC's time unit
-      set value [sta::time_ui_sta $value]
-      if { $value > $slew } {
-        set slew $value
+      if { abs($dx - $lx) + abs($dy - $ly) < $min_length } {
+        continue
       }
-    }
-    set slew [expr { $slew * 1e9 }]
-    if { $slew > $threshold } {
-      lappend loads $load
-      puts [format "hilo_long_nets: %s, %.0f um, %.3f ns at %s" [$dnet getName] \
-        [expr { abs($dx - $lx) + abs($dy - $ly) }] $slew $load]
+      set pin [hilo_sta_pin $load]
+      set slew 0.0
+      foreach property {slew_max_rise slew_max_fall} {
+        set value [get_property $pin $property]
+        if { $value == "" } {
+          error "hilo_long_net_loads: no $property on $load"
+        }
+        # In seconds, whatever the SDC's time unit
+        set value [sta::time_ui_sta $value]
+        if { $value > $slew } {
+          set slew $value
+        }
+      }
+      set slew [expr { $slew * 1e9 }]
+      if { $slew > $threshold } {
+        lappend loads $load
+        puts [format "hilo_long_nets: %s %s, %.0f um, %.3f ns at %s" [string tolower $type] [$dnet getName] \
+          [expr { abs($dx - $lx) + abs($dy - $ly) }] $slew $load]
+      }
     }
   }
   puts "hilo_long_nets: [llength $loads] long nets over [format %.3f $threshold] ns"
   return $loads
 }
 
-# Splits the net of each load given at the midpoint between its driver and the load
+# Inserts a buffer halfway between each load given and its driver
 proc hilo_split_long_nets { loads } {
   set block [ord::get_db_block]
   set split 0
   foreach load $loads {
     set iterm [$block findITerm $load]
     set dnet [expr { $iterm != "NULL" ? [$iterm getNet] : [[$block findBTerm $load] getNet] }]
+    set type [$dnet getSigType]
     set terms [hilo_terms $block $dnet]
     set drivers [lsearch -all -inline -index 3 $terms 1]
-    set others [lsearch -all -inline -index 3 $terms 0]
-    if { [llength $terms] != 2 || [llength $drivers] != 1 || [lindex $others 0 0] != $load } {
+    set index [lsearch -exact -index 0 $terms $load]
+    if { [llength $drivers] != 1 || $index < 0 || ($type == "SIGNAL" && [llength $terms] != 2) } {
       puts "hilo_split_long_nets: [$dnet getName] changed since its slew was read, left alone"
       continue
     }
     lassign [lindex $drivers 0] driver dx dy
-    lassign [lindex $others 0] name lx ly
-    hilo_insert [list [hilo_sta_pin $load]] [expr { ($dx + $lx) / 2.0 }] [expr { ($dy + $ly) / 2.0 }] hilo_split
+    lassign [lindex $terms $index] name lx ly
+    set x [expr { ($dx + $lx) / 2.0 }]
+    set y [expr { ($dy + $ly) / 2.0 }]
+    if { $type == "CLOCK" } {
+      set inst [insert_buffer -load_pins [list [hilo_sta_pin $load]] -buffer_cell $::hilo_clock_repeater \
+        -location [list $x $y] -buffer_name hilo_clock_split -net_name hilo_clock_split_net]
+      set new [$block findInst [get_full_name $inst]]
+      foreach iterm [$new getITerms] {
+        if { [$iterm isOutputSignal] } {
+          [$iterm getNet] setSigType CLOCK
+        }
+      }
+    } else {
+      hilo_insert [list [hilo_sta_pin $load]] $x $y hilo_split
+    }
     incr split
   }
   puts "hilo_split_long_nets: $split nets split"
