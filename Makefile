@@ -197,9 +197,16 @@ OWN = build/own
 SLICE_SPEF = $(SLICE)/final.spef
 TOP_SPEF = $(TOP)/final.spef
 
-.PHONY: signoff signoff-runs own-checks views views-ir report-cells
+# Sign-off and the own checks read the same built files and write apart, so they run side by
+# side; the IR maps join the views once check-ir has made them.
+.PHONY: signoff signoff-runs own-checks views views-ir report-cells checks-and-maps
 signoff: slice-final slice-abstract top-final $(SLICE_SPEF) $(TOP_SPEF) views
-	$(MAKE) --no-print-directory -k signoff-runs own-checks views-ir report-cells
+	$(MAKE) --no-print-directory -k -j2 signoff-runs checks-and-maps
+	$(MAKE) --no-print-directory report-cells
+checks-and-maps:
+	$(MAKE) --no-print-directory -j1 -k own-checks; checks=$$?; \
+	  $(MAKE) --no-print-directory -j1 views-ir; maps=$$?; \
+	  test $$checks = 0 -a $$maps = 0
 
 # Cells added after placement, per level and kind
 report-cells:

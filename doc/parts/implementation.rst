@@ -38,7 +38,11 @@ Routing and corners
 
 From placement on the flow loads the slow and the fast corner, repairs setup at the first and hold at the second with a 5 ps hold margin, aims 20% inside the slew and capacitance limits at the top, and routes with signal layers M2 to M6 in the slice and M2 to M7 at the top.
 
-The slices block M1 to M6 and M7 runs north to south, so every wire between the two spines crosses the column in a channel, about 162 um without a row for a repeater. Left to itself the global router took the first free horizontal layer, and in top_final_5 36 of the 54 crossings ran on M2 at about 46 ohm/um, up to 6.9 kohm and 0.60 ns of slew at sign-off. ``flow/hilo_top/channels.tcl`` therefore closes M2 and M4 in every channel, two microns into the slices on either side, before each global route of the top and each ECO reroute, so the crossings take M6 at about 12 ohm/um. The channels are found from the placed slices. In the global route of top_final_6 all 53 crossings ran on M6, and the worst slew at sign-off fell from 0.60 to 0.35 ns. A crossing on M6 still reads 4.3 kohm and 47 fF in sign-off's slow SPEF, so wider wires on the crossings are the next step.
+The slices block M1 to M6 and M7 runs north to south, so every wire between the two spines crosses the column in a channel, about 162 um without a row for a repeater. Left to itself the global router took the first free horizontal layer, and in top_final_5 36 of the 54 crossings ran on M2 at about 46 ohm/um, up to 6.9 kohm and 0.60 ns of slew at sign-off. ``flow/hilo_top/channels.tcl`` therefore closes M2 and M4 in every channel, two microns into the slices on either side, before each global route of the top and each ECO reroute, so the crossings take M6 at about 12 ohm/um. The channels are found from the placed slices. In the global route of top_final_6 all 53 crossings ran on M6, and the worst slew at sign-off fell from 0.60 to 0.35 ns.
+
+A crossing on M6 still read 4.3 kohm and 47 fF in sign-off's slow SPEF, and about half of that resistance was in the jogs at its ends. The placement estimate sees a crossing as a straight wire, so ``repair_design`` put a buffer halfway along each one, over the column, and legalisation took it to a spine 35 to 50 um from the channel that the router then used. The ECO therefore puts a cell at both mouths of the channel nearest each crossing (``flow/hilo_top/crossings.tcl``). A buffer that drives the crossing alone, or receives it alone, is moved there, and otherwise a buffer is inserted. The mouth-to-mouth runs are then kept out of ``repair_design``, and their slew is judged on the extraction. M6 has only the widths 0.032 and 0.16 um in the technology, so a wider rule would take five tracks a crossing, and the mouths were tried first.
+
+The placement estimate also lumps a long net's wire into one load, which hides the slew that builds up along it. A single-load net on one side of the column that is at least 60 um long and reads over 0.2 ns on the extraction therefore gets a buffer halfway along. A clock net gets a clock buffer halfway to such a load when the load is not a register clock pin, such as the copied core root in the south band, which the trunk fed over 361 um (0.361 ns on the routed database of 56f79cd).
 
 After global routing ``flow/common/report_route.tcl`` writes the walker loop, the worst paths and the slack at each corner.
 
@@ -49,7 +53,7 @@ ECO
 
 Every ECO session reads parasitics extracted from the database it starts from by ``flow/common/extract.tcl``, which sets the platform's cut resistances first (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). The technology LEF has none, so an extraction without them has every via at zero ohms. With the flow's own SPEF of the routed stage, which also predates the ECO, the top's shift hold at the APB inputs read 25 ps better than at sign-off (top_final_3), and a session on sign-off's own SPEF reproduced sign-off to the picosecond.
 
-The top's ECO is driven by ``flow/hilo_top/eco.sh`` in rounds, each timed on a fresh extraction. ``eco_test_hold.tcl`` reads the shift SDC and then the capture SDC, with removal checks on, and repairs hold and removal to a 10 ps margin in each mode, first at the fast corner and then at the typical one, each in a session of its own. The tree stage repairs against the functional SDC, in which the chains and the scan ports are held still, and with two corners loaded the phases' latency up to their gates is taken from the slow corner at the fast one too. Then ``flow/common/eco.tcl`` runs the Vt step and the top's own ``eco.tcl``. That renames any net that carries a cell's name, takes the driver of each pin over its slew limit on the extracted parasitics to a stronger size, repairs slew on the placement estimate (``repair_design`` buffers nothing once a SPEF is read), and then setup by sizing alone and hold on the extracted parasitics. Each repair is placed with the other cells held still, and the nets of new or resized cells are routed again incrementally (``eco_reroute.tcl``). ``eco_check.tcl`` then times the result in ``func`` at SS and FF and in ``shift`` and ``capture`` at FF and TT, and another round follows, up to three, while setup or hold is missed. In top_final_4 its figures equalled sign-off's.
+The top's ECO is driven by ``flow/hilo_top/eco.sh`` in rounds, each timed on a fresh extraction. ``eco_test_hold.tcl`` reads the shift SDC and then the capture SDC, with removal checks on, and repairs hold and removal to a 10 ps margin in each mode, first at the fast corner and then at the typical one, each in a session of its own. The tree stage repairs against the functional SDC, in which the chains and the scan ports are held still, and with two corners loaded the phases' latency up to their gates is taken from the slow corner at the fast one too. Then ``flow/common/eco.tcl`` runs the Vt step and the top's own ``eco.tcl``. That renames any net that carries a cell's name, takes the driver of each pin over its slew limit on the extracted parasitics to a stronger size, repairs slew on the placement estimate (``repair_design`` buffers nothing once a SPEF is read), and then setup by sizing alone and hold on the extracted parasitics. Each repair is placed with the other cells held still, and the nets of new, moved or resized cells are routed again incrementally (``eco_reroute.tcl``). The new nets carry no extracted parasitics in that session, so its setup reads better than the rerouted database does (+7.0 ps against -30.5 ps in top_final_6's first round). The functional pass therefore extracts the rerouted database and runs the Vt step once more on that extraction, which needs no new routing. ``eco_check.tcl`` then times the result in ``func`` at SS and FF and in ``shift`` and ``capture`` at FF and TT, and another round follows, up to three, while setup or hold is missed. In top_final_4 its figures equalled sign-off's.
 
 Cells added after placement are counted by ``make report-cells`` (``scripts/cell_breakdown.tcl``), by kind and, for hold buffers, by what their chain ends on. In slice_final_5 only 8 of 2,203 hold buffers ended on a macro input and 1,521 on scan inputs, so the macro clock pins stay on the register tree's leaves rather than being taken earlier.
 

@@ -5,11 +5,14 @@
 #
 # Every pass times the database on its own fresh extraction, with the kit's via resistances,
 # as sign-off does. The flow's SPEF of the routed stage has vias at zero ohms, which read
-# shift hold at the APB inputs 25 ps better than sign-off (top_final_3). A round repairs
-# shift and then capture hold, each at the fast and then the typical corner, then runs the
-# functional pass (Vt swap, slew, setup and hold), and checks all three modes on the result. Another round follows,
-# up to three, while any check misses setup or hold. Slew misses are reported but start no
-# round, since the drivers left over the limit after the first are at their largest size.
+# shift hold at the APB inputs 25 ps better than sign-off (top_final_3). A round first runs
+# the functional pass (Vt swap, slew, the crossings' and long nets' repeaters, setup and
+# hold, settled on the rerouted extraction), since its clock and crossing buffers move test
+# mode hold too (a copied root's clock buffer took shift and capture hold at the fast corner
+# from +9.3 to -9.9 ps). It then repairs shift and then capture hold, each at the fast and
+# then the typical corner, swaps Vt once more for any functional setup that the hold buffers
+# took, and checks all three modes. Another round follows, up to three, while any check
+# misses setup or hold. Slew misses are reported but start no round.
 set -euo pipefail
 routed=$1
 out=$2
@@ -39,8 +42,16 @@ current=round0
 for round in 1 2 3; do
   extract "$out/$current.odb" "$out/$current.spef"
 
+  # Functional pass
+  name=round${round}_func
+  ODB=$out/$current.odb SPEF=$out/$current.spef OUT=$out LEVEL=hilo_top SDC=constraints/hilo_top_func.sdc \
+    run "$name" openroad -no_init -threads "$threads" -exit flow/common/eco.tcl
+  mv "$out/final.odb" "$out/$name.odb"
+  extract "$out/$name.odb" "$out/$name.spef"
+  grep '^eco:' "$out/$name.log"
+
   # Shift and capture hold, one mode and corner a session
-  previous=$current
+  previous=$name
   for mode in shift capture; do
     for corner in FF TT; do
       name=round${round}_${mode}_$corner
@@ -52,12 +63,12 @@ for round in 1 2 3; do
     done
   done
 
-  # Functional pass, which writes the outputs
-  name=round${round}_func
-  ODB=$out/$previous.odb SPEF=$out/$previous.spef OUT=$out LEVEL=hilo_top SDC=constraints/hilo_top_func.sdc \
-    run "$name" openroad -no_init -threads "$threads" -exit flow/common/eco.tcl
-  mv "$out/final.odb" "$out/$name.odb"
-  extract "$out/$name.odb" "$out/$name.spef"
+  # Functional setup after the hold buffers, by Vt alone
+  name=round${round}_vt
+  ODB=$out/$previous.odb SPEF=$out/$previous.spef OUT=$out NAME=$name \
+    run "$name" openroad -no_init -threads "$threads" -exit flow/hilo_top/eco_vt.tcl
+  grep '^vt_swap:' "$out/$name.log" | tail -1
+  cp "$out/$previous.spef" "$out/$name.spef"
   current=$name
 
   # Both modes on the result

@@ -72,17 +72,4 @@ eco_repair_and_reroute {
   repair_timing -hold -hold_margin 5 -skip_gate_cloning -verbose
 }
 
-# Setup on the rerouted wires
-# In the session above the new and moved cells' nets carry no extracted parasitics, so its
-# slack reads better than the rerouted database: +7.0 ps in the session against -30.5 ps on
-# the extraction that followed (top_final_6, first round), which took two more rounds. The
-# rerouted database is extracted here as the checks extract it, and the Vt swap runs again
-# on that. A swap keeps the cell's footprint and pins, so it needs no new routing.
-write_db $::env(OUT)/rerouted.odb
-exec env ODB=$::env(OUT)/rerouted.odb SPEF=$::env(OUT)/rerouted.spef openroad -no_init -exit [file dirname [info script]]/../common/extract.tcl \
-  > $::env(OUT)/rerouted_extract.log 2>@1
-file delete $::env(OUT)/rerouted.odb
-read_spef -corner slow $::env(OUT)/rerouted.spef
-read_spef -corner fast $::env(OUT)/rerouted.spef
-puts [format "eco: setup %.1f ps and hold %.1f ps on the rerouted extraction" [sta::worst_slack -max] [sta::worst_slack -min]]
-source [file dirname [info script]]/../common/vt_swap.tcl
+source [file dirname [info script]]/eco_settle.tcl

@@ -1,0 +1,34 @@
+# Top ECO: functional setup by Vt alone, and the round's outputs
+#
+# Usage: ODB=... SPEF=... OUT=folder NAME=... SLICE_ABSTRACT=... openroad -exit eco_vt.tcl
+set flow [file dirname [file normalize [info script]]]
+source $flow/../common/libraries.tcl
+define_corners slow fast
+read_kit_corner SS slow
+read_kit_corner FF fast
+read_liberty -corner slow $::env(SLICE_ABSTRACT)/hilo_slice_slow.lib
+read_liberty -corner fast $::env(SLICE_ABSTRACT)/hilo_slice_fast.lib
+
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc $flow/../../constraints/hilo_top_func.sdc
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(SPEF)
+read_spef -corner fast $::env(SPEF)
+
+source $flow/../common/vt_swap.tcl
+
+# Outputs
+write_db $::env(OUT)/$::env(NAME).odb
+source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(OUT)/final.def
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog $::env(OUT)/final.v -remove_cells $physical
