@@ -35,7 +35,10 @@ source $flow/eco_reroute.tcl
 
 set hold_before [sta::worst_slack -min]
 puts [format "eco_test_hold: hold %.1f ps in %s at %s before the repair" $hold_before $mode $corner]
-if { $hold_before < 10.0 } {
+# Only a miss starts a repair. A test-mode hold buffer on a port input costs functional setup
+# (62 ps on fill_valid in top_final_7's first round, which then missed setup by 19 ps at SS),
+# and a repair of a path already met would undo the setup that the functional pass wins back.
+if { $hold_before < 0.0 } {
   eco_repair_and_reroute {
     repair_timing -hold -hold_margin 10 -skip_gate_cloning -verbose
   }
