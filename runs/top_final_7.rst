@@ -1,0 +1,59 @@
+The top with repeaters at the channel mouths: top_final_7
+=========================================================
+
+top_final_7 was meant as the release build: ``make signoff`` at eight threads in a fresh clone with an empty build folder, started at c2026fa. It did not get there in one piece. Four commits were pulled into the clone while it ran, each before the first stage that reads the files it changed: bf0961d (the ECO's reroute) during the slice's detailed routing, and 0e107d3 and c2f26cd (the ECO's crossing script and the flat check) during the top's tree and global route. At the ECO's first shift pass the run was stopped, and ``make signoff`` was started again in the same folder at 7d80750, which reorders the ECO's rounds. Every stage before the ECO was taken from the first invocation's results. 06ae642, which changes only when a test-mode hold pass starts a repair, was pulled in during the second round's functional pass. The build is therefore not one ``make signoff`` from one commit, and sign-off had not run on it when this record was written.
+
+Slice and routed top
+--------------------
+
+The slice's netlist and its three Liberty views came out byte for byte equal to slice_final_6's, so slice_final_6's record stands for the slice. Its detailed routing took 64 minutes beside the trials. The top's tree and global-route reports are byte for byte those of the routed top of 56f79cd on which the trials of top_eco_trials_7 ran.
+
+ECO, first round
+----------------
+
+The functional pass now comes first. On the routed database it found 52 crossings, moved 103 of their end buffers to the channel mouths and inserted one, and ``repair_design`` then added 7 buffers on 4 nets. Halfway buffers went on 63 long signal nets and on the copied core root's clock branch (361 um, 0.361 ns). It added 214 hold buffers, rerouted 729 nets, and read the rerouted database on its own extraction:
+
+.. code-block:: text
+
+   eco: setup -28.8 ps and hold -21.2 ps on the extraction of rerouted
+   vt_swap: ... setup 11.0 ps, hold -21.2 ps
+   eco: 22 nets to reroute                           (11 hold buffers)
+   eco: setup 11.0 ps and hold 5.1 ps on the extraction of rerouted_hold
+   vt_swap: 0 pins over their slew limit
+   eco_test_hold: hold -33.4 ps in shift at FF before the repair      -> +10.0 (76 hold buffers)
+   eco_test_hold: hold 15.5 ps in shift at TT before the repair
+   eco_test_hold: hold 3.0 ps in capture at FF before the repair      -> +10.0 (3 hold buffers)
+   eco_test_hold: hold 15.7 ps in capture at TT before the repair
+   vt_swap: ... setup -24.0 ps, hold 9.6 ps
+   eco_check: func SS setup -19.0 hold 24.2 slew_violations 0 clock_pin_slew 44.2
+   eco_check: func FF setup 185.0 hold 9.6 slew_violations 0 clock_pin_slew 39.4
+   eco_check: shift FF setup 657.8 hold 9.6 slew_violations 0 clock_pin_slew 39.4
+   eco_check: shift TT setup 541.3 hold 15.7 slew_violations 0 clock_pin_slew 40.5
+   eco_check: capture FF setup 930.3 hold 9.6 slew_violations 0 clock_pin_slew 39.4
+   eco_check: capture TT setup 849.1 hold 15.7 slew_violations 0 clock_pin_slew 40.5
+
+After one round no pin is over its slew limit at any corner in any mode, against 14 pins up to 0.352 ns in top_final_6, and the clock pin slew at the typical corner is 40.5 ps against 60. Hold is met everywhere. Functional setup misses by 19.0 ps at SS on one path, from the ``fill_valid`` input through ``u_distribute`` to ``fill_ready``. The shift pass put a 62 ps delay cell (``hold12067``, ``HB4xp67``) on that input for its own hold, and the closing Vt pass found the path's cells already in SLVT. A second round therefore started, whose functional pass can size the path. So that a later test-mode pass does not add that delay back for a path that is met, a test-mode pass now repairs only a miss (06ae642).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top_final_6 (sign-off)
+     - top_final_7, first round (own checks)
+   * - slew over 250 ps at SS
+     - 14 pins, worst 0.352 ns
+     - none
+   * - clock pin slew at TT
+     - 122.2 ps
+     - 40.5 ps
+   * - func setup at SS
+     - +2.1 ps
+     - -19.0 ps
+   * - hold, worst mode and corner
+     - +9.9 ps
+     - +9.6 ps
+
+The round's checks are the ECO's own, on its own extraction, which matched sign-off to the picosecond on top_final_4 and top_final_6.
