@@ -42,18 +42,57 @@ Before and after
 
    * - figure
      - top_final_6 (sign-off)
-     - top_final_7, first round (own checks)
+     - top_final_7, first round (ECO checks)
+     - top_final_7, final (ECO checks)
    * - slew over 250 ps at SS
      - 14 pins, worst 0.352 ns
+     - none
      - none
    * - clock pin slew at TT
      - 122.2 ps
      - 40.5 ps
+     - 40.5 ps
    * - func setup at SS
      - +2.1 ps
      - -19.0 ps
+     - +9.8 ps
    * - hold, worst mode and corner
      - +9.9 ps
      - +9.6 ps
+     - +2.8 ps (shift and capture at FF)
+
+ECO, second round
+-----------------
+
+.. code-block:: text
+
+   functional pass: 2 cells sized up on the fill_valid path, 2 nets buffered, 23 nets rerouted
+   eco: setup -8.6 ps and hold 9.6 ps on the extraction of rerouted
+   eco_test_hold: hold 6.3 ps in shift at FF before the repair      (no repair: met)
+   eco_test_hold: hold 6.3 ps in capture at FF before the repair    (no repair: met)
+   eco_check: func SS setup -3.5 hold 24.3 slew_violations 0 clock_pin_slew 44.2
+   eco_check: func FF setup 189.9 hold 9.6 slew_violations 0 clock_pin_slew 39.4
+   eco_check: shift FF setup 658.1 hold 6.3    shift TT setup 541.6 hold 12.3
+   eco_check: capture FF setup 934.1 hold 6.3  capture TT setup 855.5 hold 12.3
+
+Sizing took the ``fill_valid`` path from -19.0 to -3.5 ps, and with 06ae642 the test-mode passes left the met hold alone, so nothing gave the setup back. The path still carries the shift pass's 62 ps delay cell at the port, which serves every load of ``fill_valid`` while the setup miss is on one of them (``u_distribute/fill_ready``, whose clock arrives 61.6 ps before the port budget's reference). A delay on the branch to the hold-critical load alone would serve both modes. A third round started.
+
+ECO, third round
+----------------
+
+.. code-block:: text
+
+   functional pass: 3 cells sized up, 4 nets rerouted
+   eco_test_hold: hold 2.8 ps in shift at FF, 9.2 ps at TT; 2.8 ps in capture at FF, 9.2 ps at TT (no repair: met)
+   eco_check: func SS setup 9.8 hold 24.3 slew_violations 0 clock_pin_slew 44.2
+   eco_check: func FF setup 200.3 hold 7.7 slew_violations 0 clock_pin_slew 39.4
+   eco_check: shift FF setup 683.1 hold 2.8    shift TT setup 564.2 hold 9.2
+   eco_check: capture FF setup 934.1 hold 2.8  capture TT setup 855.5 hold 9.2
+   eco: final database from round3_vt
+
+Every check of the third round meets setup and hold with no slew miss. The ECO took 145 minutes for the three rounds at eight threads, against 166 minutes in top_final_6.
+
+.. image:: top_final_7.png
+   :width: 240
 
 The round's checks are the ECO's own, on its own extraction, which matched sign-off to the picosecond on top_final_4 and top_final_6.
