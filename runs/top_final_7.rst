@@ -1,7 +1,7 @@
 The top with repeaters at the channel mouths: top_final_7
 =========================================================
 
-top_final_7 was meant as the release build: ``make signoff`` at eight threads in a fresh clone with an empty build folder, started at c2026fa. It did not get there in one piece. Four commits were pulled into the clone while it ran, each before the first stage that reads the files it changed: bf0961d (the ECO's reroute) during the slice's detailed routing, and 0e107d3 and c2f26cd (the ECO's crossing script and the flat check) during the top's tree and global route. At the ECO's first shift pass the run was stopped, and ``make signoff`` was started again in the same folder at 7d80750, which reorders the ECO's rounds. Every stage before the ECO was taken from the first invocation's results. 06ae642, which changes only when a test-mode hold pass starts a repair, was pulled in during the second round's functional pass. The build is therefore not one ``make signoff`` from one commit, and sign-off had not run on it when this record was written.
+top_final_7 was meant as the release build: ``make signoff`` at eight threads in a fresh clone with an empty build folder, started at c2026fa. It did not get there in one piece. Four commits were pulled into the clone while it ran, each before the first stage that reads the files it changed: bf0961d (the ECO's reroute) during the slice's detailed routing, and 0e107d3 and c2f26cd (the ECO's crossing script and the flat check) during the top's tree and global route. At the ECO's first shift pass the run was stopped, and ``make signoff`` was started again in the same folder at 7d80750, which reorders the ECO's rounds. Every stage before the ECO was taken from the first invocation's results. 06ae642, which changes only when a test-mode hold pass starts a repair, was pulled in during the second round's functional pass. The build is therefore not one ``make signoff`` from one commit.
 
 Slice and routed top
 --------------------
@@ -96,3 +96,44 @@ Every check of the third round meets setup and hold with no slew miss. The ECO t
    :width: 240
 
 The round's checks are the ECO's own, on its own extraction, which matched sign-off to the picosecond on top_final_4 and top_final_6.
+
+Sign-off
+--------
+
+``make signoff`` ran ``signoff run --record`` on both levels beside the own checks. The slice gave SIGNOFF PASS again (27 checks passed). The top's recorded run had not finished when this record was written. A run of the top's timing groups alone (``--only timing``, into a folder of its own, 15 minutes) read:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row hilo_top:electrical: remove the row
+   FAIL  clocks       18 of 19 items passed
+           fail pending/*: nothing fails under the pending row hilo_top:clocks: remove the row
+   PASS  parasitics, corners, exceptions, constrained, sdc
+   figures: setup_slack_ns=0.009835 hold_slack_ns=0.002848
+
+The only failing items are the two pending rows themselves: sign-off finds no slew, capacitance or clock pin slew miss at the top, so both rows leave ``signoff/pending``. Setup (+9.8 ps) and hold (+2.8 ps) equal the ECO's last checks. DRC, LVS, IR and the function checks of the top were still running in the recorded run.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   check-final-floorplan, check-final-chains   pass on both levels
+   SCAN SHIFT PASS: 74 chains
+   RESET_SIM PASS
+   BIST PASS cycles 2590 BIST_RESULT 0x0000ff00 STATUS 0x00000008
+   DR14 PASS seeds 1 2 3
+   FLAT_TIMING setup slack out of a slice        -91.0 ps  MISSED   (func, slow)
+   FLAT_TIMING clock skew over clk              100.2 ps  MISSED   (late arrivals; early 87.9 ps)
+   FLAT_TIMING hold slack into a slice          -13.8 ps  MISSED   (func, fast)
+   FLAT_TIMING hold slack out of a slice        133.5 ps  met      (func, fast)
+
+Flat timing parts from the top's own sign-off at the slice boundary. The worst setup path runs from ``u_slice0/status[1]`` across the column to ``u_ctrl/response_rdata[1]`` and carries two hold cells before its endpoint (``hold11915``, an ``HB4xp67`` of 113 ps, and ``hold10941``, 37 ps), which the functional pass added against the slice's fast view. Flat timing at the fast corner gives that side of the boundary 133.5 ps of hold to spare, so the cells were not needed there. The other side misses: from ``u_distribute`` into ``u_slice1``'s fill input, flat hold is -13.8 ps where the top alone meets it. Both point the same way. The slice's views give its clock-tree arcs at zero input slew and without derate (see the integration notes), so they put the slice's registers earlier than flat timing does (15.8 ps at the slow corner on top_final_6). The top then sees data leave a slice too early and arrive at one too late, and repairs hold on the wrong side. In top_final_6 the shift and capture passes ran before the functional pass, and the functional pass added only 3 hold buffers; here it came first and added 214, so the error now shows. Writing the slice views with the clock slew that the slice pin sees from its mux, and checking them against flat timing, comes next. The flat skew of 100.2 ps comes from the copied root's clock buffer, which took about 20 ps off the ``core_clk_west_0`` registers.
+
+Flat timing in ``shift`` and ``capture``, the SLVT share and the IR maps had not run when this record was written.
+
+What was not done
+-----------------
+
+The top's recorded sign-off run, the rest of the own checks and the cell count were still running at the end of the session, and their results are not recorded here.

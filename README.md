@@ -2,11 +2,11 @@
 
 Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every stage-2 leaf that the TLB has used, it keeps the list of combined stage-1/stage-2 entries built from that leaf. A stage-2 TLBI by IPA then invalidates just those entries instead of the whole VMID, and each CMD_SYNC completes only after they have left the block. It is built in ASAP7 at 900 MHz as eight hardened slices (`hilo_slice`, five 256x64 SRAM macros each) stacked in one column under a top level (`hilo_top`), with staggered-clock scan in functional, shift and capture modes.
 
-![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_6.png)
+![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_7.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The last build to go through sign-off is top_final_6 (runs/top_final_6.rst): its slice, reproduced from slice_final_6, gives SIGNOFF PASS, and its top meets setup and hold in `func`, `shift` and `capture` at every corner (+2.1 ps setup, +9.9 ps hold) and passes DRC, LVS and IR, but stays open on slew (14 pins up to 352 ps) and on the clock pin slew at the typical corner (122.2 ps). The build after it, top_final_7 (runs/top_final_7.rst), takes the ECO's new repeaters at the channel mouths, on long nets and on the copied core root's clock branch: after its first ECO round no pin is over its slew limit in any mode, the clock pin slew at the typical corner is 40.5 ps, and hold is met everywhere, while functional setup missed by 19.0 ps at SS on one input path that a shift-mode hold buffer had slowed. Its second round and its sign-off had not run when this was written, and it was not one `make signoff` from one commit. The corrected flat skew check reads 96.1 ps in `func` and 90.0 ps in `shift` and `capture` on top_final_6, within 100 ps. The remaining misses are listed in `signoff/pending` with their figures.
+**The design is not signed off.** The latest build is top_final_7 (runs/top_final_7.rst). Its slice reproduces slice_final_6 and again gives SIGNOFF PASS. At the top, the ECO now puts the crossings' end cells at the channel mouths and buffers long nets and the copied core root's clock branch halfway, and sign-off's timing groups pass on it: setup +9.8 ps and hold +2.8 ps in every mode and corner, no slew, capacitance or clock pin slew miss (slew was 14 pins up to 352 ps and clock pin slew 122.2 ps on top_final_6). The top's full recorded sign-off run (DRC, LVS, IR, function) had not finished when this was written, and the build was not one `make signoff` from one commit. Flat timing across the hierarchy misses on top_final_7: setup -91.0 ps out of a slice and hold -13.8 ps into one, both traced to the slice's timing views, which give its clock-tree arcs at zero input slew and without derate, and skew 100.2 ps against 100. The misses are listed in `signoff/pending` with their figures.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -35,12 +35,12 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_4 |
 | `clk` to a slice clock pin | at most 350 ps | 212 ps (tree stage estimate) | top_final_3 |
 | `test_clk` to a slice clock pin | at most 450 ps | 415 ps to `u_slice7` (routed, top only) | top_final_2 |
-| top setup, functional | met | +2.1 ps at SS | top_final_6 (signoff) |
-| top hold and removal, every mode | met | +9.9 ps at FF, met at every corner in `func`, `shift` and `capture` | top_final_6 (signoff) |
-| slew at the top | 250 ps | 14 pins over, worst 352 ps (top_final_6, sign-off); none over in any mode and corner after top_final_7's first ECO round (ECO checks) | top_final_6 (signoff), top_final_7 |
-| clock pin slew at the typical corner | 60 ps | 122.2 ps on 5 of 3,753 pins (top_final_6, sign-off); 40.5 ps after top_final_7's first ECO round (ECO checks) | top_final_6 (signoff), top_final_7 |
+| top setup, functional | met | +9.8 ps at SS; flat timing -91.0 ps out of a slice | top_final_7 (signoff, timing groups; flat timing) |
+| top hold and removal, every mode | met | +2.8 ps at FF, met at every corner in `func`, `shift` and `capture`; flat timing -13.8 ps into a slice | top_final_7 (signoff, timing groups; flat timing) |
+| slew at the top | 250 ps | no pin over (14 pins up to 352 ps on top_final_6) | top_final_7 (signoff, timing groups) |
+| clock pin slew at the typical corner | 60 ps | met, 40.5 ps on the ECO's check (122.2 ps on top_final_6) | top_final_7 (signoff, timing groups) |
 | insertion delay across the hierarchy | 600 ps func, 700 ps shift | 436.9 ps func; 623.2 to 627.6 ps shift | top_final_4 (flat timing) |
-| clock skew across the hierarchy | at most 100 ps | 96.1 ps func, 90.0 ps shift and capture (spread of one analysis's arrivals; the earliest early against the latest late arrival reads 139.0 ps func) | top_final_6 (flat timing at 0e107d3) |
+| clock skew across the hierarchy | at most 100 ps | 100.2 ps func on top_final_7; 96.1 ps func and 90.0 ps shift and capture on top_final_6 (spread of one analysis's arrivals) | top_final_7, top_final_6 (flat timing) |
 | SLVT share over the block | at most 32% | 28.09% (30.1% in the slice, 14.3% at the top) | top_final_3 (`check-slvt`) |
 | top static drop at the workload | 2.0% | 1.44% VDD (top_final_4); passes on top_final_6 | top_final_4, top_final_6 (signoff) |
 | top DRC, LVS, routing | clean | DRC and LVS clean (top_final_6); routing clean (top_final_4) | top_final_6, top_final_4 (signoff) |
@@ -69,8 +69,8 @@ Closed in this state of the design:
 Open, each listed in `signoff/pending`:
 
 - The slice's own clock tree, 203.6 ps against 200 ps.
-- Slew and clock pin slew at the top: met after top_final_7's first ECO round on the ECO's own checks, but not yet through sign-off; top_final_6's sign-off figures (352 ps on 14 pins, 122.2 ps at the typical corner) stand until then.
-- Functional setup on top_final_7 after its first ECO round, -19.0 ps at SS from `fill_valid`, with the second round not finished.
+- Flat timing on top_final_7: setup -91.0 ps out of a slice, hold -13.8 ps into one, and skew 100.2 ps. The slice's views put its registers earlier than flat timing does, so the ECO repaired hold on the wrong side of the boundary. Writing the views with the slice pin's real clock slew comes next.
+- The top's full sign-off run on top_final_7 (DRC, LVS, IR and the function checks) did not finish in the session, and no build yet comes from one `make signoff` at one commit.
 - Three forwarding-buffer mutants and one walker mutant survive through the top. The bench passes the bar with one to spare.
 
 Changed in the checks: the flat skew is now the spread of the late arrivals and of the early ones, each from one analysis, over every register of the clocks that reach the slices. The old figure, the earliest register's early arrival against the latest one's late arrival, counted the 5% derates and the Liberty's min-max capacitance range as skew, and is still printed beside it.
