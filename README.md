@@ -65,6 +65,8 @@ Closed in this state of the design:
 - Setup and hold at the top in every mode and corner (top_final_6). The ECO now repairs capture hold as well as shift hold.
 - The crossings between the spines route on M6, with M2 and M4 closed in the channels (`flow/hilo_top/channels.tcl`).
 - The equivalence proof of the surviving head-slot mutant runs in CI (`make proofs`).
+- Slew and clock pin slew at the top: the crossings' end cells stand at the channel mouths, long nets and the copied core root's clock branch are buffered halfway, and sign-off's timing groups find no miss on top_final_7 (`flow/hilo_top/crossings.tcl`).
+- The ECO settles setup and hold on the extraction of its own rerouted database, and ends in three rounds (145 minutes on top_final_7).
 
 Open, each listed in `signoff/pending`:
 
