@@ -112,7 +112,17 @@ Sign-off
    PASS  parasitics, corners, exceptions, constrained, sdc
    figures: setup_slack_ns=0.009835 hold_slack_ns=0.002848
 
-The only failing items are the two pending rows themselves: sign-off finds no slew, capacitance or clock pin slew miss at the top, so both rows leave ``signoff/pending``. Setup (+9.8 ps) and hold (+2.8 ps) equal the ECO's last checks. DRC, LVS, IR and the function checks of the top were still running in the recorded run.
+The only failing items are the two pending rows themselves: sign-off finds no slew, capacitance or clock pin slew miss at the top, so both rows leave ``signoff/pending``. Setup (+9.8 ps) and hold (+2.8 ps) equal the ECO's last checks. The recorded run of the whole top, which read the pending list before those rows were removed, ended:
+
+.. code-block:: text
+
+   PASS  design, bench, coverage, gatesim, rtl, crossings, mutants, lvs, parasitics, corners, slack,
+         grid, placement, macros, power, exceptions, constrained, sdc, drc, ir, routing, levels, goals ...
+   FAIL  electrical   fail pending/*: nothing fails under the pending row hilo_top:electrical: remove the row
+   FAIL  clocks       fail pending/*: nothing fails under the pending row hilo_top:clocks: remove the row
+   SIGNOFF FAIL hilo_top (not signed off): 26 passed; failed: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+So every check of sign-off passes on top_final_7 but for the stale rows, which are gone from the list now; a run with the list as committed has not been made. Its figures are in ``runs/signoff.csv``.
 
 Own checks
 ----------
@@ -136,4 +146,4 @@ In ``shift`` flat setup is met (+132.6 ps) and the skew is 89.8 ps, but flat hol
 What was not done
 -----------------
 
-The top's recorded sign-off run, the rest of the own checks and the cell count were still running at the end of the session, and their results are not recorded here.
+Flat timing of ``capture`` at the fast corner, the SLVT share, the top's IR maps and the cell count were still running at the end of the session, and their results are not recorded here. The slice's IR map at the functional peak read 0.162% against 0.40%. The top's sign-off ran with the pending list of its start, so no run has yet read the committed list.

@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The latest build is top_final_7 (runs/top_final_7.rst). Its slice reproduces slice_final_6 and again gives SIGNOFF PASS. At the top, the ECO now puts the crossings' end cells at the channel mouths and buffers long nets and the copied core root's clock branch halfway, and sign-off's timing groups pass on it: setup +9.8 ps and hold +2.8 ps in every mode and corner, no slew, capacitance or clock pin slew miss (slew was 14 pins up to 352 ps and clock pin slew 122.2 ps on top_final_6). The top's full recorded sign-off run (DRC, LVS, IR, function) had not finished when this was written, and the build was not one `make signoff` from one commit. Flat timing across the hierarchy misses on top_final_7: setup -91.0 ps out of a slice and hold -13.8 ps into one, both traced to the slice's timing views, which give its clock-tree arcs at zero input slew and without derate, and skew 100.2 ps against 100. The misses are listed in `signoff/pending` with their figures.
+**The design is not signed off.** The latest build is top_final_7 (runs/top_final_7.rst). Its slice reproduces slice_final_6 and again gives SIGNOFF PASS. At the top, the ECO now puts the crossings' end cells at the channel mouths and buffers long nets and the copied core root's clock branch halfway, and sign-off's timing groups pass on it: setup +9.8 ps and hold +2.8 ps in every mode and corner, no slew, capacitance or clock pin slew miss (slew was 14 pins up to 352 ps and clock pin slew 122.2 ps on top_final_6). The top's full recorded sign-off run passed every check (DRC, LVS, IR, routing and the function checks among them) but for the two pending rows that it had read at its start and that are now removed; no run has yet read the committed list, and the build was not one `make signoff` from one commit. Flat timing across the hierarchy misses on top_final_7: setup -91.0 ps out of a slice and hold -13.8 ps into one, both traced to the slice's timing views, which give its clock-tree arcs at zero input slew and without derate, and skew 100.2 ps against 100. The misses are listed in `signoff/pending` with their figures.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -72,7 +72,7 @@ Open, each listed in `signoff/pending`:
 
 - The slice's own clock tree, 203.6 ps against 200 ps.
 - Flat timing on top_final_7: setup -91.0 ps out of a slice, hold -13.8 ps into one, and skew 100.2 ps. The slice's views put its registers earlier than flat timing does, so the ECO repaired hold on the wrong side of the boundary. Writing the views with the slice pin's real clock slew comes next.
-- The top's full sign-off run on top_final_7 (DRC, LVS, IR and the function checks) did not finish in the session, and no build yet comes from one `make signoff` at one commit.
+- No build yet comes from one `make signoff` at one commit, and top_final_7's recorded sign-off read the pending list from before two rows were removed (its only failures were those rows).
 - Three forwarding-buffer mutants and one walker mutant survive through the top. The bench passes the bar with one to spare.
 
 Changed in the checks: the flat skew is now the spread of the late arrivals and of the early ones, each from one analysis, over every register of the clocks that reach the slices. The old figure, the earliest register's early arrival against the latest one's late arrival, counted the 5% derates and the Liberty's min-max capacitance range as skew, and is still printed beside it.
