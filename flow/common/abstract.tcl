@@ -35,6 +35,32 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) != "" } {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# Propagated clocks and the clock pin's slew
+# Without set_propagated_clock the mode SDC leaves the clocks ideal, and write_timing_model
+# then leaves the level's own clock insertion out of every arc: the slice's clock-to-output
+# arcs came out about 180 ps short at the slow corner and its hold constraints as much too
+# small, so the level above read setup out of a slice and hold into one that much too well
+# (flat timing of top_final_7: setup -91.0 ps out of a slice where the top alone read +109).
+# The arcs are scalars at one clock slew, so each view is written at the slew that the level
+# above delivers to the clock pin: the top's clock mux drives each slice's clk at 96 to 99 ps
+# slow, 67 to 69 ps typical and 51 to 53 ps fast on top_final_7, under these figures.
+set clock_slew [dict get {slow 100 typical 70 fast 55} $::env(CORNER_NAME)]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set port [get_ports -quiet [get_full_name $source]]
+    if { [llength $port] } {
+      lappend clock_ports $port
+    }
+  }
+}
+if { [llength $clock_ports] == 0 } {
+  error "abstract: no clock has a port as its source"
+}
+set_propagated_clock [all_clocks]
+set_input_transition $clock_slew $clock_ports
+puts "abstract: clocks propagated, [llength $clock_ports] clock ports at $clock_slew ps"
+
 file mkdir $::env(OUT)
 write_timing_model -library_name ${level}_$::env(CORNER_NAME) $::env(OUT)/${level}_$::env(CORNER_NAME).lib
 if { $::env(CORNER_NAME) == "slow" } {
