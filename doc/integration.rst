@@ -424,17 +424,17 @@ Sign-off times setup and hold in every mode at the slow, typical and fast corner
      - how to read it
    * - ``hilo_slice_slow.lib``
      - SS, 0.63 V, 100 C
-     - setup. The ``clk`` pin carries 153.1 ps (``min_clock_tree_path``) and 203.6 ps (``max_clock_tree_path``)
+     - setup. The ``clk`` pin carries 162.0 ps (``min_clock_tree_path``) and 215.6 ps (``max_clock_tree_path``)
    * - ``hilo_slice_typical.lib``
      - TT, 0.70 V, 25 C
-     - the typical check. 123.4 ps and 169.3 ps on ``clk``
+     - the typical check. 128.3 ps and 176.4 ps on ``clk``
    * - ``hilo_slice_fast.lib``
      - FF, 0.77 V, 0 C
-     - hold. 108.0 ps and 153.2 ps on ``clk``
+     - hold. 111.3 ps and 158.0 ps on ``clk``
 
-The three views come from the abstract of slice_final_6, which the build of top_final_7 reproduced byte for byte. Each is written in its own session from the slice's functional SDC and its final SPEF, with the ports' driving cells muted and zero source latency, so a view holds the functional mode alone. Its 126 input pins carry setup and hold arcs against ``clk`` and its 78 outputs a clock-to-output arc. ``scan_en`` and ``scan_in`` carry no arcs, because the functional SDC holds them by case analysis. The slice's chain ports in shift and capture are covered by the slice's own sign-off in those modes, with 3.5 ns outside each port, and by flat timing.
+The figures are those of slice_final_6's database written by the current script (slice_views_7). Each view is written in its own session from the slice's functional SDC and its final SPEF, with the ports' driving cells muted, zero source latency and propagated clocks, so a view holds the functional mode alone and every arc includes the slice's own clock insertion. The arcs are scalars, taken with ``clk`` at 100 ps of slew at the slow corner, 70 ps at the typical one and 55 ps at the fast one, which is what the top's clock muxes deliver with some margin. A chip that drives ``clk`` with a slower edge must allow for it. Its 126 input pins carry setup and hold arcs against ``clk`` and its 78 outputs a clock-to-output arc. ``scan_en`` and ``scan_in`` carry no arcs, because the functional SDC holds them by case analysis. The slice's chain ports in shift and capture are covered by the slice's own sign-off in those modes, with 3.5 ns outside each port, and by flat timing.
 
-The clock-tree arcs give the slice's own insertion from its pin at zero input slew and without the 5% derate, and the timer applies no derate to them. A top-only session therefore reads the latest slice register earlier than flat timing does: on top_final_6 the top-only view gave 209.9 ps to ``u_slice0/clk`` plus 203.6 ps, and flat timing 429.3 ps to ``u_slice0/u_bist/fail``, 15.8 ps later. The block's own boundary is covered by flat timing, but a chip team that times the slices through these views should allow for the difference.
+The timer applies no derate to the clock-tree arcs, while flat timing derates the slice's tree by 5%. A top-only session therefore reads the latest slice register a little earlier than flat timing does: with top_final_6's arrival of 209.9 ps at ``u_slice0/clk``, the slow view puts it at 425.5 ps, and flat timing put ``u_slice0/u_bist/fail`` at 429.3 ps. The block's own boundary is covered by flat timing, but a chip team that times the slices through these views should allow for the difference.
 
 ``fakeram_256x64`` has a typical view only, which the slice flow uses at every corner with a 10% derate on its delays and checks. The slice's slow and fast closure and every figure built on it, the three slice views included, are therefore estimates for paths through a macro. Every slice port is registered at the slice edge, so no arc of a slice view passes through a macro, but the margin behind the view does.
 

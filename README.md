@@ -70,8 +70,8 @@ Closed in this state of the design:
 
 Open, each listed in `signoff/pending`:
 
-- The slice's own clock tree, 203.6 ps against 200 ps.
-- Flat timing on top_final_7: setup -91.0 ps out of a slice, hold -13.8 ps into one, and skew 100.2 ps. The slice's views put its registers earlier than flat timing does, so the ECO repaired hold on the wrong side of the boundary. Writing the views with the slice pin's real clock slew comes next.
+- The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers.
+- Flat timing on top_final_7: setup -91.0 ps out of a slice, hold -13.8 ps into one, and skew 100.2 ps. The slice's views were written on ideal clocks, so their clock-to-output arcs and hold constraints left out the slice's own insertion, about 180 ps at the slow corner, and the top read the boundary paths that much too well or too badly (runs/slice_views_7.rst). The views now propagate the clocks at the pin's slew. No build has run on them yet.
 - No build yet comes from one `make signoff` at one commit, and top_final_7's recorded sign-off read the pending list from before two rows were removed (its only failures were those rows).
 - Three forwarding-buffer mutants and one walker mutant survive through the top. The bench passes the bar with one to spare.
 
