@@ -139,7 +139,7 @@ Own checks
    FLAT_TIMING hold slack into a slice          -13.8 ps  MISSED   (func, fast)
    FLAT_TIMING hold slack out of a slice        133.5 ps  met      (func, fast)
 
-Flat timing parts from the top's own sign-off at the slice boundary. The worst setup path runs from ``u_slice0/status[1]`` across the column to ``u_ctrl/response_rdata[1]`` and carries two hold cells before its endpoint (``hold11915``, an ``HB4xp67`` of 113 ps, and ``hold10941``, 37 ps), which the functional pass added against the slice's fast view. Flat timing at the fast corner gives that side of the boundary 133.5 ps of hold to spare, so the cells were not needed there. The other side misses: from ``u_distribute`` into ``u_slice1``'s fill input, flat hold is -13.8 ps where the top alone meets it. Both point the same way. The slice's views give its clock-tree arcs at zero input slew and without derate (see the integration notes), so they put the slice's registers earlier than flat timing does (15.8 ps at the slow corner on top_final_6). The top then sees data leave a slice too early and arrive at one too late, and repairs hold on the wrong side. In top_final_6 the shift and capture passes ran before the functional pass, and the functional pass added only 3 hold buffers; here it came first and added 214, so the error now shows. Writing the slice views with the clock slew that the slice pin sees from its mux, and checking them against flat timing, comes next. The flat skew of 100.2 ps comes from the copied root's clock buffer, which took about 20 ps off the ``core_clk_west_0`` registers.
+Flat timing parts from the top's own sign-off at the slice boundary. The worst setup path runs from ``u_slice0/status[1]`` across the column to ``u_ctrl/response_rdata[1]`` and carries two hold cells before its endpoint (``hold11915``, an ``HB4xp67`` of 113 ps, and ``hold10941``, 37 ps), which the functional pass added against the slice's fast view. Flat timing at the fast corner gives that side of the boundary 133.5 ps of hold to spare, so the cells were not needed there. The other side misses: from ``u_distribute`` into ``u_slice1``'s fill input, flat hold is -13.8 ps where the top alone meets it. Both point the same way. The slice's views give its clock-tree arcs at zero input slew and without derate (see the integration notes), so they put the slice's registers earlier than flat timing does (15.8 ps at the slow corner on top_final_6). The top then sees data leave a slice too early and arrive at one too late, and repairs hold on the wrong side. In top_final_6 the shift and capture passes ran before the functional pass, and the functional pass added only 3 hold buffers; here it came first and added 214, so the error now shows. Writing the slice views with the clock slew that the slice pin sees from its mux, and checking them against flat timing, comes next. That reading of the cause was short of the whole error. slice_views_7 traced it further: the views were written on ideal clocks, so their clock-to-output arcs and hold constraints left out the slice's whole insertion (about 180 ps at the slow corner), and the pin's slew adds a few picoseconds more. The flat skew of 100.2 ps comes from the copied root's clock buffer, which took about 20 ps off the ``core_clk_west_0`` registers.
 
 In ``shift`` flat setup is met (+132.6 ps) and the skew is 89.8 ps, but flat hold at the fast corner misses into a slice (-6.8 ps) where out of a slice it has 109.5 ps; in ``capture`` at the slow corner setup is met (+713.2 ps) with 89.8 ps of skew. Flat timing of ``capture`` at the fast corner, the SLVT share and the IR maps had not run when this record was written.
 
