@@ -358,6 +358,7 @@ ci:
 	signoff run signoff/hilo_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top-bench
 	signoff run signoff/hilo_slice.toml --only lock,design,bench,coverage,mutants --out $(CI)/slice-bench
 	$(MAKE) --no-print-directory proofs
+	$(MAKE) --no-print-directory cover
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slice-place slice-abstract top-synth ABSTRACT_FROM=placed
 	signoff run signoff/hilo_slice.toml --early $(SLICE)/placed.odb --out $(CI)/slice-early
@@ -370,8 +371,13 @@ model:
 
 # ---------------------------------------------------------------- proofs
 
-.PHONY: proofs
+.PHONY: proofs cover
 proofs:
 	tests/proofs/run.sh build/proofs
+
+# Forwarding buffer occupancy in the ordering run, and the latency run as its bad case
+cover:
+	tests/cover/run.sh build/cover
+	tests/cases/checks/cover_bad.sh build/cover_bad
 
 FORCE:

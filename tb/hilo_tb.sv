@@ -899,6 +899,8 @@ module hilo_tb;
     order_long_chain(2);
     order_long_chain(6);
     check_all_counts_zero();
+    for (int slice = 0; slice < SLICES; slice++)
+      bank_pressure(slice, $sformatf("bank pressure in slice %0d", slice));
     order_walks_under_fills();
   endtask
 
@@ -1045,6 +1047,101 @@ module hilo_tb;
     tlbi(key);
     sync_and_drain(4000, "long chain after evicts");
     inv_ready_pct = 80;
+  endtask
+
+  // A 4 KB key of the slice outside the given buckets, whose 2 MB and 1 GB leaves miss them too.
+  function automatic leaf_key_t key_outside(logic [15:0] vmid, int slice, int avoid[$]);
+    leaf_key_t key;
+    bit clash;
+    do begin
+      key = key_in(SIZE_4K, vmid, slice, $urandom_range(BUCKETS - 1));
+      clash = 0;
+      for (int size = 0; size < 3; size++)
+        foreach (avoid[k])
+          if (key_slice(key_with_size(key, size[1:0])) == slice && key_bucket(key_with_size(key, size[1:0])) == avoid[k])
+            clash = 1;
+    end while (clash);
+    key_outside = key;
+  endfunction
+
+  // Node writes wait in the forwarding buffer only while the walker reads their bank,
+  // and a fill can only take a record once the free list has read it from its bank.
+  // After ENABLE a slice gives out records from banks 0, 1, 2 and 3 in turn, and an
+  // evicted record is given out again first, so the order of fills places each record.
+  // A chain read in banks 0, 0 and 2 by turns leaves bank 0 idle one cycle in three,
+  // which the free list takes to read the next spare record of bank 0, so fills keep
+  // taking bank 0 records while their writes wait behind the walk. The buffer then
+  // holds nine or ten of them with a fill entering beside. Every entry is probed and
+  // evicted afterwards, so a write that was lost shows as a missing name or a
+  // protocol error.
+  task automatic bank_pressure(int slice, string label);
+    localparam logic [15:0] CHAIN_VMID = 16'h00d0;
+    localparam logic [15:0] PAD_VMID = 16'h00d1;
+    localparam logic [15:0] STREAM_VMID = 16'h00d2;
+    localparam logic [15:0] PROBE_VMID = 16'h00d3;
+    localparam int CHAIN_BLOCKS = 60;
+    localparam int SPARES = 64;
+    int buckets[$];
+    leaf_key_t chain_key;
+    leaf_key_t probe;
+    int spares[$];
+    leaf_key_t stream[$];
+
+    // fresh map, so the free list starts at record 0
+    flush_tlb(20000);
+    apb_write(REG_CTRL, 32'h0);
+    start_tracking();
+    model.exact = 1;
+
+    // the walks' 2 MB and 1 GB probes go to other slices
+    begin
+      int bucket;
+      do begin
+        bucket = $urandom_range(BUCKETS - 1);
+        probe = key_in(SIZE_4K, PROBE_VMID, slice, bucket);
+      end while (key_slice(key_with_size(probe, SIZE_2M)) == slice || key_slice(key_with_size(probe, SIZE_1G)) == slice);
+      buckets.push_back(bucket);
+      chain_key = key_in(SIZE_4K, CHAIN_VMID, slice, bucket);
+    end
+
+    // the chain takes fills 8n, 8n+4 and 8n+6, records of banks 0, 0 and 2, then a spare in bank 0 every four
+    fill_gap_pct = 0;
+    for (int block = 0; block < CHAIN_BLOCKS + SPARES; block++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (block < CHAIN_BLOCKS && (bank == 0 || (bank == 2 && block % 2 == 1)))
+          void'(tlb_fill(chain_key));
+        else if (block >= CHAIN_BLOCKS && bank == 0)
+          spares.push_back(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+        else
+          void'(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+      end
+    end
+    drain(20000, label);
+    foreach (spares[k])
+      tlb_evict(spares[k]);
+    drain(20000, label);
+
+    // walks back to back while new fills take the spares
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    while (stream.size() < SPARES || fill_queue.size() > 0 || fill_valid) begin
+      if (cmd_queue.size() < 2)
+        tlbi(probe);
+      if (fill_queue.size() < 2 && stream.size() < SPARES) begin
+        stream.push_back(key_outside(STREAM_VMID, slice, buckets));
+        void'(tlb_fill(stream[$]));
+      end
+      @(posedge clk);
+    end
+    sync_and_drain(20000, label);
+
+    foreach (stream[k])
+      tlbi(stream[k]);
+    tlbi(chain_key);
+    sync_and_drain(20000, label);
+    check_slice_counts(slice, 0, 0);
+    flush_tlb(20000);
+    check_slice_counts(slice, 0, 0);
   endtask
 
   // All records of slice 0 in use, then overflow and recovery by evicts.
@@ -1983,7 +2080,8 @@ module hilo_tb;
 
     case (test_name)
       "workload": watchdog_ns = 60000;
-      "ordering", "overflow", "resets": watchdog_ns = 80000;
+      "ordering": watchdog_ns = 160000;
+      "overflow", "resets": watchdog_ns = 80000;
       "crossing": watchdog_ns = 160000;
       "random": watchdog_ns = 240000;
       default: watchdog_ns = 40000;

@@ -44,7 +44,7 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | SLVT share over the block | at most 32% | 28.09% (30.1% in the slice, 14.3% at the top) | top_final_3 (`check-slvt`) |
 | top static drop at the workload | 2.0% | 1.44% VDD (top_final_4); passes on top_final_6 | top_final_4, top_final_6 (signoff) |
 | top DRC, LVS, routing | clean | DRC and LVS clean (top_final_6); routing clean (top_final_4) | top_final_6, top_final_4 (signoff) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 86.7% and 95% with the bench of 06f8b8b (90% before); slice 90% and 85% | signoff --only mutants on the RTL, slice_final_6 (signoff) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 95% with the bench's bank pressure phase; slice 90% and 85% | signoff --only mutants on the RTL, slice_final_6 (signoff) |
 | coverage | 90% of lines and branches | passes on both levels | top_final_4, slice_final_6 (signoff) |
 
 ## Closed and open
@@ -73,7 +73,7 @@ Open, each listed in `signoff/pending`:
 - The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers.
 - Flat timing on top_final_7: setup -91.0 ps out of a slice, hold -13.8 ps into one, and skew 100.2 ps. The slice's views were written on ideal clocks, so their clock-to-output arcs and hold constraints left out the slice's own insertion, about 180 ps at the slow corner, and the top read the boundary paths that much too well or too badly (runs/slice_views_7.rst). The views now propagate the clocks at the pin's slew. No build has run on them yet.
 - No build yet comes from one `make signoff` at one commit, and top_final_7's recorded sign-off read the pending list from before two rows were removed (its only failures were those rows).
-- Three forwarding-buffer mutants and one walker mutant survive through the top. The bench passes the bar with one to spare.
+- Two forwarding-buffer mutants and one walker mutant survive through the top, besides the head-slot mutant proved equivalent. Each needs a state that no run has reached (see the verification notes), and none is proved unreachable.
 
 Changed in the checks: the flat skew is now the spread of the late arrivals and of the early ones, each from one analysis, over every register of the clocks that reach the slices. The old figure, the earliest register's early arrival against the latest one's late arrival, counted the 5% derates and the Liberty's min-max capacitance range as skew, and is still printed beside it.
 
@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks the lock, runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` on both levels, takes the slice through global placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed slice to the floorplan and scan targets, and runs `signoff run --early` on both levels.
+It checks the lock, runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` on both levels, runs the head-slot proof and the forwarding buffer's occupancy check, takes the slice through global placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed slice to the floorplan and scan targets, and runs `signoff run --early` on both levels.
 
 Other targets:
 
@@ -97,6 +97,8 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/views/` (LEF, Liberty per corner, netlists, SPEF, GDS, SDC per mode, chain lists) |
 | `make report-cells` | cells added after placement, per level and kind |
 | `make model` | the two Murphi models and their deliberate-fault variants |
+| `make proofs` | the head-slot proof of the forwarding buffer, its cover and its bad case |
+| `make cover` | the forwarding buffer's occupancy in the `ordering` run, and its bad case |
 | `make check-floorplan LEVEL=hilo_slice` | the floorplan and scan target check on a placed database |
 
 `build/` holds every result and is never committed. Stages are rebuilt when the content of their inputs changes, and the thread count (`THREADS`, 8 by default) is one of those inputs, since the placer and router give other results with other counts: call the flow targets with one count throughout. The own-check targets read what is built and build nothing.
