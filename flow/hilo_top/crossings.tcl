@@ -14,7 +14,8 @@
 # The placement estimate gives a long net one lumped load, which hides the slew that builds
 # up along the wire, so the spine's long single-sink nets (153 um of M3 on net3276 in
 # top_final_6, 0.313 ns) pass repair_design and fail on the extracted parasitics. Each such
-# net over its limit on the extraction gets a buffer halfway between its driver and its sink.
+# net over its limit on the extraction gets a buffer halfway between its driver and its far
+# sinks.
 #
 # Both procedures only move and insert cells; the caller legalises and reroutes.
 
@@ -243,7 +244,7 @@ proc hilo_long_net_loads { { threshold 0.200 } { min_length 60.0 } } {
     if { [llength $drivers] != 1 || $others == {} } {
       continue
     }
-    if { $type == "SIGNAL" && ([llength $others] != 1 || [lsearch -index 4 $terms 1] >= 0) } {
+    if { $type == "SIGNAL" && [lsearch -index 4 $terms 1] >= 0 } {
       continue
     }
     lassign [lindex $drivers 0] driver dx dy
@@ -281,27 +282,56 @@ proc hilo_long_net_loads { { threshold 0.200 } { min_length 60.0 } } {
   return $loads
 }
 
-# Inserts a buffer halfway between each load given and its driver
+# Inserts a buffer halfway between each net's driver and the loads given on it, which it
+# then drives. A signal net's far loads share one buffer (top_final_8's test_mode branch to
+# three test clock flops 140 um north of their logic read 0.263 ns with its driver already
+# sized up), and a clock load gets one of its own.
 proc hilo_split_long_nets { loads } {
   set block [ord::get_db_block]
-  set split 0
+  set groups [dict create]
   foreach load $loads {
     set iterm [$block findITerm $load]
     set dnet [expr { $iterm != "NULL" ? [$iterm getNet] : [[$block findBTerm $load] getNet] }]
+    if { [$dnet getSigType] == "CLOCK" } {
+      dict lappend groups "$load clock" $load
+    } else {
+      dict lappend groups [$dnet getName] $load
+    }
+  }
+  set split 0
+  dict for {key group} $groups {
+    set first [lindex $group 0]
+    set iterm [$block findITerm $first]
+    set dnet [expr { $iterm != "NULL" ? [$iterm getNet] : [[$block findBTerm $first] getNet] }]
     set type [$dnet getSigType]
     set terms [hilo_terms $block $dnet]
     set drivers [lsearch -all -inline -index 3 $terms 1]
-    set index [lsearch -exact -index 0 $terms $load]
-    if { [llength $drivers] != 1 || $index < 0 || ($type == "SIGNAL" && [llength $terms] != 2) } {
+    set points {}
+    foreach load $group {
+      set index [lsearch -exact -index 0 $terms $load]
+      if { $index >= 0 } {
+        lappend points [lrange [lindex $terms $index] 1 2]
+      }
+    }
+    if { [llength $drivers] != 1 || [llength $points] != [llength $group] } {
       puts "hilo_split_long_nets: [$dnet getName] changed since its slew was read, left alone"
       continue
     }
     lassign [lindex $drivers 0] driver dx dy
-    lassign [lindex $terms $index] name lx ly
+    set lx 0.0
+    set ly 0.0
+    foreach point $points {
+      set lx [expr { $lx + [lindex $point 0] / [llength $points] }]
+      set ly [expr { $ly + [lindex $point 1] / [llength $points] }]
+    }
     set x [expr { ($dx + $lx) / 2.0 }]
     set y [expr { ($dy + $ly) / 2.0 }]
+    set pins {}
+    foreach load $group {
+      lappend pins [hilo_sta_pin $load]
+    }
     if { $type == "CLOCK" } {
-      set inst [insert_buffer -load_pins [list [hilo_sta_pin $load]] -buffer_cell $::hilo_clock_repeater \
+      set inst [insert_buffer -load_pins $pins -buffer_cell $::hilo_clock_repeater \
         -location [list $x $y] -buffer_name hilo_clock_split -net_name hilo_clock_split_net]
       set new [$block findInst [get_full_name $inst]]
       foreach iterm [$new getITerms] {
@@ -310,7 +340,7 @@ proc hilo_split_long_nets { loads } {
         }
       }
     } else {
-      hilo_insert [list [hilo_sta_pin $load]] $x $y hilo_split
+      hilo_insert $pins $x $y hilo_split
     }
     incr split
   }
