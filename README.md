@@ -2,17 +2,17 @@
 
 Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every stage-2 leaf that the TLB has used, it keeps the list of combined stage-1/stage-2 entries built from that leaf. A stage-2 TLBI by IPA then invalidates just those entries instead of the whole VMID, and each CMD_SYNC completes only after they have left the block. It is built in ASAP7 at 900 MHz as eight hardened slices (`hilo_slice`, five 256x64 SRAM macros each) stacked in one column under a top level (`hilo_top`), with staggered-clock scan in functional, shift and capture modes.
 
-![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_7.png)
+![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_8.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The latest build is top_final_7 (runs/top_final_7.rst). Its slice reproduces slice_final_6 and again gives SIGNOFF PASS. At the top, the ECO now puts the crossings' end cells at the channel mouths and buffers long nets and the copied core root's clock branch halfway, and sign-off's timing groups pass on it: setup +9.8 ps and hold +2.8 ps in every mode and corner, no slew, capacitance or clock pin slew miss (slew was 14 pins up to 352 ps and clock pin slew 122.2 ps on top_final_6). The top's full recorded sign-off run passed every check (DRC, LVS, IR, routing and the function checks among them) but for the two pending rows that it had read at its start and that are now removed; no run has yet read the committed list, and the build was not one `make signoff` from one commit. Flat timing across the hierarchy misses on top_final_7: setup -91.0 ps out of a slice and hold -13.8 ps into one, both traced to the slice's timing views, which give its clock-tree arcs at zero input slew and without derate, and skew 100.2 ps against 100. The misses are listed in `signoff/pending` with their figures.
+**The design is not signed off.** The latest build is top_final_8 (runs/top_final_8.rst), one `make signoff THREADS=8` from a clean clone of commit 7b6dba1 into an empty build folder. Its slice is byte for byte slice_final_6 and gives SIGNOFF PASS, and `signoff run --release` on the slice passed too. The top fails one sign-off check, electrical: three pins of the `test_mode` branch to the test clock unit at 0.266 ns against 0.25 ns. Every other check of the top passes, setup +5.3 ps and hold +7.0 ps among them. The ECO now buffers such a net's far loads, and a trial of it on this build's database left no pin over the limit with timing met (runs/top_eco_trials_8.rst), but no full build has run with it. With the slice views now written on propagated clocks, flat timing across the hierarchy meets the boundary in every mode (setup +89.3 ps out of a slice, hold +9.3 ps into one, skew 85.0 ps). Flat timing still reads -2.6 ps of setup on the `fill_valid` port path, which the top alone meets, because the port budgets' reference register differs between the two sessions. The misses are listed in `signoff/pending` with their figures.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figures are from `signoff run --record` on slice_final_6 (`runs/signoff.csv`), the top's from `signoff run` on top_final_6 where that run gave them and on top_final_4 otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
+Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figures are from `signoff run --record` on slice_final_6, which top_final_8 reproduced (`runs/signoff.csv`), the top's from top_final_8 (`make signoff` at 7b6dba1) where that run gave them and from earlier runs otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -22,29 +22,29 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_4 |
 | placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 1,832 hold and 582 clock cells a slice and 1,621 hold and 398 clock cells at the top | slice_place_8, top_place_6, slice_final_6 and top_final_4 (`report-cells`) |
 | slice setup and hold, every mode and corner | met | setup +3.2 ps, hold +0.7 ps | slice_final_6 (signoff) |
-| slice's own clock tree | at most 200 ps | 203.6 ps from the pin at the slow corner (abstract's clock-tree path) | slice_final_6 |
+| slice's own clock tree | at most 200 ps | 203.6 ps from the pin at the slow corner at zero pin slew, 215.6 ps with the pin at 100 ps (abstract's clock-tree path) | slice_final_6, top_final_8 |
 | slice static drop at the workload | 0.4% | 0.187% | slice_final_6 (signoff) |
 | slice DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | slice_final_6 (signoff) |
 | scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_3 (`check-final-chains`) |
-| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_6 (`check-scan-shift`) |
-| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes (top_final_6); the stuck-bit case fails (top_final_3) | top_final_6 and top_final_3 netlists (`check-bist`) |
-| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds, every SE net low | top_final_3 netlists (`check-dr14`) |
-| four-state reset simulation, final netlists | no control output unknown | passes | top_final_6 (`check-reset`) |
+| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_8 (`check-scan-shift`) |
+| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes in 2,590 cycles (top_final_8); the stuck-bit case fails (top_final_3) | top_final_8 and top_final_3 netlists (`check-bist`) |
+| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds, every SE net low | top_final_8 netlists (`check-dr14`) |
+| four-state reset simulation, final netlists | no control output unknown | passes | top_final_8 (`check-reset`) |
 | slice starting utilisation | 53% | 53.3% | top_final_3 (`check-final-floorplan`) |
 | channels between slices | at most 10 um | 5.15 um | top_final_3 (`check-final-floorplan`) |
 | top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_4 |
 | `clk` to a slice clock pin | at most 350 ps | 212 ps (tree stage estimate) | top_final_3 |
 | `test_clk` to a slice clock pin | at most 450 ps | 415 ps to `u_slice7` (routed, top only) | top_final_2 |
-| top setup, functional | met | +9.8 ps at SS; flat timing -91.0 ps out of a slice | top_final_7 (signoff, timing groups; flat timing) |
-| top hold and removal, every mode | met | +2.8 ps at FF, met at every corner in `func`, `shift` and `capture`; flat timing -13.8 ps into a slice | top_final_7 (signoff, timing groups; flat timing) |
-| slew at the top | 250 ps | no pin over (14 pins up to 352 ps on top_final_6) | top_final_7 (signoff, timing groups) |
-| clock pin slew at the typical corner | 60 ps | met, 40.5 ps on the ECO's check (122.2 ps on top_final_6) | top_final_7 (signoff, timing groups) |
-| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 436.9 ps func; 623.2 to 627.6 ps shift | top_final_4 (flat timing) |
-| clock skew across the hierarchy | at most 100 ps | 100.2 ps func on top_final_7; 96.1 ps func and 90.0 ps shift and capture on top_final_6 (spread of one analysis's arrivals) | top_final_7, top_final_6 (flat timing) |
-| SLVT share over the block | at most 32% | 28.09% (30.1% in the slice, 14.3% at the top) | top_final_3 (`check-slvt`) |
+| top setup, functional | met | +5.3 ps at SS (ECO check; sign-off's slack passes); flat timing +89.3 ps out of a slice and +183.1 ps into one, -2.6 ps on the `fill_valid` port path | top_final_8 (signoff; flat timing) |
+| top hold and removal, every mode | met | +7.0 ps func and +10.0 ps shift and capture at FF (ECO checks; sign-off's slack passes); flat timing +0.4 ps worst, +9.3 ps into a slice in func and +13.1 ps in shift and capture | top_final_8 (signoff; flat timing) |
+| slew at the top | 250 ps | 3 pins at 266 ps on the `test_mode` branch (no pin over on top_final_7); none over in the ECO trial with far loads buffered | top_final_8 (signoff), top_eco_trials_8 |
+| clock pin slew at the typical corner | 60 ps | met, 37.0 ps on the ECO's check | top_final_8 (signoff) |
+| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 430.9 ps func (top_final_8); 623.2 to 627.6 ps shift (top_final_4) | top_final_8, top_final_4 (flat timing) |
+| clock skew across the hierarchy | at most 100 ps | 85.0 ps func, 79.1 ps shift and capture (spread of one analysis's arrivals) | top_final_8 (flat timing) |
+| SLVT share over the block | at most 32% | 29.00% (31.0% in the slice, 15.2% at the top) | top_final_8 (`check-slvt`) |
 | top static drop at the workload | 2.0% | 1.44% VDD (top_final_4); passes on top_final_6 | top_final_4, top_final_6 (signoff) |
-| top DRC, LVS, routing | clean | DRC and LVS clean (top_final_6); routing clean (top_final_4) | top_final_6, top_final_4 (signoff) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 95% with the bench's bank pressure phase; slice 90% and 85% | signoff --only mutants on the RTL, slice_final_6 (signoff) |
+| top DRC, LVS, routing | clean | DRC and LVS clean (top_final_8); routing clean (top_final_4) | top_final_8, top_final_4 (signoff) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 95% with the bench's bank pressure phase (86.7% and 95% in top_final_8, before it); slice 90% and 85% | signoff --only mutants on the RTL, top_final_8 and slice_final_6 (signoff) |
 | coverage | 90% of lines and branches | passes on both levels | top_final_4, slice_final_6 (signoff) |
 
 ## Closed and open
@@ -65,15 +65,18 @@ Closed in this state of the design:
 - Setup and hold at the top in every mode and corner (top_final_6). The ECO now repairs capture hold as well as shift hold.
 - The crossings between the spines route on M6, with M2 and M4 closed in the channels (`flow/hilo_top/channels.tcl`).
 - The equivalence proof of the surviving head-slot mutant runs in CI (`make proofs`).
-- Slew and clock pin slew at the top: the crossings' end cells stand at the channel mouths, long nets and the copied core root's clock branch are buffered halfway, and sign-off's timing groups find no miss on top_final_7 (`flow/hilo_top/crossings.tcl`).
-- The ECO settles setup and hold on the extraction of its own rerouted database, and ends in three rounds (145 minutes on top_final_7).
+- Slew and clock pin slew at the top: the crossings' end cells stand at the channel mouths, long nets and the copied core root's clock branch are buffered halfway, and sign-off's timing groups found no miss on top_final_7 (`flow/hilo_top/crossings.tcl`). top_final_8 has three pins over on another net, listed below.
+- The ECO settles setup and hold on the extraction of its own rerouted database (two rounds, 108 minutes on top_final_8).
+- One `make signoff` from one commit into an empty build folder, without a restart (top_final_8 at 7b6dba1).
+- Flat timing at the slice boundary and flat skew: the slice views are written on propagated clocks at the pin's slew (runs/slice_views_7.rst), and top_final_8 meets setup, hold and skew across the boundary in every mode.
 
 Open, each listed in `signoff/pending`:
 
+- Slew at the top on top_final_8: three pins at 0.266 ns on the `test_mode` branch to the test clock unit. The ECO now buffers a multi-load net's far loads halfway; the trial on this build passed, and no full build has run with it.
+- Flat setup -2.6 ps on the `fill_valid` port path on top_final_8, met by the top alone (+5.3 ps). The port budgets are set against `at_mean_arrival clk`, whose register lies 7.9 ps later in the flat session, which counts the slices' registers too. Whether the flat check should judge the top's own port paths is open.
 - The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers.
-- Flat timing on top_final_7: setup -91.0 ps out of a slice, hold -13.8 ps into one, and skew 100.2 ps. The slice's views were written on ideal clocks, so their clock-to-output arcs and hold constraints left out the slice's own insertion, about 180 ps at the slow corner, and the top read the boundary paths that much too well or too badly (runs/slice_views_7.rst). The views now propagate the clocks at the pin's slew. No build has run on them yet.
-- No build yet comes from one `make signoff` at one commit, and top_final_7's recorded sign-off read the pending list from before two rows were removed (its only failures were those rows).
 - Two forwarding-buffer mutants and one walker mutant survive through the top, besides the head-slot mutant proved equivalent. Each needs a state that no run has reached (see the verification notes), and none is proved unreachable.
+- Release 1.0: `signoff run --release` passed on the slice of top_final_8 and was not run on the top, which fails electrical.
 
 Changed in the checks: the flat skew is now the spread of the late arrivals and of the early ones, each from one analysis, over every register of the clocks that reach the slices. The old figure, the earliest register's early arrival against the latest one's late arrival, counted the 5% derates and the Liberty's min-max capacitance range as skew, and is still printed beside it.
 
