@@ -64,7 +64,19 @@ The ECO
 
 The routed top read setup -5.2 ps and hold -1.9 ps. The first round's functional pass settled at +6.5 and +4.1 ps. Its shift pass at the fast corner then started from -45.7 ps (removal at the APB reset synchroniser, and the APB inputs) and put in 511 hold buffers to reach the 10 ps margin, against 76 on top_final_7. Of the 400 worst endpoints of the pass's starting database at the fast corner in shift, 246 were in the queues of ``u_distribute`` and ``u_merge`` and in ``u_cmd_decode``'s input registers, 206 of them scan inputs. Why so many more fell inside the margin than on top_final_7 was not traced. Those buffers cost functional setup (-77.8 ps before the Vt pass, -1.0 ps after), and the second round's functional pass took setup to +5.3 ps with hold +7.0 ps. The hold buffers of the tree stage fell from 786 on top_final_7 to 393, since the views no longer make the slices' outputs look early.
 
+Cells added after placement
+---------------------------
+
+``make signoff`` stopped on the top's failed check before its cell count, which was then run by hand on the same build (``make report-cells``)::
+
+  CELLS hilo_slice clock                 0      582     +582
+  CELLS hilo_slice hold                  0     1832    +1832   (1360 to scan inputs, 472 to data, 0 to macros)
+  CELLS hilo_top   clock                 0      434     +434
+  CELLS hilo_top   hold                  0     1072    +1072   (647 to scan inputs, 425 to data, 0 to macros)
+
+The top's hold cells fell from 1,681 on top_final_6 to 1,072.
+
 Not run or not recorded
 -----------------------
 
-``signoff run --release`` was not run on the top, which fails electrical. The own checks still running when this record was written are listed in the README with their results.
+``signoff run --release`` was not run on the top, which fails electrical. The top's IR map at the shift peak reads 1.223% against 2.0%. The make ended with status 2, from the top's sign-off and the flat setup check, after every own check had run.

@@ -20,7 +20,7 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | nodes walked per slice | at least 98 per 100 cycles | 98.6 | bench `workload`, top_final_4 |
 | fills alone into one slice | at least 495 per 1,000 cycles | 500 | bench `fill_rate`, top_final_4 |
 | fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_4 |
-| placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 1,832 hold and 582 clock cells a slice and 1,621 hold and 398 clock cells at the top | slice_place_8, top_place_6, slice_final_6 and top_final_4 (`report-cells`) |
+| placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 1,832 hold and 582 clock cells a slice and 1,072 hold and 434 clock cells at the top | slice_place_8, top_place_6, slice_final_6 and top_final_8 (`report-cells`) |
 | slice setup and hold, every mode and corner | met | setup +3.2 ps, hold +0.7 ps | slice_final_6 (signoff) |
 | slice's own clock tree | at most 200 ps | 203.6 ps from the pin at the slow corner at zero pin slew, 215.6 ps with the pin at 100 ps (abstract's clock-tree path) | slice_final_6, top_final_8 |
 | slice static drop at the workload | 0.4% | 0.187% | slice_final_6 (signoff) |
@@ -42,7 +42,7 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | insertion delay across the hierarchy | 600 ps func, 700 ps shift | 430.9 ps func (top_final_8); 623.2 to 627.6 ps shift (top_final_4) | top_final_8, top_final_4 (flat timing) |
 | clock skew across the hierarchy | at most 100 ps | 85.0 ps func, 79.1 ps shift and capture (spread of one analysis's arrivals) | top_final_8 (flat timing) |
 | SLVT share over the block | at most 32% | 29.00% (31.0% in the slice, 15.2% at the top) | top_final_8 (`check-slvt`) |
-| top static drop at the workload | 2.0% | 1.44% VDD (top_final_4); passes on top_final_6 | top_final_4, top_final_6 (signoff) |
+| top static drop at the workload | 2.0% | 1.44% VDD (top_final_4); passes on top_final_8; own map 1.629% functional and 1.223% shift | top_final_4, top_final_8 (signoff, `check-ir`) |
 | top DRC, LVS, routing | clean | DRC and LVS clean (top_final_8); routing clean (top_final_4) | top_final_8, top_final_4 (signoff) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 95% with the bench's bank pressure phase (86.7% and 95% in top_final_8, before it); slice 90% and 85% | signoff --only mutants on the RTL, top_final_8 and slice_final_6 (signoff) |
 | coverage | 90% of lines and branches | passes on both levels | top_final_4, slice_final_6 (signoff) |
