@@ -901,6 +901,8 @@ module hilo_tb;
     check_all_counts_zero();
     for (int slice = 0; slice < SLICES; slice++)
       bank_pressure(slice, $sformatf("bank pressure in slice %0d", slice));
+    for (int slice = 0; slice < SLICES; slice++)
+      head_and_bank_pressure(slice, $sformatf("head and bank pressure in slice %0d", slice));
     order_walks_under_fills();
   endtask
 
@@ -1138,6 +1140,89 @@ module hilo_tb;
     foreach (stream[k])
       tlbi(stream[k]);
     tlbi(chain_key);
+    sync_and_drain(20000, label);
+    check_slice_counts(slice, 0, 0);
+    flush_tlb(20000);
+    check_slice_counts(slice, 0, 0);
+  endtask
+
+  // Head writes take the lowest free slots of the forwarding buffer and node writes
+  // the highest, so the two meet near the middle. Here the walker reads a head and a
+  // record of bank 0 in every other cycle, because each of the three buckets that the
+  // probes of one TLBI read holds one record, and fills read their head words in the
+  // cycles between. Head writes then wait for the head port, and node writes wait for bank 0,
+  // which the free list also reads to hand out spare records. The TLBIs of a burst are
+  // accepted before its fills, so their probes do not wait for the fills. The first two
+  // fills of a burst share a head word, so their head writes share a slot. The sixth
+  // fill then finds head writes in slots 0 to 3 and node writes in slots 6 to 10, and
+  // its own writes take slots 4 and 5. Every entry is probed afterwards, so a write
+  // that was lost shows as a missing name.
+  task automatic head_and_bank_pressure(int slice, string label);
+    localparam logic [15:0] CHAIN_VMID = 16'h00e0;
+    localparam logic [15:0] PAD_VMID = 16'h00e1;
+    localparam logic [15:0] STREAM_VMID = 16'h00e2;
+    localparam logic [15:0] PROBE_VMID = 16'h00e3;
+    localparam int BURSTS = 4;
+    localparam int BURST_FILLS = 6;
+    int buckets[$];
+    leaf_key_t probe;
+    int spares[$];
+    leaf_key_t stream[$];
+
+    // fresh map, so the free list starts at record 0
+    flush_tlb(20000);
+    apb_write(REG_CTRL, 32'h0);
+    start_tracking();
+    model.exact = 1;
+
+    probe = slice_only_key(PROBE_VMID, slice);
+    for (int size = 0; size < 3; size++)
+      buckets.push_back(key_bucket(key_with_size(probe, size[1:0])));
+
+    // one record of bank 0 in each probed bucket, then a spare in bank 0 every four
+    fill_gap_pct = 0;
+    for (int block = 0; block < 3 + BURSTS * BURST_FILLS; block++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (block < 3 && bank == 0)
+          void'(tlb_fill(key_in(SIZE_4K, CHAIN_VMID, slice, buckets[block])));
+        else if (block >= 3 && bank == 0)
+          spares.push_back(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+        else
+          void'(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+      end
+    end
+    drain(20000, label);
+    foreach (spares[k])
+      tlb_evict(spares[k]);
+    drain(20000, label);
+
+    // bursts
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+      repeat (4)
+        tlbi(probe);
+      wait_commands();
+      for (int count = 0; count < BURST_FILLS; count++) begin
+        leaf_key_t key;
+        if (count == 1) begin
+          do
+            key = key_in(SIZE_4K, STREAM_VMID, slice, (key_bucket(stream[$]) & ~3) + $urandom_range(3));
+          while (key_bucket(key) inside {buckets});
+        end else begin
+          key = key_outside(STREAM_VMID, slice, buckets);
+        end
+        stream.push_back(key);
+        void'(tlb_fill(key));
+      end
+      wait_fills(2000, label);
+      wait_cycles(40);
+    end
+    sync_and_drain(20000, label);
+
+    foreach (stream[k])
+      tlbi(stream[k]);
+    tlbi(probe);
     sync_and_drain(20000, label);
     check_slice_counts(slice, 0, 0);
     flush_tlb(20000);

@@ -98,7 +98,7 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - One entry of each leaf size in every slice, each alone in its bucket, at an address whose other two probes go to other slices. Each count must be exactly the ten register stages of the plan: 10 cycles for 4 KB, 11 for 2 MB and 12 for 1 GB. ``first_inv_cycles`` is the worst count of ``clk`` edges from the TLBI's acceptance to the first entry beat with ``inv_valid`` high and ``inv_ready`` held high. A 4 KB leaf is probed first, so its count is the one the specification bounds, and the 2 MB and 1 GB counts include the one or two cycles their probes follow it.
      -
    * - ``ordering``
-     - 150 fills queued for slice 3, then a TLBI for the last one, accepted after it and also offered with it. Evict and fill back to back on one bucket in both orders, and a fill followed by its own evict. Evicts of the two records at the head of a chain back to back, then probes and refills of that chain. A TLBI of a 300-entry chain, in slice 2 and then in slice 6, with ``inv_ready`` at 15% while all 300 evicts come back. The TLB then takes fewer entries a cycle than the slice finds, so the slice's beat queue fills and wraps while it drains. Then, in each slice in turn, bank pressure on the forwarding buffer: with a fresh map, a chain whose records lie in banks 0, 0 and 2 by turns is walked back to back while new fills take spare records of bank 0, so their node writes wait behind the walk until nine or ten slots are taken, after which every entry is probed and evicted. Last, with the TLB emptied, four rounds of the ``workload`` walks over chains of 448 records while fills stream in.
+     - 150 fills queued for slice 3, then a TLBI for the last one, accepted after it and also offered with it. Evict and fill back to back on one bucket in both orders, and a fill followed by its own evict. Evicts of the two records at the head of a chain back to back, then probes and refills of that chain. A TLBI of a 300-entry chain, in slice 2 and then in slice 6, with ``inv_ready`` at 15% while all 300 evicts come back. The TLB then takes fewer entries a cycle than the slice finds, so the slice's beat queue fills and wraps while it drains. Then, in each slice in turn, bank pressure on the forwarding buffer: with a fresh map, a chain whose records lie in banks 0, 0 and 2 by turns is walked back to back while new fills take spare records of bank 0, so their node writes wait behind the walk until nine or ten slots are taken, after which every entry is probed and evicted. Then, in each slice in turn, head and bank pressure together: each bucket that the probes of one TLBI read holds one record of bank 0, and four bursts of four TLBIs and six fills follow, the first two fills of a burst on one head word, so that head writes and node writes meet at slots 4 and 5. Every entry is probed afterwards. Last, with the TLB emptied, four rounds of the ``workload`` walks over chains of 448 records while fills stream in.
      - DR-1, DR-2, DR-3, DR-9
    * - ``overflow``
      - Slice 0 filled with exactly 1,024 records, shuffled by evicts and refills so that the first and last records given out sit inside chains, and every entry named. Then 1,044 fills, so the last 20 are dropped. ``OVERFLOW``, ``STATUS`` and ``DROPS`` are read, writes to them are refused, a probe of a dropped leaf gives a VMID-wide beat, and the evicts that follow bring the count and the flag back to zero.
@@ -162,7 +162,9 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
 
 The changed checks and the checks on names were each seen to fail on a faulty copy of the top, made by wrapping the RTL in a model that alters its ports. Entry beats dropped now and then fail the ``ordering`` and ``resets`` runs with missing names, and beats with one index changed fail the ``commands`` and ``random`` runs with stray and missing names. A ``scan_frame`` that ignores a change of ``scan_en`` fails the ``scan`` run at edges 13 and 29, and one that toggles at every phase fails it at edge 2. A memory test that an APB reset stops and clears fails the ``crossing`` run on ``BIST_DONE`` and ``BIST_RESULT``, and a ``BIST_BUSY`` that stays set fails it 3,190 ns after the write.
 
-The mutant draw of sign-off was run on this bench through the top. It catches 26 of 30 general mutants (86.7%, bar 85%, one more proved equivalent) and, before the size-3 case below, 18 of 20 control mutants. The reset release check catches the core reset skipping its synchroniser, the per-slice latency catches slice 4 clocked on the falling edge, the test-mode entry with ``test_clk`` high catches phase gates that open with ``test_mode`` low, and the buffer pressure phase catches a slot's gate enable. With the ``size3_ahead`` case of the ``latency`` run (in each slice, an evict of a size-3 leaf offered one or two cycles ahead of a TLBI must leave the first invalidation at exactly 10 register stages, with a 12-record chain in the leaf's bucket), the draw through the top catches 26 of 30 general mutants (86.7%, bar 85%) and 19 of 20 control mutants. The ``registers`` run also checks that size-3 fills made while tracking is off and evicted after ENABLE count no protocol error. One surviving general mutant, the compare of a head lookup against a head write entering slot 10, was shown equivalent by an sby proof (abc pdr) that no head write can enter slot 10 after reset, run on ``hilo_update`` and ``hilo_fwd_buffer`` as the slice wires them, with every other input free. The proof is kept in ``tests/proofs/`` and runs with ``make proofs``, which CI runs too. ``gated_copies.py`` writes copies of ``hilo_update.sv`` and ``hilo_fwd_buffer.sv`` into ``build/proofs/gated`` in which every flop behind a clock gate is clocked by ``clk`` and loads when the gate's enable or ``scan_en`` is high, and it stops when it does not find exactly one such block in the update pipeline and three in the buffer. ``proof_top.sv`` joins the two copies as ``hilo_slice`` does, and ``head_grant_rule.sv`` assumes that the head port is granted to the update pipeline only in a cycle of its own read. ``head_slot.sby`` proves the assertion of ``head_slot_check.sv`` with abc pdr in 3 to 7 s, and ``head_slot_cover.sby`` reaches a head write entering slot 9 after 14 cycles with ``scan_en`` low since reset, so the proof is not vacuous. The bad case ``tests/cases/checks/head_slot_no_grant.sby`` leaves out the grant rule and must fail, because a grant without a read then moves an unlink to its head write with the buffer full. ``tests/proofs/run.sh`` fails unless all three give these results. Two limits stay with it: the proof runs on the rewritten copies rather than on the RTL itself, and the grant rule is assumed, not proved against the slice's memory arbiter. The bank pressure phase of the ``ordering`` run catches the node write lost with slots 2 to 10 full, so the draw through the top catches 27 of 30 general mutants and 19 of 20 control mutants. Two general mutants in the forwarding buffer and one control mutant in the walker survive, and are weaknesses of the bench. Slot 5 overwritten beside a head write into slot 4 loses data only when slot 5 holds the only copy of a write, with slots 0 to 3 taken and a free slot above 4. In the ``random`` run the trigger comes 30 to 50 times a slice, and in a copy of the RTL with the change made by hand all 37 triggers of that run met a duplicate in slot 5. A bank-0 write drained from slot 0 to the wrong word needs a write to reach slot 0, which a fill's node write never does, because a fill starts only with two free slots. An unlink or a freed-record write reaches it only when nine or ten writes still wait as an evict's search ends, and the idle bank cycles around a search drain them. The closest the runs came was writes waiting in slots 1 to 10 with the evict waiting. The walker mutant (an unlink deferred while a headed probe waits) needs the same state, an unlink that waits three or more cycles after its search. No run has produced one. Whether any of the three can be reached from the ports is not proved either way.
+The mutant draw of sign-off was run on this bench through the top. It catches 26 of 30 general mutants (86.7%, bar 85%, one more proved equivalent) and, before the size-3 case below, 18 of 20 control mutants. The reset release check catches the core reset skipping its synchroniser, the per-slice latency catches slice 4 clocked on the falling edge, the test-mode entry with ``test_clk`` high catches phase gates that open with ``test_mode`` low, and the buffer pressure phase catches a slot's gate enable. With the ``size3_ahead`` case of the ``latency`` run (in each slice, an evict of a size-3 leaf offered one or two cycles ahead of a TLBI must leave the first invalidation at exactly 10 register stages, with a 12-record chain in the leaf's bucket), the draw through the top catches 26 of 30 general mutants (86.7%, bar 85%) and 19 of 20 control mutants. The ``registers`` run also checks that size-3 fills made while tracking is off and evicted after ENABLE count no protocol error. One surviving general mutant, the compare of a head lookup against a head write entering slot 10, was shown equivalent by an sby proof (abc pdr) that no head write can enter slot 10 after reset, run on ``hilo_update`` and ``hilo_fwd_buffer`` as the slice wires them, with every other input free. The proof is kept in ``tests/proofs/`` and runs with ``make proofs``, which CI runs too. ``gated_copies.py`` writes copies of ``hilo_update.sv`` and ``hilo_fwd_buffer.sv`` into ``build/proofs/gated`` in which every flop behind a clock gate is clocked by ``clk`` and loads when the gate's enable or ``scan_en`` is high, and it stops when it does not find exactly one such block in the update pipeline and three in the buffer. ``proof_top.sv`` joins the two copies as ``hilo_slice`` does, and ``head_grant_rule.sv`` assumes that the head port is granted to the update pipeline only in a cycle of its own read. ``head_slot.sby`` proves the assertion of ``head_slot_check.sv`` with abc pdr in 3 to 7 s, and ``head_slot_cover.sby`` reaches a head write entering slot 9 after 14 cycles with ``scan_en`` low since reset, so the proof is not vacuous. The bad case ``tests/cases/checks/head_slot_no_grant.sby`` leaves out the grant rule and must fail, because a grant without a read then moves an unlink to its head write with the buffer full. ``tests/proofs/run.sh`` fails unless all three give these results. Two limits stay with it: the proof runs on the rewritten copies rather than on the RTL itself, and the grant rule is assumed, not proved against the slice's memory arbiter. The bank pressure phase of the ``ordering`` run catches the node write lost with slots 2 to 10 full, and the head and bank pressure phase that follows it catches slot 5 overwritten beside a head write into slot 4. In each burst of that phase the walker reads a head and a record of bank 0 in every other cycle and the fills read their head words in the cycles between, so head writes wait in slots 0 to 3 and node writes in slots 6 to 10. The sixth fill's two writes then take slots 4 and 5. With the mutant its head write takes slot 5 as well, so its node write is lost and the entry is not named when every entry is probed afterwards. With the change made by hand in a copy of the RTL, and in the draw's own netlist, the ``ordering`` run fails with each of the seeds 1 to 7. The draw through the top then catches 28 of 30 general mutants (93.3%) and 19 of 20 control mutants, and the draw through the slice 28 of 30 and 18 of 20, as before the phase, since its survivors are other mutants. The phase adds 15 us of simulated time to the ``ordering`` run (82 to 97 us).
+
+Two mutants of the draw through the top still survive, and we believe that no input reaches the state that either needs. A bank-0 write drained from slot 0 to the wrong word needs a node write to enter slot 0 with every other slot taken. A fill, an unlink made as its search ends and the writes of a head unlink each start only with two slots free, so only an unlink that waited after its search, or the write of a freed record, can do that. The walker mutant (the next probe's taint, stored inverted) changes an output only when an unlink waits three or more cycles after its search while the next probe is headed. An unlink waits only when a search ends with at most one slot free, and we do not think that can happen. The walker reads no node bank in the cycle before a search starts or in the cycle of its head read, and the free list reads a bank in at most one cycle of any two, so every bank with a node write waiting drains one of them in those two cycles. From the cycle after the head read until the search ends, neither the walker nor the update pipeline reads the head table, so a waiting head write drains in each of those cycles, and a search that finds its record lasts at least three cycles. A fill whose data cycle starts the search began with two slots free and brings two writes, and its head write drains before the search ends. So at least two writes leave between the last check of free slots and the end of the search. The walker reads no bank in the search's last cycle and the next one either, so a record freed straight after its unlink does not find slot 0 as the only free slot. Without a waiting unlink no walk is ever tainted, and the walker mutant then only holds back the release of a freed record, by one cycle or until the next probe ends. That moves later beats in time but changes none of them, and the bench checks no cycle timing there. This argument is not a proof. An unbounded proof of either state (abc pdr, on the slice's walker, update pipeline, forwarding buffer and free list with the macros' read data left free) did not finish in 25 minutes and is not kept, so both mutants stay listed as survivors of the draw.
 
 Building and running
 --------------------
