@@ -375,7 +375,7 @@ model:
 proofs:
 	tests/proofs/run.sh build/proofs
 
-# Forwarding buffer occupancy in the ordering run, and the latency run as its bad case
+# Forwarding buffer occupancy in the ordering run, with the latency run and the ordering run at seed 30 as bad cases
 cover:
 	tests/cover/run.sh build/cover
 	tests/cases/checks/cover_bad.sh build/cover_bad

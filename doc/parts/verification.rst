@@ -149,7 +149,7 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
      - ``first_inv_cycles`` 12 (4 KB 10, 2 MB 11, 1 GB 12) with every seed
    * - ``test=ordering,seed=4``
      - pass
-     - The walks under fills take 1,360 cycles for 3 rounds. In every slice a node write enters the forwarding buffer 50 times while slots 2 to 10 are taken, and all 11 slots are full for 50 cycles (``make cover``, which fails on the ``latency`` run).
+     - The walks under fills take 1,360 cycles for 3 rounds. In every slice a node write enters the forwarding buffer 50 times while slots 2 to 10 are taken, and all 11 slots are full for 50 cycles. A new head write enters slot 4 while a node write enters slot 5 three times in every slice but slice 6, which sees it twice. ``make cover`` fails when a slice misses either state, and it is seen to fail on the ``latency`` run and on the ``ordering`` run at seed 30, whose slice 0 never brings the two writes together. Seeds 1 to 40 give 0 to 3 such meetings a slice, so the phase reaches the state in most slices but not in every slice on every seed.
    * - ``test=resets,seed=8``, ``test=random,seed=11``, ``test=commands,seed=6``
      - pass
      - 8, 28 and 9 required entries were not named but had their evict accepted before the sync completed, which the interface allows.

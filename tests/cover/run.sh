@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Forwarding buffer occupancy that the bench reaches: each slice must see a node write
-# enter while slots 2 to 10 are taken.
+# enter while slots 2 to 10 are taken, and a head write enter slot 4 while a node write
+# enters slot 5.
 #   tests/cover/run.sh BUILD [PLUSARGS...]   (default +test=ordering +seed=4)
 set -euo pipefail
 
@@ -34,10 +35,33 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 "$BUILD/obj/bench" "${RUN[@]}" +period_ns=1.111 > "$BUILD/run.log" 2>&1 || true
 grep -q '^BENCH PASS' "$BUILD/run.log" || fail "the run did not pass, see $BUILD/run.log"
-grep '^COVER' "$BUILD/run.log" | sed 's/hilo_tb\.dut\.//; s/\.u_fwd_buffer\.u_cover//'
-slices=$(grep -c '^COVER' "$BUILD/run.log" || true)
+grep '^COVER' "$BUILD/run.log" | sed 's/hilo_tb\.dut\.//; s/\.u_fwd_buffer\.u_cover//' > "$BUILD/cover.txt" || true
+cat "$BUILD/cover.txt"
+slices=$(wc -l < "$BUILD/cover.txt")
 [ "$slices" -eq 8 ] || fail "$slices of 8 slices reported"
-if grep '^COVER' "$BUILD/run.log" | grep -q 'node_beside_full 0 '; then
-  fail "a slice never had a node write enter beside slots 2 to 10"
+
+# slices whose count is zero or missing
+zero() {
+  awk -v name="$1" '{
+    count = -1
+    for (i = 3; i < NF; i += 2)
+      if ($i == name)
+        count = $(i + 1)
+    if (count <= 0)
+      print $2
+  }' "$BUILD/cover.txt" | xargs
+}
+
+status=0
+missing=$(zero node_beside_full)
+if [ -n "$missing" ]; then
+  echo "COVER FAIL no node write entered beside slots 2 to 10 in $missing"
+  status=1
 fi
-echo "COVER PASS"
+missing=$(zero head_node_meet)
+if [ -n "$missing" ]; then
+  echo "COVER FAIL no head write entered slot 4 beside a node write into slot 5 in $missing"
+  status=1
+fi
+[ $status -ne 0 ] || echo "COVER PASS"
+exit $status

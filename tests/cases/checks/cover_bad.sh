@@ -1,15 +1,39 @@
 #!/usr/bin/env bash
-# Bad input for the buffer occupancy check: the latency run holds no node writes, so
-# tests/cover/run.sh must fail on it.
+# Bad inputs for the buffer occupancy check, on which tests/cover/run.sh must fail: the
+# latency run holds no node writes, and in the ordering run with seed 30 the head and
+# bank pressure phase never brings slice 0 to a head write into slot 4 beside a node
+# write into slot 5.
 #   tests/cases/checks/cover_bad.sh BUILD
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${1:?build folder}
 mkdir -p "$BUILD"
+status=0
 
-if "$ROOT/tests/cover/run.sh" "$BUILD" +test=latency +seed=3 > "$BUILD/cover_bad.txt" 2>&1; then
+# no node writes
+if "$ROOT/tests/cover/run.sh" "$BUILD" +test=latency +seed=3 > "$BUILD/latency.txt" 2>&1; then
   echo "latency: the check passed a bad input"
-  exit 1
+  status=1
+elif ! grep -q '^COVER FAIL no node write entered' "$BUILD/latency.txt"; then
+  echo "latency: the check failed for another reason, see $BUILD/latency.txt"
+  status=1
+else
+  echo "latency: failed as it must ($(grep -m1 '^COVER FAIL' "$BUILD/latency.txt"))"
 fi
-echo "latency: failed as it must ($(grep -m1 'COVER FAIL' "$BUILD/cover_bad.txt"))"
+
+# Seed 30 misses the state in slice 0 only, so the occupancy of the bank pressure phase
+# is still reached. A change to the bench can move this, and then another seed that
+# misses it must be chosen.
+if "$ROOT/tests/cover/run.sh" "$BUILD" +test=ordering +seed=30 > "$BUILD/ordering_30.txt" 2>&1; then
+  echo "ordering seed 30: the check passed a bad input"
+  status=1
+elif ! grep -q '^COVER FAIL no head write entered slot 4' "$BUILD/ordering_30.txt" \
+     || grep -q '^COVER FAIL no node write entered' "$BUILD/ordering_30.txt"; then
+  echo "ordering seed 30: the check failed for another reason, see $BUILD/ordering_30.txt"
+  status=1
+else
+  echo "ordering seed 30: failed as it must ($(grep -m1 '^COVER FAIL' "$BUILD/ordering_30.txt"))"
+fi
+
+exit $status
