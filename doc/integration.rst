@@ -432,7 +432,7 @@ Sign-off times setup and hold in every mode at the slow, typical and fast corner
      - FF, 0.77 V, 0 C
      - hold. 111.3 ps and 158.0 ps on ``clk``
 
-The figures are those of slice_final_6's database written by the current script (slice_views_7), and top_final_8's build wrote the same three views. Each view is written in its own session from the slice's functional SDC and its final SPEF, with the ports' driving cells muted, zero source latency and propagated clocks, so a view holds the functional mode alone and every arc includes the slice's own clock insertion. The arcs are scalars, taken with ``clk`` at 100 ps of slew at the slow corner, 70 ps at the typical one and 55 ps at the fast one, which is what the top's clock muxes deliver with some margin. A chip that drives ``clk`` with a slower edge must allow for it. Its 126 input pins carry setup and hold arcs against ``clk`` and its 78 outputs a clock-to-output arc. ``scan_en`` and ``scan_in`` carry no arcs, because the functional SDC holds them by case analysis. The slice's chain ports in shift and capture are covered by the slice's own sign-off in those modes, with 3.5 ns outside each port, and by flat timing.
+The figures are those of slice_final_6's database written by the current script (slice_views_7), and the builds of top_final_8 and top_final_9 wrote the same three views. Each view is written in its own session from the slice's functional SDC and its final SPEF, with the ports' driving cells muted, zero source latency and propagated clocks, so a view holds the functional mode alone and every arc includes the slice's own clock insertion. The arcs are scalars, taken with ``clk`` at 100 ps of slew at the slow corner, 70 ps at the typical one and 55 ps at the fast one, which is what the top's clock muxes deliver with some margin. A chip that drives ``clk`` with a slower edge must allow for it. Its 126 input pins carry setup and hold arcs against ``clk`` and its 78 outputs a clock-to-output arc. ``scan_en`` and ``scan_in`` carry no arcs, because the functional SDC holds them by case analysis. The slice's chain ports in shift and capture are covered by the slice's own sign-off in those modes, with 3.5 ns outside each port, and by flat timing.
 
 The timer applies no derate to the clock-tree arcs, while flat timing derates the slice's tree by 5%. A top-only session therefore reads the latest slice register a little earlier than flat timing does: with top_final_6's arrival of 209.9 ps at ``u_slice0/clk``, the slow view puts it at 425.5 ps, and flat timing put ``u_slice0/u_bist/fail`` at 429.3 ps. The block's own boundary is covered by flat timing, but a chip team that times the slices through these views should allow for the difference.
 

@@ -34,3 +34,4 @@ top_final_7,hilo_top,signoff (timing groups),9.8,0.0,2.8,0 in global route,not j
 slice_views_7,hilo_slice,timing views,,,,,,,views on top_final_7: written on ideal clocks their clock-to-output arcs and hold constraints left out the slice insertion (about 180 ps slow); with propagated clocks and the pin slew the top alone reads -94.7 ps setup out of a slice and -16.9 ps hold into one (flat -91.0 and -13.8)
 top_eco_trials_8,hilo_top,eco trial,4.7,,7.4,,not judged,,functional pass on top_final_8 round2_vt with multi-load far loads split halfway: 46 nets split; no pin over the slew limit (3 at 0.266 ns before); shift and capture FF hold +9.8 ps
 top_final_8,hilo_top,signoff,5.3,0.0,7.0,0 in global route,clean,,one make signoff at 7b6dba1 from an empty build folder; slice views on propagated clocks; two ECO rounds; SIGNOFF FAIL on electrical only (3 pins at 0.266 ns on the test_mode branch); flat boundary met (setup +89.3 out of a slice, hold +9.3 into one) and skew 85.0 ps; flat setup -2.6 ps on the fill_valid port path
+top_final_9,hilo_top,signoff (release build),5.0,0.0,6.9,0 in global route,clean,159899,one make signoff at c45cec7 from an empty build folder in 239 min; slice byte for byte slice_final_6 (SIGNOFF PASS); one ECO round; no pin over the slew limit (worst 0.2217 ns); top failed only on the stale pending row hilo_top:electrical; release runs at 3b570ec; flat setup -1.0 ps on the fill_valid port path; flat skew 81.7 ps func and 75.5 ps shift

@@ -79,4 +79,4 @@ The top's hold cells fell from 1,681 on top_final_6 to 1,072.
 Not run or not recorded
 -----------------------
 
-``signoff run --release`` was not run on the top, which fails electrical. The top's IR map at the shift peak reads 1.223% against 2.0%. The maps of the worse rail at each peak are committed beside this record (``top_final_8_ir_slice_functional_vdd.png``, ``top_final_8_ir_slice_shift_vss.png``, ``top_final_8_ir_top_functional_vdd.png``, ``top_final_8_ir_top_shift_vdd.png``). At 1.25 times the power, which the script prints and does not judge, the top's functional peak reads 2.037%. The make ended with status 2, from the top's sign-off and the flat setup check, after every own check had run.
+``signoff run --release`` was not run on the top, which fails electrical. The top's IR map at the shift peak reads 1.223% against 2.0%. The maps of the worse rail at each peak were committed with this record, and top_final_9's maps, which read the same figures, have replaced them (``top_final_9_ir_*.png``). At 1.25 times the power, which the script prints and does not judge, the top's functional peak reads 2.037%. The make ended with status 2, from the top's sign-off and the flat setup check, after every own check had run.

@@ -2,50 +2,50 @@
 
 Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every stage-2 leaf that the TLB has used, it keeps the list of combined stage-1/stage-2 entries built from that leaf. A stage-2 TLBI by IPA then invalidates just those entries instead of the whole VMID, and each CMD_SYNC completes only after they have left the block. It is built in ASAP7 at 900 MHz as eight hardened slices (`hilo_slice`, five 256x64 SRAM macros each) stacked in one column under a top level (`hilo_top`), with staggered-clock scan in functional, shift and capture modes.
 
-![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_8.png)
+![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_9.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**The design is not signed off.** The latest build is top_final_8 (runs/top_final_8.rst), one `make signoff THREADS=8` from a clean clone of commit 7b6dba1 into an empty build folder. Its slice is byte for byte slice_final_6 and gives SIGNOFF PASS, and `signoff run --release` on the slice passed too. The top fails one sign-off check, electrical: three pins of the `test_mode` branch to the test clock unit at 0.266 ns against 0.25 ns. Every other check of the top passes, setup +5.3 ps and hold +7.0 ps among them. The ECO now buffers such a net's far loads, and a trial of it on this build's database left no pin over the limit with timing met (runs/top_eco_trials_8.rst), but no full build has run with it. With the slice views now written on propagated clocks, flat timing across the hierarchy meets the boundary in every mode (setup +89.3 ps out of a slice, hold +9.3 ps into one, skew 85.0 ps). Flat timing still reads -2.6 ps of setup on the `fill_valid` port path, which the top alone meets, because the port budgets' reference register differs between the two sessions. The misses are listed in `signoff/pending` with their figures.
+**Release 1.0.** The release build is top_final_9 (runs/top_final_9.rst): one `make signoff THREADS=8` from a clean clone of commit c45cec7 into an empty build folder, 239 minutes without a restart. Its slice is byte for byte slice_final_6 and gives SIGNOFF PASS. The top passed every check but electrical, which failed only on its own pending row, because no pin is over the slew limit any more (worst 0.2217 ns against 0.25 ns). Release commit 3b570ec takes that row off the list and otherwise changes only the bench, the cover check, the documents and the records, none of which the layout reads. `signoff run --release` on that build at 3b570ec gives SIGNOFF PASS on both levels (30 checks at the top, 29 in the slice). Flat timing across the hierarchy meets setup, hold and skew at the slice boundary in every mode (setup +88.8 ps out of a slice, hold +9.1 ps into one, skew 81.7 ps). It still reads -1.0 ps of setup on the `fill_valid` port path, which the top alone meets, because the port budgets' reference register differs between the two sessions. That miss and the slice's clock tree (203.6 ps against 200 ps) are listed in `signoff/pending` with their figures.
 
 **RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figures are from `signoff run --record` on slice_final_6, which top_final_8 reproduced (`runs/signoff.csv`), the top's from top_final_8 (`make signoff` at 7b6dba1) where that run gave them and from earlier runs otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
+Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figures are from `signoff run --record` on slice_final_6, which top_final_9 reproduced (`runs/signoff.csv`), the top's from top_final_9 (`make signoff` at c45cec7) where that run gave them and from earlier runs otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| first invalidation, uncontended TLBI | at most 12 cycles | 12 | bench `latency`, top_final_4 |
-| nodes walked per slice | at least 98 per 100 cycles | 98.6 | bench `workload`, top_final_4 |
-| fills alone into one slice | at least 495 per 1,000 cycles | 500 | bench `fill_rate`, top_final_4 |
-| fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_4 |
-| placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 1,832 hold and 582 clock cells a slice and 1,072 hold and 434 clock cells at the top | slice_place_8, top_place_6, slice_final_6 and top_final_8 (`report-cells`) |
+| first invalidation, uncontended TLBI | at most 12 cycles | 12 | bench `latency`, top_final_9 (signoff) |
+| nodes walked per slice | at least 98 per 100 cycles | 98.6 | bench `workload`, top_final_9 (signoff) |
+| fills alone into one slice | at least 495 per 1,000 cycles | 500 | bench `fill_rate`, top_final_9 (signoff) |
+| fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_9 (signoff) |
+| placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 1,832 hold and 582 clock cells a slice and 1,074 hold and 434 clock cells at the top | slice_place_8, top_place_6, top_final_9 (`report-cells`) |
 | slice setup and hold, every mode and corner | met | setup +3.2 ps, hold +0.7 ps | slice_final_6 (signoff) |
-| slice's own clock tree | at most 200 ps | 203.6 ps from the pin at the slow corner at zero pin slew, 215.6 ps with the pin at 100 ps (abstract's clock-tree path) | slice_final_6, top_final_8 |
+| slice's own clock tree | at most 200 ps | 203.6 ps from the pin at the slow corner at zero pin slew, 215.6 ps with the pin at 100 ps (abstract's clock-tree path) | slice_final_6, top_final_9 |
 | slice static drop at the workload | 0.4% | 0.187% | slice_final_6 (signoff) |
 | slice DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | slice_final_6 (signoff) |
-| scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_3 (`check-final-chains`) |
-| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_8 (`check-scan-shift`) |
-| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes in 2,590 cycles (top_final_8); the stuck-bit case fails (top_final_3) | top_final_8 and top_final_3 netlists (`check-bist`) |
-| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds, every SE net low | top_final_8 netlists (`check-dr14`) |
-| four-state reset simulation, final netlists | no control output unknown | passes | top_final_8 (`check-reset`) |
-| slice starting utilisation | 53% | 53.3% | top_final_3 (`check-final-floorplan`) |
-| channels between slices | at most 10 um | 5.15 um | top_final_3 (`check-final-floorplan`) |
-| top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_4 |
+| scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_9 (`check-final-chains`) |
+| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_9 (`check-scan-shift`) |
+| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes in 2,590 cycles (top_final_9); the stuck-bit case fails (top_final_3) | top_final_9 and top_final_3 netlists (`check-bist`) |
+| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds, every SE net low | top_final_9 netlists (`check-dr14`) |
+| four-state reset simulation, final netlists | no control output unknown | passes | top_final_9 (`check-reset`) |
+| slice starting utilisation | 53% | 53.3% | top_final_9 (`check-final-floorplan`) |
+| channels between slices | at most 10 um | 5.15 um | top_final_9 (`check-final-floorplan`) |
+| top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_9 (signoff) |
 | `clk` to a slice clock pin | at most 350 ps | 212 ps (tree stage estimate) | top_final_3 |
 | `test_clk` to a slice clock pin | at most 450 ps | 415 ps to `u_slice7` (routed, top only) | top_final_2 |
-| top setup, functional | met | +5.3 ps at SS (ECO check; sign-off's slack passes); flat timing +89.3 ps out of a slice and +183.1 ps into one, -2.6 ps on the `fill_valid` port path | top_final_8 (signoff; flat timing) |
-| top hold and removal, every mode | met | +7.0 ps func and +10.0 ps shift and capture at FF (ECO checks; sign-off's slack passes); flat timing +0.4 ps worst, +9.3 ps into a slice in func and +13.1 ps in shift and capture | top_final_8 (signoff; flat timing) |
-| slew at the top | 250 ps | 3 pins at 266 ps on the `test_mode` branch (no pin over on top_final_7); none over in the ECO trial with far loads buffered | top_final_8 (signoff), top_eco_trials_8 |
-| clock pin slew at the typical corner | 60 ps | met, 37.0 ps on the ECO's check | top_final_8 (signoff) |
-| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 430.9 ps func (top_final_8); 623.2 to 627.6 ps shift (top_final_4) | top_final_8, top_final_4 (flat timing) |
-| clock skew across the hierarchy | at most 100 ps | 85.0 ps func, 79.1 ps shift and capture (spread of one analysis's arrivals) | top_final_8 (flat timing) |
-| SLVT share over the block | at most 32% | 29.00% (31.0% in the slice, 15.2% at the top) | top_final_8 (`check-slvt`) |
-| top static drop at the workload | 2.0% | 1.44% VDD (top_final_4); passes on top_final_8; own map 1.629% functional and 1.223% shift | top_final_4, top_final_8 (signoff, `check-ir`) |
-| top DRC, LVS, routing | clean | DRC and LVS clean (top_final_8); routing clean (top_final_4) | top_final_8, top_final_4 (signoff) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 90% (27 of 30) and 95% with the bench's bank pressure phase (86.7% and 95% in top_final_8, before it); slice 90% and 85% | signoff --only mutants on the RTL, top_final_8 and slice_final_6 (signoff) |
-| coverage | 90% of lines and branches | passes on both levels | top_final_4, slice_final_6 (signoff) |
+| top setup, functional | met | +5.0 ps at SS (sign-off); flat timing +88.8 ps out of a slice and +217.9 ps into one, -1.0 ps on the `fill_valid` port path | top_final_9 (signoff; flat timing) |
+| top hold and removal, every mode | met | +6.9 ps (sign-off, every mode and corner); +10.0 ps in shift and capture at FF on the ECO's checks; flat timing +0.5 ps worst, +9.1 ps into a slice in func and +13.2 ps in shift and capture | top_final_9 (signoff; flat timing) |
+| slew at the top | 250 ps | none over, worst 0.2217 ns at SS (`u_merge/wire10419/A`); 3 pins at 0.266 ns on top_final_8 | top_final_9 (signoff) |
+| clock pin slew at the typical corner | 60 ps | met, 37.0 ps | top_final_9 (signoff) |
+| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 431.4 ps func, 639.5 ps shift (latest phase) | top_final_9 (flat timing) |
+| clock skew across the hierarchy | at most 100 ps | 81.7 ps func, 75.5 ps shift and capture (spread of one analysis's arrivals) | top_final_9 (flat timing) |
+| SLVT share over the block | at most 32% | 28.99% (31.0% in the slice, 15.1% at the top) | top_final_9 (`check-slvt`) |
+| top static drop at the workload | 2.0% | 1.434% VDD and 1.057% VSS at the workload; own map 1.629% functional and 1.223% shift | top_final_9 (signoff, `check-ir`) |
+| top DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | top_final_9 (signoff) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); slice 93.3% and 90% | top_final_9 (release runs at 3b570ec) |
+| coverage | 90% of lines and branches | passes on both levels | top_final_9 (signoff) |
 
 ## Closed and open
 
@@ -65,18 +65,22 @@ Closed in this state of the design:
 - Setup and hold at the top in every mode and corner (top_final_6). The ECO now repairs capture hold as well as shift hold.
 - The crossings between the spines route on M6, with M2 and M4 closed in the channels (`flow/hilo_top/channels.tcl`).
 - The equivalence proof of the surviving head-slot mutant runs in CI (`make proofs`).
-- Slew and clock pin slew at the top: the crossings' end cells stand at the channel mouths, long nets and the copied core root's clock branch are buffered halfway, and sign-off's timing groups found no miss on top_final_7 (`flow/hilo_top/crossings.tcl`). top_final_8 has three pins over on another net, listed below.
-- The ECO settles setup and hold on the extraction of its own rerouted database (two rounds, 108 minutes on top_final_8).
-- One `make signoff` from one commit into an empty build folder, without a restart (top_final_8 at 7b6dba1).
-- Flat timing at the slice boundary and flat skew: the slice views are written on propagated clocks at the pin's slew (runs/slice_views_7.rst), and top_final_8 meets setup, hold and skew across the boundary in every mode.
+- Slew and clock pin slew at the top: the crossings' end cells stand at the channel mouths, long nets, a multi-load net's far loads and the copied core root's clock branch are buffered halfway (`flow/hilo_top/crossings.tcl`), and no pin is over on top_final_9 (worst 0.2217 ns).
+- The ECO settles setup and hold on the extraction of its own rerouted database (one round, 68 minutes on top_final_9).
+- One `make signoff` from one commit into an empty build folder, without a restart (top_final_9 at c45cec7, 239 minutes).
+- Flat timing at the slice boundary and flat skew: the slice views are written on propagated clocks at the pin's slew (runs/slice_views_7.rst), and top_final_9 meets setup, hold and skew across the boundary in every mode.
+- Release 1.0: `signoff run --release` gives SIGNOFF PASS on both levels of top_final_9 at 3b570ec, and every own check passes but the flat setup check, listed below.
 
 Open, each listed in `signoff/pending`:
 
-- Slew at the top on top_final_8: three pins at 0.266 ns on the `test_mode` branch to the test clock unit. The ECO now buffers a multi-load net's far loads halfway; the trial on this build passed, and no full build has run with it.
-- Flat setup -2.6 ps on the `fill_valid` port path on top_final_8, met by the top alone (+5.3 ps). The port budgets are set against `at_mean_arrival clk`, whose register lies 7.9 ps later in the flat session, which counts the slices' registers too. Whether the flat check should judge the top's own port paths is open.
+- Flat setup -1.0 ps on the `fill_valid` port path on top_final_9 (-2.6 ps on top_final_8), met by the top alone (+5.0 ps). The port budgets are set against `at_mean_arrival clk`, whose register lies at 398.2 ps in the flat session, which counts the slices' registers too, while the endpoint's clock arrives at 348.0 ps. Whether the flat check should judge the top's own port paths is open.
 - The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers.
-- Two forwarding-buffer mutants and one walker mutant survive through the top, besides the head-slot mutant proved equivalent. Each needs a state that no run has reached (see the verification notes), and none is proved unreachable.
-- Release 1.0: `signoff run --release` passed on the slice of top_final_8 and was not run on the top, which fails electrical.
+
+Open in the bench, and not sign-off items:
+
+- One forwarding-buffer mutant and one walker mutant survive the draw through the top, besides the head-slot mutant proved equivalent. Both need an unlink that waits after its search, which the verification notes argue cannot happen. No proof of that finished.
+- The head and bank pressure phase brings a head write into slot 4 beside a node write into slot 5 in most slices but not in every slice on every seed (0 to 3 a slice over seeds 1 to 40). `make cover` checks it at seed 4.
+- The shift pass of the ECO puts about 500 hold buffers on met scan links inside `u_distribute`, `u_merge` and `u_cmd_decode` to reach its 10 ps margin (runs/top_final_9.rst). It repairs no miss there, and a smaller margin on scan inputs was not tried.
 
 Changed in the checks: the flat skew is now the spread of the late arrivals and of the early ones, each from one analysis, over every register of the clocks that reach the slices. The old figure, the earliest register's early arrival against the latest one's late arrival, counted the 5% derates and the Liberty's min-max capacitance range as skew, and is still printed beside it.
 
