@@ -11,7 +11,8 @@
 # mode hold too (a copied root's clock buffer took shift and capture hold at the fast corner
 # from +9.3 to -9.9 ps). It then repairs shift and then capture hold, each at the fast and
 # then the typical corner, swaps Vt once more for any functional setup that the hold buffers
-# took, and checks all three modes. Another round follows, up to three, while any check
+# took, times the stream inputs against the whole block's clock reference (eco_ports.tcl),
+# and checks all three modes. Another round follows, up to three, while any check
 # misses setup or hold. Slew misses are reported but start no round.
 set -euo pipefail
 routed=$1
@@ -69,6 +70,14 @@ for round in 1 2 3; do
     run "$name" openroad -no_init -threads "$threads" -exit flow/hilo_top/eco_vt.tcl
   grep '^vt_swap:' "$out/$name.log" | tail -1
   cp "$out/$previous.spef" "$out/$name.spef"
+
+  # Stream input setup against the whole block's clock reference (eco_ports.tcl)
+  previous=$name
+  name=round${round}_ports
+  ODB=$out/$previous.odb SPEF=$out/$previous.spef OUT=$out NAME=$name \
+    run "$name" openroad -no_init -threads "$threads" -exit flow/hilo_top/eco_ports.tcl
+  grep '^eco_ports:\|^eco:' "$out/$name.log"
+  extract "$out/$name.odb" "$out/$name.spef"
   current=$name
 
   # Both modes on the result

@@ -22,13 +22,17 @@ proc eco_settle_extract { name } {
     [sta::worst_slack -min] $name]
 }
 
-eco_settle_extract rerouted
+# A later pass that settles too names its files by ::eco_settle_name.
+if { ![info exists ::eco_settle_name] } {
+  set ::eco_settle_name rerouted
+}
+eco_settle_extract $::eco_settle_name
 source $settle_dir/../common/vt_swap.tcl
 
 if { [sta::worst_slack -min] < 0 } {
   eco_repair_and_reroute {
     repair_timing -hold -hold_margin 5 -skip_gate_cloning -verbose
   }
-  eco_settle_extract rerouted_hold
+  eco_settle_extract ${::eco_settle_name}_hold
   source $settle_dir/../common/vt_swap.tcl
 }
