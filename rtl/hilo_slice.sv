@@ -138,8 +138,9 @@ module hilo_slice
   end
 
   assign init_start = init_pending && !init_active && !bist_busy && memory_free;
-  assign tracking = track_enable_input && !init_pending && !init_active;
-  assign hold = track_enable_input && (init_pending || init_active);
+  // init_pending is set a cycle after ENABLE rises, so the rising cycle holds as well.
+  assign tracking = track_enable_input && track_previous && !init_pending && !init_active;
+  assign hold = track_enable_input && (!track_previous || init_pending || init_active);
   assign bist_request = bist_start_input && !track_enable_input && !bist_busy;
 
   // walker
@@ -517,7 +518,7 @@ module hilo_slice
     if (!reset_n) begin
       status <= '0;
     end else begin
-      status <= {proto_errors, drops, overflow, bist_fail, bist_done, bist_busy, init_pending || init_active, tracking};
+      status <= {proto_errors, drops, overflow, bist_fail, bist_done, bist_busy, hold || init_active, tracking};
     end
   end
 
