@@ -358,6 +358,7 @@ ci:
 	signoff run signoff/hilo_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/top-bench
 	signoff run signoff/hilo_slice.toml --only lock,design,bench,coverage,mutants --out $(CI)/slice-bench
 	$(MAKE) --no-print-directory proofs
+	$(MAKE) --no-print-directory enable-window
 	$(MAKE) --no-print-directory cover
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory slice-place slice-abstract top-synth ABSTRACT_FROM=placed
@@ -371,9 +372,20 @@ model:
 
 # ---------------------------------------------------------------- proofs
 
-.PHONY: proofs cover
+.PHONY: proofs cover enable-window
 proofs:
 	tests/proofs/run.sh build/proofs
+
+# A fill, probe or evict offered at each cycle around the rise of ENABLE, then on a copy of the
+# slice that tracks from the rising cycle, which must fail on the bench's own check.
+enable-window:
+	$(MAKE) --no-print-directory -C tests/unit/enable_window run
+	mkdir -p build/unit-enable-window
+	if $(MAKE) --no-print-directory -C tests/unit/enable_window run PLANT=window > build/unit-enable-window/planted.log 2>&1; then \
+	  echo "enable-window: the planted window passed"; exit 1; fi
+	grep -q 'ENABLE WINDOW FAIL' build/unit-enable-window/planted.log || \
+	  { tail -5 build/unit-enable-window/planted.log; echo "enable-window: the planted run failed before its check"; exit 1; }
+	@echo "enable-window: the planted window fails as expected"
 
 # Forwarding buffer occupancy in the ordering run, with the latency run and the ordering run at seed 30 as bad cases
 cover:

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements and the plan alone. Each finding below was shown with a concrete failing case. Findings DR-1 to DR-13 came from the first review and are fixed in the plan. DR-14 to DR-19 came from a second review of the plan and are fixed in the interface specification and the package.
+The plan was reviewed before design work against the requirements and the plan alone. Each finding below was shown with a concrete failing case. Findings DR-1 to DR-13 came from the first review and are fixed in the plan. DR-14 to DR-19 came from a second review of the plan and are fixed in the interface specification and the package. DR-20 was found in the RTL after its freeze, by a formal check.
 
 A coverage entry marked *planned* names a test or run that has not been run yet. The bench runs named here all passed under ``signoff run --only lock,design,bench`` at commit b35942b. The two Murphi models have run, and their results are in the protocol and ordering section of the specification.
 
@@ -109,6 +109,11 @@ A coverage entry marked *planned* names a test or run that has not been run yet.
      - The tester could not see the scan phase, and the phase counter had no start value.
      - ``scan_frame`` output, toggled by every phase-0 edge, and the counter cleared while ``test_mode`` is low. A two-bit counter output was tried first and could not meet the 2.5 ns scan port budget, because it changes every ``test_clk`` cycle.
      - Bench ``scan`` run: ``scan_frame`` toggles on edges 1, 5 and 9, misses the held frame, and stays low with ``test_mode`` low.
+   * - DR-20
+     - serious
+     - Found after the RTL freeze by a formal bad case, not by review. ``init_pending`` was set a cycle after ``track_enable_input`` rose, so in the rising cycle the slice tracked before the initialiser emptied the map. A fill taken in that cycle was written and then cleared by the initialiser, and its TLBI later named neither the entry nor the VMID. A probe or evict taken in that cycle walked tables that were not yet initialised. With a memory test running, a search started then waited until the test ended and tainted a later walk.
+     - The rising cycle holds as well: ``hold`` includes ``!track_previous`` and ``tracking`` needs ``track_previous``. The status bit of the initialiser reads ``hold`` too.
+     - Proof ``enable_window`` (no fill, search or walk starts while the slice holds, unbounded), with a cover and a bad case on a copy with the old lines. Slice simulation ``tests/unit/enable_window`` (a fill offered at each cycle around the rise of ``ENABLE`` is named by its TLBI). The layout of this change has not been built.
 
 Findings of the models
 ----------------------

@@ -53,7 +53,11 @@ ECO
 
 Every ECO session reads parasitics extracted from the database it starts from by ``flow/common/extract.tcl``, which sets the platform's cut resistances first (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). The technology LEF has none, so an extraction without them has every via at zero ohms. With the flow's own SPEF of the routed stage, which also predates the ECO, the top's shift hold at the APB inputs read 25 ps better than at sign-off (top_final_3), and a session on sign-off's own SPEF reproduced sign-off to the picosecond.
 
-The top's ECO is driven by ``flow/hilo_top/eco.sh`` in rounds, each timed on a fresh extraction. ``eco_test_hold.tcl`` reads the shift SDC and then the capture SDC, with removal checks on, and repairs hold and removal to a 10 ps margin in each mode, first at the fast corner and then at the typical one, each in a session of its own. The tree stage repairs against the functional SDC, in which the chains and the scan ports are held still, and with two corners loaded the phases' latency up to their gates is taken from the slow corner at the fast one too. Then ``flow/common/eco.tcl`` runs the Vt step and the top's own ``eco.tcl``. That renames any net that carries a cell's name, takes the driver of each pin over its slew limit on the extracted parasitics to a stronger size, repairs slew on the placement estimate (``repair_design`` buffers nothing once a SPEF is read), and then setup by sizing alone and hold on the extracted parasitics. Each repair is placed with the other cells held still, and the nets of new, moved or resized cells are routed again incrementally (``eco_reroute.tcl``). The new nets carry no extracted parasitics in that session, so its setup reads better than the rerouted database does (+7.0 ps against -30.5 ps in top_final_6's first round). The functional pass therefore extracts the rerouted database and runs the Vt step once more on that extraction, which needs no new routing. ``eco_check.tcl`` then times the result in ``func`` at SS and FF and in ``shift`` and ``capture`` at FF and TT, and another round follows, up to three, while setup or hold is missed. In top_final_4 its figures equalled sign-off's.
+The top's ECO is driven by ``flow/hilo_top/eco.sh`` in rounds, each timed on a fresh extraction. A round starts with the functional pass, ``flow/common/eco.tcl`` with the top's own ``eco.tcl``, because its clock and crossing buffers move test-mode hold too. That pass runs the Vt step, renames any net that carries a cell's name, takes the driver of each pin over its slew limit on the extracted parasitics to a stronger size, repairs slew on the placement estimate (``repair_design`` buffers nothing once a SPEF is read), and then setup by sizing alone and hold on the extracted parasitics. Each repair is placed with the other cells held still, and the nets of new, moved or resized cells are routed again incrementally (``eco_reroute.tcl``). The new nets carry no extracted parasitics in that session, so its setup reads better than the rerouted database does (+7.0 ps against -30.5 ps in top_final_6's first round). The pass therefore extracts the rerouted database and runs the Vt step once more on that extraction, which needs no new routing (``eco_settle.tcl``).
+
+``eco_test_hold.tcl`` then reads the shift SDC and then the capture SDC, with removal checks on, and repairs hold and removal to a 10 ps margin in each mode where one is missed, first at the fast corner and then at the typical one, each in a session of its own. The tree stage repairs against the functional SDC, in which the chains and the scan ports are held still, and with two corners loaded the phases' latency up to their gates is taken from the slow corner at the fast one too. ``eco_vt.tcl`` takes back by Vt alone the functional setup that the hold cells cost.
+
+The last pass, ``eco_ports.tcl``, times the stream inputs 15 ps later than the functional SDC. Their budgets count from the register nearest the mean clock arrival, and this level, like its sign-off, sees only its own registers, since the slices are known by their views. Over the whole block, with the slices' registers counted, the mean lies later (398.2 ps against 390.7 ps at the slow corner on top_final_9), and flat timing there missed setup by 1.0 ps from ``fill_valid`` to ``u_distribute/fill_ready`` through the 63 ps hold cell that the shift pass had put on the port. The pass resizes cells on the paths that miss at the later budget, reroutes them and settles on the extraction as the functional pass does. ``eco_check.tcl`` then times the result in ``func`` at SS and FF and in ``shift`` and ``capture`` at FF and TT, and another round follows, up to three, while setup or hold is missed. In top_final_4 its figures equalled sign-off's.
 
 Cells added after placement are counted by ``make report-cells`` (``scripts/cell_breakdown.tcl``), by kind and, for hold buffers, by what their chain ends on. In slice_final_5 only 8 of 2,203 hold buffers ended on a macro input and 1,521 on scan inputs, so the macro clock pins stay on the register tree's leaves rather than being taken earlier.
 

@@ -166,6 +166,12 @@ The mutant draw of sign-off was run on this bench through the top. It catches 26
 
 Two mutants of the draw through the top still survive, and we believe that no input reaches the state that either needs. A bank-0 write drained from slot 0 to the wrong word needs a node write to enter slot 0 with every other slot taken. A fill, an unlink made as its search ends and the writes of a head unlink each start only with two slots free, so only an unlink that waited after its search, or the write of a freed record, can do that. The walker mutant (the next probe's taint, stored inverted) changes an output only when an unlink waits three or more cycles after its search while the next probe is headed. An unlink waits only when a search ends with at most one slot free, and we do not think that can happen. The walker reads no node bank in the cycle before a search starts or in the cycle of its head read, and the free list reads a bank in at most one cycle of any two, so every bank with a node write waiting drains one of them in those two cycles. From the cycle after the head read until the search ends, neither the walker nor the update pipeline reads the head table, so a waiting head write drains in each of those cycles, and a search that finds its record lasts at least three cycles. A fill whose data cycle starts the search began with two slots free and brings two writes, and its head write drains before the search ends. So at least two writes leave between the last check of free slots and the end of the search. The walker reads no bank in the search's last cycle and the next one either, so a record freed straight after its unlink does not find slot 0 as the only free slot. Without a waiting unlink no walk is ever tainted, and the walker mutant then only holds back the release of a freed record, by one cycle or until the next probe ends. That moves later beats in time but changes none of them, and the bench checks no cycle timing there. This argument is not a proof. An unbounded proof of either state (abc pdr, on the slice's walker, update pipeline, forwarding buffer and free list with the macros' read data left free) did not finish in 25 minutes and is not kept, so both mutants stay listed as survivors of the draw.
 
+A later proof reaches part of that argument. ``slice_occupancy.sby`` shows by k-induction of depth 6 (smtbmc with Yices, about 2 s) that in ``hilo_slice`` a search that finds its record ends with at least two slots free, that slot 0 never holds a node write and that no walk is ever tainted. It runs on the slice with gated copies of the walker, the update pipeline and the buffer. The queues, the macros and their data, the node and head addresses, the walker's compares, the buffer's word compares and the counters of the initialiser and the memory test are cut free in every cycle, which only adds behaviour. ``match_rule.sv`` keeps the one fact of the cut word compares that the proof needs, that a staged write matches only a valid slot of its own target, and the 27 invariants of ``slice_invariants.sv`` are proved together with the checks. ``enable_rule.sv`` assumes that ``ENABLE`` is set once after reset and never cleared, and that it does not rise while a memory test is pending or running. Nothing at the top guarantees that, so the proof covers only that use. ``slice_occupancy_cover.sby`` reaches a node write entering slot 1 with slots 2 to 10 taken after 24 cycles and a search that ends with exactly two slots free after 32, so the checks are not vacuous. Under the rule the buffer mutant is equivalent, since every drain select of slot 0 is low. The walker mutant still holds back the release of a freed record, which moves outputs in time, so it is not shown equivalent. Both stay listed as survivors, because the bench clears and sets ``ENABLE``. abc pdr did not converge on this model in 10 to 15 minutes, and bounded runs in which ``ENABLE`` may also be cleared found no failure in 48 cycles. That case is not proved.
+
+Without the rule the occupancy proof failed after 16 cycles on the frozen RTL, and its trace was a design fault, not a fault of the proof (DR-20). ``init_pending`` was set in the cycle after ``track_enable_input`` rose, so in the rising cycle ``tracking`` was high and ``hold`` low for one cycle before the initialiser emptied the map. In the trace ``ENABLE`` rose while a memory test ran, a search started in that cycle, its head unlink waited in ``UNLINK_READ`` until the test ended, and a later walk was tainted when the unlink went ahead. A slice simulation then showed the ordinary case with no memory test: a fill taken in the rising cycle was written and cleared by the initialiser, and its TLBI later gave neither an entry beat nor a VMID beat. A probe taken in that cycle walked tables that were not yet initialised, and with a loop planted in the macros it never ended. The RTL now holds in the rising cycle as well.
+
+``enable_window.sby`` proves by k-induction, on the same cut model, that from the rise of ``ENABLE`` until the initialiser has run no fill leaves its queue, the walker starts nothing and the only probe taken is a sync marker. The window is tracked by a monitor of its own rather than by the RTL's ``hold``. ``enable_window_cover.sby`` reaches a marker taken while the slice waits, a probe walk and an evict after the initialiser, and a fill after 8 cycles. The bad cases ``enable_window_planted.sby`` and ``slice_occupancy_planted.sby`` run the window proof and the occupancy checks without the enable rule on a copy of ``hilo_slice.sv`` with the two old lines restored, and fail after 2 and 16 cycles. ``run.sh`` stops unless ``sed`` changed exactly those lines. ``make enable-window`` runs the slice simulation of ``tests/unit/enable_window``, which offers a fill, a probe and an evict at each cycle around the rise of ``ENABLE`` and checks that every fill is named by its TLBI, and then the same bench on the planted copy, which must fail on its own check. Both run in CI. The proof holds nothing about how long the initialiser runs, since its counter is cut, and the interface does not say whether a sync marker may complete while the slice initialises (the RTL lets it). That software cannot reach the window from its side was read from the RTL and not simulated. The control unit sets ``ENABLE`` in the cycle in which it toggles the acknowledge, the acknowledge crosses a two-stage synchroniser into ``apb_pclk`` before ``apb_pready``, and each slice registers ``ENABLE`` once, so every slice holds before the write completes.
+
 Building and running
 --------------------
 

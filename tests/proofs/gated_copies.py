@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write copies of hilo_update.sv and hilo_fwd_buffer.sv with each clock gate as a flop enable.
+"""Write copies of hilo_update.sv, hilo_fwd_buffer.sv and hilo_walker.sv with each clock gate as a flop enable.
 
 A flop behind hilo_clock_gate is clocked by the gate's output, which needs the multiclock
 mode of sby, and abc pdr did not converge in that mode within five minutes. In the copy the
@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 # gated always_ff blocks in each file
-EXPECTED = {"hilo_update.sv": 1, "hilo_fwd_buffer.sv": 3}
+EXPECTED = {"hilo_update.sv": 1, "hilo_fwd_buffer.sv": 3, "hilo_walker.sv": 3}
 
 INSTANCE = re.compile(r"\bhilo_clock_gate\s+(\w+)\s*\(")
 PORT = re.compile(r"\.(\w+)\s*\(")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Head slot proof of the forwarding buffer, its cover and its bad case.
+# Slice proofs, their covers and their bad cases.
 #   tests/proofs/run.sh BUILD
 set -euo pipefail
 
@@ -25,6 +25,21 @@ python3 "$ROOT/tests/proofs/gated_copies.py" "$ROOT/rtl" "$GATED" || fail "no ga
 sed 's/\bCELL\b/ICGx1_ASAP7_75t_R/g' "$ROOT/scripts/scan_shift/clock_gate.v" > "$GATED/clock_gate.v"
 grep -q '^module ICGx1_ASAP7_75t_R' "$GATED/clock_gate.v" || fail "no clock gate model"
 
+# slice copy with the enable window of the earlier RTL planted
+PLANTED=$BUILD/planted
+export PLANTED
+rm -rf "$PLANTED"
+mkdir -p "$PLANTED"
+TRACKING_LINE='  assign tracking = track_enable_input && !init_pending && !init_active;'
+HOLD_LINE='  assign hold = track_enable_input && (init_pending || init_active);'
+sed -e '1i // Written by tests/proofs/run.sh from rtl/hilo_slice.sv, tracking from the cycle that ENABLE rises.' \
+    -e 's/^  assign tracking = track_enable_input && track_previous && /  assign tracking = track_enable_input \&\& /' \
+    -e 's/^  assign hold = track_enable_input && (!track_previous || /  assign hold = track_enable_input \&\& (/' \
+    "$ROOT/rtl/hilo_slice.sv" > "$PLANTED/hilo_slice.sv"
+grep -qxF "$TRACKING_LINE" "$PLANTED/hilo_slice.sv" || fail "the tracking line of hilo_slice.sv was not planted"
+grep -qxF "$HOLD_LINE" "$PLANTED/hilo_slice.sv" || fail "the hold line of hilo_slice.sv was not planted"
+[ "$(diff "$ROOT/rtl/hilo_slice.sv" "$PLANTED/hilo_slice.sv" | grep -c '^>')" -eq 3 ] || fail "sed did not change exactly the tracking and hold lines of hilo_slice.sv"
+
 # run_job NAME SBY_FILE EXPECTED: the job's own status must be EXPECTED.
 missed=0
 run_job() {
@@ -45,6 +60,12 @@ run_job() {
 run_job head_slot "$ROOT/tests/proofs/head_slot.sby" PASS
 run_job head_slot_cover "$ROOT/tests/proofs/head_slot_cover.sby" PASS
 run_job head_slot_no_grant "$ROOT/tests/cases/checks/head_slot_no_grant.sby" FAIL
+run_job slice_occupancy "$ROOT/tests/proofs/slice_occupancy.sby" PASS
+run_job slice_occupancy_cover "$ROOT/tests/proofs/slice_occupancy_cover.sby" PASS
+run_job slice_occupancy_planted "$ROOT/tests/cases/checks/slice_occupancy_planted.sby" FAIL
+run_job enable_window "$ROOT/tests/proofs/enable_window.sby" PASS
+run_job enable_window_cover "$ROOT/tests/proofs/enable_window_cover.sby" PASS
+run_job enable_window_planted "$ROOT/tests/cases/checks/enable_window_planted.sby" FAIL
 
 [ $missed -eq 0 ] || fail "a proof job gave the wrong result"
 echo "PROOFS PASS"
