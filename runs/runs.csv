@@ -35,3 +35,4 @@ slice_views_7,hilo_slice,timing views,,,,,,,views on top_final_7: written on ide
 top_eco_trials_8,hilo_top,eco trial,4.7,,7.4,,not judged,,functional pass on top_final_8 round2_vt with multi-load far loads split halfway: 46 nets split; no pin over the slew limit (3 at 0.266 ns before); shift and capture FF hold +9.8 ps
 top_final_8,hilo_top,signoff,5.3,0.0,7.0,0 in global route,clean,,one make signoff at 7b6dba1 from an empty build folder; slice views on propagated clocks; two ECO rounds; SIGNOFF FAIL on electrical only (3 pins at 0.266 ns on the test_mode branch); flat boundary met (setup +89.3 out of a slice, hold +9.3 into one) and skew 85.0 ps; flat setup -2.6 ps on the fill_valid port path
 top_final_9,hilo_top,signoff (release build),5.0,0.0,6.9,0 in global route,clean,159899,one make signoff at c45cec7 from an empty build folder in 239 min; slice byte for byte slice_final_6 (SIGNOFF PASS); one ECO round; no pin over the slew limit (worst 0.2217 ns); top failed only on the stale pending row hilo_top:electrical; release runs at 3b570ec; flat setup -1.0 ps on the fill_valid port path; flat skew 81.7 ps func and 75.5 ps shift
+top_eco_trials_10,hilo_top,eco trial,5.1,,6.9,,not judged,,stream-input pass by hand on top_final_9 round1_vt at six threads: stream inputs timed 15 ps late; 2 cells sized and 4 nets rerouted; flat setup from -1.0 ps (fill_valid) to +3.2 ps (inside u_slice6); shift and capture FF hold +10.0 ps; no sign-off
