@@ -6,13 +6,13 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**Release 1.0.** The release build is top_final_9 (runs/top_final_9.rst): one `make signoff THREADS=8` from a clean clone of commit c45cec7 into an empty build folder, 239 minutes without a restart. Its slice is byte for byte slice_final_6 and gives SIGNOFF PASS. The top passed every check but electrical, which failed only on its own pending row, because no pin is over the slew limit any more (worst 0.2217 ns against 0.25 ns). Release commit 3b570ec takes that row off the list and otherwise changes only the bench, the cover check, the documents and the records, none of which the layout reads. `signoff run --release` on that build at 3b570ec gives SIGNOFF PASS on both levels (30 checks at the top, 29 in the slice). Flat timing across the hierarchy meets setup, hold and skew at the slice boundary in every mode (setup +88.8 ps out of a slice, hold +9.1 ps into one, skew 81.7 ps). It still reads -1.0 ps of setup on the `fill_valid` port path, which the top alone meets, because the port budgets' reference register differs between the two sessions. That miss and the slice's clock tree (203.6 ps against 200 ps) are listed in `signoff/pending` with their figures.
+**Release 1.0 is withdrawn.** The release build was top_final_9 (runs/top_final_9.rst): one `make signoff THREADS=8` from a clean clone of commit c45cec7 into an empty build folder, 239 minutes without a restart, with `signoff run --release` giving SIGNOFF PASS on both levels at 3b570ec (30 checks at the top, 29 in the slice). After it, a formal bad case found a design fault in the slice (DR-20 in the review table). In the cycle in which `ENABLE` rose, the slice tracked for one cycle before its initialiser emptied the map, so a fill taken in that cycle was cleared and its TLBI later named neither the entry nor the VMID. The RTL is fixed at 66f41b1, and the proofs and the slice simulation that show the fault and the fix run in CI. The layout of the fixed RTL has not been built to sign-off yet, so no build of the current RTL is signed off. Every figure below from top_final_9 or slice_final_6 is of the RTL before the fix.
 
-**RTL freeze.** The RTL of both levels is frozen at commit e17f992, the last RTL change (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL of both levels was frozen at commit e17f992 (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). The one change since, 66f41b1, is the DR-20 fix, and the freeze now stands at that commit. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figures are from `signoff run --record` on slice_final_6, which top_final_9 reproduced (`runs/signoff.csv`), the top's from top_final_9 (`make signoff` at c45cec7) where that run gave them and from earlier runs otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
+Figures come from the runs named beside them, all at `FWD_DEPTH` 11 and on the RTL before the DR-20 fix. Slice figures are from `signoff run --record` on slice_final_6, which top_final_9 reproduced (`runs/signoff.csv`), the top's from top_final_9 (`make signoff` at c45cec7) where that run gave them and from earlier runs otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -35,7 +35,7 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice figur
 | top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_9 (signoff) |
 | `clk` to a slice clock pin | at most 350 ps | 212 ps (tree stage estimate) | top_final_3 |
 | `test_clk` to a slice clock pin | at most 450 ps | 415 ps to `u_slice7` (routed, top only) | top_final_2 |
-| top setup, functional | met | +5.0 ps at SS (sign-off); flat timing +88.8 ps out of a slice and +217.9 ps into one, -1.0 ps on the `fill_valid` port path | top_final_9 (signoff; flat timing) |
+| top setup, functional | met | +5.0 ps at SS (sign-off); flat timing +88.8 ps out of a slice and +217.9 ps into one, -1.0 ps on the `fill_valid` port path; +3.2 ps flat worst after the ECO's stream-input pass, by hand on that database | top_final_9 (signoff; flat timing), top_eco_trials_10 |
 | top hold and removal, every mode | met | +6.9 ps (sign-off, every mode and corner); +10.0 ps in shift and capture at FF on the ECO's checks; flat timing +0.5 ps worst, +9.1 ps into a slice in func and +13.2 ps in shift and capture | top_final_9 (signoff; flat timing) |
 | slew at the top | 250 ps | none over, worst 0.2217 ns at SS (`u_merge/wire10419/A`); 3 pins at 0.266 ns on top_final_8 | top_final_9 (signoff) |
 | clock pin slew at the typical corner | 60 ps | met, 37.0 ps | top_final_9 (signoff) |
@@ -69,16 +69,19 @@ Closed in this state of the design:
 - The ECO settles setup and hold on the extraction of its own rerouted database (one round, 68 minutes on top_final_9).
 - One `make signoff` from one commit into an empty build folder, without a restart (top_final_9 at c45cec7, 239 minutes).
 - Flat timing at the slice boundary and flat skew: the slice views are written on propagated clocks at the pin's slew (runs/slice_views_7.rst), and top_final_9 meets setup, hold and skew across the boundary in every mode.
-- Release 1.0: `signoff run --release` gives SIGNOFF PASS on both levels of top_final_9 at 3b570ec, and every own check passes but the flat setup check, listed below.
+- `signoff run --release` gave SIGNOFF PASS on both levels of top_final_9 at 3b570ec, and every own check passed but the flat setup check. That build is of the RTL before the DR-20 fix.
+- DR-20 in the RTL, with an unbounded proof that nothing leaves the fill queue and the walker starts nothing from the rise of `ENABLE` until the initialiser has run, and a slice simulation of a fill, probe and evict at each cycle around the rise (`make proofs`, `make enable-window`).
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- Flat setup -1.0 ps on the `fill_valid` port path on top_final_9 (-2.6 ps on top_final_8), met by the top alone (+5.0 ps). The port budgets are set against `at_mean_arrival clk`, whose register lies at 398.2 ps in the flat session, which counts the slices' registers too, while the endpoint's clock arrives at 348.0 ps. Whether the flat check should judge the top's own port paths is open.
-- The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers.
+- A build of the fixed RTL through `make signoff`, and release 1.0 from it. It was started from a clean clone of 66f41b1 and had not ended when these records were written.
+- Flat setup -1.0 ps on the `fill_valid` port path on top_final_9, listed in `signoff/pending`. The port budgets count from the register nearest the mean clock arrival, which lies at 390.7 ps for the top alone and at 398.2 ps over the whole block, and the path carries two hold cells of the shift pass. The ECO now has a stream-input pass that times the stream inputs 15 ps later than the SDC and sizes what then misses (beb61d3). By hand on top_final_9's database it took flat setup to +3.2 ps (top_eco_trials_10). It has not yet run in a whole `make signoff`.
+- The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers, listed in `signoff/pending`.
 
 Open in the bench, and not sign-off items:
 
-- One forwarding-buffer mutant and one walker mutant survive the draw through the top, besides the head-slot mutant proved equivalent. Both need an unlink that waits after its search, which the verification notes argue cannot happen. No proof of that finished.
+- One forwarding-buffer mutant and one walker mutant survive the draw through the top, besides the head-slot mutant proved equivalent. A k-induction proof shows that no unlink waits and no walk is tainted, and so that the buffer mutant changes nothing, but only under an assumed use of `ENABLE` (set once after reset, never cleared, and not set during a memory test), which the top does not enforce. The walker mutant still moves outputs in time under that rule. Both stay survivors.
+- The enable-window proof runs with the initialiser's counter cut, so it says nothing about how long the initialiser runs. The interface does not say whether a sync marker may complete while a slice initialises, and the RTL lets it. That a fill sent after the `CTRL` write completes cannot reach a slice before it holds was read from the RTL, not simulated.
 - The head and bank pressure phase brings a head write into slot 4 beside a node write into slot 5 in most slices but not in every slice on every seed (0 to 3 a slice over seeds 1 to 40). `make cover` checks it at seed 4.
 - The shift pass of the ECO puts about 500 hold buffers on met scan links inside `u_distribute`, `u_merge` and `u_cmd_decode` to reach its 10 ps margin (runs/top_final_9.rst). It repairs no miss there, and a smaller margin on scan inputs was not tried.
 
@@ -92,7 +95,7 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It checks the lock, runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` on both levels, runs the head-slot proof and the forwarding buffer's occupancy check, takes the slice through global placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed slice to the floorplan and scan targets, and runs `signoff run --early` on both levels.
+It checks the lock, runs the testbench, coverage and the mutants through `signoff run --only lock,design,bench,coverage,mutants` on both levels, runs the slice proofs (head slot, occupancy, the enable window) with their covers and bad cases, the enable-window simulation and its planted copy, the forwarding buffer's occupancy check, takes the slice through global placement (stopping on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), holds the placed slice to the floorplan and scan targets, and runs `signoff run --early` on both levels.
 
 Other targets:
 
@@ -104,7 +107,8 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/views/` (LEF, Liberty per corner, netlists, SPEF, GDS, SDC per mode, chain lists) |
 | `make report-cells` | cells added after placement, per level and kind |
 | `make model` | the two Murphi models and their deliberate-fault variants |
-| `make proofs` | the head-slot proof of the forwarding buffer, its cover and its bad case |
+| `make proofs` | the slice proofs (head slot, occupancy under the enable rule, the enable window), their covers and their bad cases |
+| `make enable-window` | the slice simulation of a fill, probe and evict at each cycle around the rise of `ENABLE`, then on a planted copy that must fail |
 | `make cover` | the forwarding buffer's occupancy in the `ordering` run, and its bad case |
 | `make check-floorplan LEVEL=hilo_slice` | the floorplan and scan target check on a placed database |
 
