@@ -3,9 +3,9 @@ Hilo-RMAP integration notes
 
 Hilo-RMAP is handed over as one hard block, ``hilo_top``, of 220.32 x 725.76 um in ASAP7. It holds eight hardened slices (``hilo_slice``, ``u_slice0`` in the south to ``u_slice7`` in the north) in one column, each with five ``fakeram_256x64`` macros, and the top's own logic in a west spine, an east spine and a south band. It runs at 900 MHz on ``clk`` with an APB3 register file on its own clock, and it has full scan on four staggered shift phases. The block has one supply pair, VDD and VSS, on M9.
 
-This page collects what the chip team needs at the block's boundary. What the ports and registers do is specified in the interface document (Hilo-RMAP interface), and this page points to its sections rather than repeating them. Figures name the run that made them. The runs are recorded in ``runs/``, and the final pair is slice_final_5 and top_final_3, both built by ``make signoff`` from a clean checkout.
+This page collects what the chip team needs at the block's boundary. What the ports and registers do is specified in the interface document (Hilo-RMAP interface), and this page points to its sections rather than repeating them. Figures name the run that made them. The runs are recorded in ``runs/``, and the last pair built by ``make signoff`` from a clean checkout is slice_final_6 and top_final_9 (commit c45cec7), which ``signoff run --release`` passed on both levels.
 
-The block is not signed off. The slice gives SIGNOFF PASS, and the top stays open on the items listed under Open items below. The README's table Targets and results gives every target with its measured figure.
+That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The RTL is fixed, and its layout has not yet been built to sign-off, so no views of the current RTL are signed off. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
 
 Ports
 -----
@@ -560,12 +560,12 @@ Hand-off views
      - functional and shift peaks
      - static drop of each level, estimates
 
-The kit's ``fakeram_256x64`` has no layout, so both GDS files keep the 40 macros as empty cells, and the chip's memory must be put in their place. Views and figures that rest on the macro's typical-only model, or on the slice abstract in place of the slice, are estimates. The top's own LEF and Liberty views have not yet been written by a run, so their figures will come from the first ``make views`` that writes them.
+The kit's ``fakeram_256x64`` has no layout, so both GDS files keep the 40 macros as empty cells, and the chip's memory must be put in their place. Views and figures that rest on the macro's typical-only model, or on the slice abstract in place of the slice, are estimates. The top's own LEF and Liberty views were first written by top_final_9's ``make views``.
 
 Open items
 ----------
 
-Each of these stands in ``signoff/pending`` with its figure and cause, and the README's table Targets and results gives the same state.
+The README's table Targets and results gives every target with its measured figure. Of these, the last two stand in ``signoff/pending`` with their figures and causes.
 
 .. list-table::
    :header-rows: 1
@@ -574,18 +574,12 @@ Each of these stands in ``signoff/pending`` with its figure and cause, and the R
    * - item
      - figure (run)
      - what it means at the boundary
-   * - slew on the ``test_mode`` nets
-     - up to 1.083 ns on 84 pins at the slow corner, against 0.25 ns (top_final_3)
-     - the worst pins are the clock mux selects at the slice pins, on the static ``test_mode`` nets. Changing ``test_mode`` with the clocks stopped, as above, keeps its slow edge away from every clock edge
-   * - shift and capture hold at the APB inputs
-     - -14.5 ps at FF and -8.1 ps at TT, ``apb_paddr`` to ``u_apb_regs/request_word``, and removal -1.0 ps at the ``apb_presetn`` synchroniser (top_final_3)
-     - until it is mended, APB inputs in test mode should change no earlier than 15 ps after the ``scan_ph0`` edge at the block's registers
-   * - flat hold from ``scan_in[68]``
-     - -36.1 ps in shift and -27.9 ps in capture at FF (top_final_3)
-     - not yet traced, and top-only sign-off meets the same path. A tester that changes ``scan_in[68]`` at least 37 ps after the ``scan_ph0`` edge stays clear of it
-   * - flat skew
-     - 124.7 ps in ``func``, 152.5 ps in ``shift``, 155.6 ps in ``capture``, against 100 ps (top_final_3)
-     - inside the block. Functional setup and hold are met, +17.0 ps setup at the top (top_final_3) and +4.1 ps setup, +1.5 ps hold in the slice (slice_final_5)
+   * - layout of the DR-20 fix
+     - not built
+     - the views of top_final_9 carry the fault. A fill that reaches a slice in the cycle in which ``ENABLE`` rises there is lost from the map, and its TLBI then names neither the entry nor the VMID
+   * - flat setup on ``fill_valid``
+     - -1.0 ps at SS in ``func`` (top_final_9), +3.2 ps flat worst after the ECO's stream-input pass by hand on that database (top_eco_trials_10)
+     - the top alone meets the 450 ps input budget. Over the whole block, whose mean clock arrival lies 7.5 ps later than the top's own, ``fill_valid`` was 1.0 ps short
    * - slice clock tree
-     - 218.5 ps against 200 ps (slice_final_3, unchanged in slice_final_5)
-     - inside the slice. The insertion across the hierarchy stays within its limits
+     - 203.6 ps against 200 ps at zero pin slew, 215.6 ps with the pin at 100 ps (slice_final_6)
+     - inside the slice. Insertion and skew across the hierarchy stay within their limits (431.4 ps and 81.7 ps in ``func``, top_final_9)
