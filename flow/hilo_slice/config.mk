@@ -32,6 +32,14 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# Repair margins
+# On the routed slice of 66f41b1 the scan enable's branches to the forwarding buffer reached
+# 0.307 ns of slew at FF against 0.25 ns, and the slice lost 3.7 ps of its 5 ps hold margin
+# between global route and the final extraction (-0.25 ps at FF on one scan link). Both are
+# repaired with more margin here, slew to 200 ps on the placement and global-route estimates.
+export SLEW_MARGIN = 20
+export HOLD_SLACK_MARGIN = 8
+
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HILO_FLOW)/common/global_place_hook.tcl
