@@ -36,3 +36,4 @@ top_eco_trials_8,hilo_top,eco trial,4.7,,7.4,,not judged,,functional pass on top
 top_final_8,hilo_top,signoff,5.3,0.0,7.0,0 in global route,clean,,one make signoff at 7b6dba1 from an empty build folder; slice views on propagated clocks; two ECO rounds; SIGNOFF FAIL on electrical only (3 pins at 0.266 ns on the test_mode branch); flat boundary met (setup +89.3 out of a slice, hold +9.3 into one) and skew 85.0 ps; flat setup -2.6 ps on the fill_valid port path
 top_final_9,hilo_top,signoff (release build),5.0,0.0,6.9,0 in global route,clean,159899,one make signoff at c45cec7 from an empty build folder in 239 min; slice byte for byte slice_final_6 (SIGNOFF PASS); one ECO round; no pin over the slew limit (worst 0.2217 ns); top failed only on the stale pending row hilo_top:electrical; release runs at 3b570ec; flat setup -1.0 ps on the fill_valid port path; flat skew 81.7 ps func and 75.5 ps shift
 top_eco_trials_10,hilo_top,eco trial,5.1,,6.9,,not judged,,stream-input pass by hand on top_final_9 round1_vt at six threads: stream inputs timed 15 ps late; 2 cells sized and 4 nets rerouted; flat setup from -1.0 ps (fill_valid) to +3.2 ps (inside u_slice6); shift and capture FF hold +10.0 ps; no sign-off
+slice_final_7,hilo_slice,signoff (slice alone),3.3,0.0,-0.25,,clean,13200,make signoff from a clean clone of 66f41b1 (DR-20 fix) stopped after the slice; signoff run gives SIGNOFF FAIL on electrical (59 scan enable leaves up to 0.307 ns) and slack (hold -0.25 ps at FF on one scan link); slew and hold margins raised in 21e4fe8
