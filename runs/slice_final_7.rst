@@ -1,7 +1,7 @@
 Slice of the DR-20 fix: slice_final_7
 =====================================
 
-``make signoff THREADS=8`` was started from a clean clone of 66f41b1, the RTL with the DR-20 fix, and stopped by hand once the slice had its views, so that the slice's repair margins could be changed before the top was built on it. The slice was then judged alone by ``signoff run signoff/hilo_slice.toml -j 6`` (13 minutes). The fix changes two lines of ``hilo_slice.sv``, and synthesis gave 22,065 cells against 22,203 (sign-off's count), so placement and routing came out different from slice_final_6's throughout.
+``make signoff THREADS=8`` was started from a clean clone of 66f41b1, the RTL with the DR-20 fix, and stopped by hand in the top's first stages, after the slice had its views, so that the slice's repair margins could be changed before the top was built on it. The slice was then judged alone by ``signoff run signoff/hilo_slice.toml -j 6`` (13 minutes). The fix changes two lines of ``hilo_slice.sv``, and synthesis gave 22,065 cells against 22,203 (sign-off's count), so placement and routing came out different from slice_final_6's throughout.
 
 ::
 
