@@ -37,3 +37,4 @@ top_final_8,hilo_top,signoff,5.3,0.0,7.0,0 in global route,clean,,one make signo
 top_final_9,hilo_top,signoff (release build),5.0,0.0,6.9,0 in global route,clean,159899,one make signoff at c45cec7 from an empty build folder in 239 min; slice byte for byte slice_final_6 (SIGNOFF PASS); one ECO round; no pin over the slew limit (worst 0.2217 ns); top failed only on the stale pending row hilo_top:electrical; release runs at 3b570ec; flat setup -1.0 ps on the fill_valid port path; flat skew 81.7 ps func and 75.5 ps shift
 top_eco_trials_10,hilo_top,eco trial,5.1,,6.9,,not judged,,stream-input pass by hand on top_final_9 round1_vt at six threads: stream inputs timed 15 ps late; 2 cells sized and 4 nets rerouted; flat setup from -1.0 ps (fill_valid) to +3.2 ps (inside u_slice6); shift and capture FF hold +10.0 ps; no sign-off
 slice_final_7,hilo_slice,signoff (slice alone),3.3,0.0,-0.25,,clean,13200,make signoff from a clean clone of 66f41b1 (DR-20 fix) stopped after the slice; signoff run gives SIGNOFF FAIL on electrical (59 scan enable leaves up to 0.307 ns) and slack (hold -0.25 ps at FF on one scan link); slew and hold margins raised in 21e4fe8
+slice_final_8,hilo_slice,signoff (slice alone),4.5,0.0,3.7,,clean,13200,the clone of slice_final_7 at 21e4fe8 (slew margin 20% and hold margin 8 ps) rebuilt from its floorplan; SIGNOFF FAIL on electrical only: 11 pins up to 0.268 ns at FF on the scan enable tree into the forwarding buffer (59 up to 0.307 ns before); the ECO Vt floor is a flow-only scan_en path at -41.3 ps
