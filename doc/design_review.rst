@@ -113,7 +113,7 @@ A coverage entry marked *planned* names a test or run that has not been run yet.
      - serious
      - Found after the RTL freeze by a formal bad case, not by review. ``init_pending`` was set a cycle after ``track_enable_input`` rose, so in the rising cycle the slice tracked before the initialiser emptied the map. A fill taken in that cycle was written and then cleared by the initialiser, and its TLBI later named neither the entry nor the VMID. A probe or evict taken in that cycle walked tables that were not yet initialised. With a memory test running, a search started then waited until the test ended and tainted a later walk.
      - The rising cycle holds as well: ``hold`` includes ``!track_previous`` and ``tracking`` needs ``track_previous``. The status bit of the initialiser reads ``hold`` too.
-     - Proof ``enable_window`` (no fill, search or walk starts while the slice holds, unbounded), with a cover and a bad case on a copy with the old lines. Slice simulation ``tests/unit/enable_window`` (a fill offered at each cycle around the rise of ``ENABLE`` is named by its TLBI). The layout of this change has not been built.
+     - Proof ``enable_window`` (no fill, search or walk starts while the slice holds, unbounded), with a cover and a bad case on a copy with the old lines. Slice simulation ``tests/unit/enable_window`` (a fill offered at each cycle around the rise of ``ENABLE`` is named by its TLBI). The slice of this change meets setup and hold at sign-off (slice_final_8) and the top has not been built on it.
 
 Findings of the models
 ----------------------

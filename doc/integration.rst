@@ -5,7 +5,7 @@ Hilo-RMAP is handed over as one hard block, ``hilo_top``, of 220.32 x 725.76 um 
 
 This page collects what the chip team needs at the block's boundary. What the ports and registers do is specified in the interface document (Hilo-RMAP interface), and this page points to its sections rather than repeating them. Figures name the run that made them. The runs are recorded in ``runs/``, and the last pair built by ``make signoff`` from a clean checkout is slice_final_6 and top_final_9 (commit c45cec7), which ``signoff run --release`` passed on both levels.
 
-That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The RTL is fixed, and its layout has not yet been built to sign-off, so no views of the current RTL are signed off. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
+That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The RTL is fixed, its slice is built and still misses the slew limit on 11 scan enable pins (slice_final_8), and its top has not been built, so no views of the current RTL are signed off. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
 
 Ports
 -----
@@ -565,7 +565,7 @@ The kit's ``fakeram_256x64`` has no layout, so both GDS files keep the 40 macros
 Open items
 ----------
 
-The README's table Targets and results gives every target with its measured figure. Of these, the last two stand in ``signoff/pending`` with their figures and causes.
+The README's table Targets and results gives every target with its measured figure. Each of these but the top of the fix stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -575,7 +575,7 @@ The README's table Targets and results gives every target with its measured figu
      - figure (run)
      - what it means at the boundary
    * - layout of the DR-20 fix
-     - not built
+     - slice built, 11 pins of its scan enable tree up to 0.268 ns at FF against 0.25 ns (slice_final_8); top not built
      - the views of top_final_9 carry the fault. A fill that reaches a slice in the cycle in which ``ENABLE`` rises there is lost from the map, and its TLBI then names neither the entry nor the VMID
    * - flat setup on ``fill_valid``
      - -1.0 ps at SS in ``func`` (top_final_9), +3.2 ps flat worst after the ECO's stream-input pass by hand on that database (top_eco_trials_10)

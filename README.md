@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**Release 1.0 is withdrawn.** The release build was top_final_9 (runs/top_final_9.rst): one `make signoff THREADS=8` from a clean clone of commit c45cec7 into an empty build folder, 239 minutes without a restart, with `signoff run --release` giving SIGNOFF PASS on both levels at 3b570ec (30 checks at the top, 29 in the slice). After it, a formal bad case found a design fault in the slice (DR-20 in the review table). In the cycle in which `ENABLE` rose, the slice tracked for one cycle before its initialiser emptied the map, so a fill taken in that cycle was cleared and its TLBI later named neither the entry nor the VMID. The RTL is fixed at 66f41b1, and the proofs and the slice simulation that show the fault and the fix run in CI. The layout of the fixed RTL has not been built to sign-off yet, so no build of the current RTL is signed off. Every figure below from top_final_9 or slice_final_6 is of the RTL before the fix.
+**Release 1.0 is withdrawn.** The release build was top_final_9 (runs/top_final_9.rst): one `make signoff THREADS=8` from a clean clone of commit c45cec7 into an empty build folder, 239 minutes without a restart, with `signoff run --release` giving SIGNOFF PASS on both levels at 3b570ec (30 checks at the top, 29 in the slice). After it, a formal bad case found a design fault in the slice (DR-20 in the review table). In the cycle in which `ENABLE` rose, the slice tracked for one cycle before its initialiser emptied the map, so a fill taken in that cycle was cleared and its TLBI later named neither the entry nor the VMID. The RTL is fixed at 66f41b1, and the proofs and the slice simulation that show the fault and the fix run in CI. The slice of the fixed RTL is built and misses sign-off on the slew of 11 scan enable pins (slice_final_8), and its top has not been built, so no build of the current RTL is signed off. Every figure below from top_final_9 or slice_final_6 is of the RTL before the fix.
 
 **RTL freeze.** The RTL of both levels was frozen at commit e17f992 (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). The one change since, 66f41b1, is the DR-20 fix, and the freeze now stands at that commit. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -74,7 +74,8 @@ Closed in this state of the design:
 
 Open:
 
-- A build of the fixed RTL through `make signoff`, and release 1.0 from it. It was started from a clean clone of 66f41b1 and had not ended when these records were written.
+- A build of the fixed RTL through `make signoff`, and release 1.0 from it. Its slice was built from a clean clone of 66f41b1 (slice_final_7) and again with a 20% slew margin and an 8 ps hold margin (slice_final_8, 21e4fe8). slice_final_8 meets setup (+4.5 ps) and hold (+3.7 ps) at sign-off, and fails only on 11 pins of the scan enable's tree into the forwarding buffer, up to 0.268 ns at FF against 0.25 ns (listed in `signoff/pending`). The top has not been built on it.
+- The slice ECO's Vt step takes the worst setup path of the flow's SDC as its floor, and on slice_final_8 that is a `scan_en` path that sign-off does not time (-41.3 ps), so it moved 800 cells to LVT against it. Sign-off's setup is met, but the floor should come from the functional SDC.
 - Flat setup -1.0 ps on the `fill_valid` port path on top_final_9, listed in `signoff/pending`. The port budgets count from the register nearest the mean clock arrival, which lies at 390.7 ps for the top alone and at 398.2 ps over the whole block, and the path carries two hold cells of the shift pass. The ECO now has a stream-input pass that times the stream inputs 15 ps later than the SDC and sizes what then misses (beb61d3). By hand on top_final_9's database it took flat setup to +3.2 ps (top_eco_trials_10). It has not yet run in a whole `make signoff`.
 - The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers, listed in `signoff/pending`.
 
