@@ -116,7 +116,7 @@ $(2)/routed.odb: $(2)/stamp/route
 # ECO on the routed database, then the layout
 $(2)/stamp/eco: $(2)/routed.odb FORCE
 	@$(3) $$(call stage_vars,final) | $$(STAMP) $$@ $(2)/routed.odb $(5) $(8) $(ECO_SDC_$(1)) flow/common/vt_swap.tcl flow/common/libraries.tcl \
-	  flow/common/eco.tcl $$(wildcard flow/$(1)/eco*.tcl) $$(ECO_EXTRA_$(1))
+	  flow/common/eco.tcl flow/common/eco_outputs.tcl $$(wildcard flow/$(1)/eco*.tcl) $$(ECO_EXTRA_$(1))
 
 # A level with its own ECO driver (eco.sh) runs its rounds through it; the others take one pass.
 $(2)/final.odb: $(2)/stamp/eco

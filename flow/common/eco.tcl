@@ -54,16 +54,5 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
 utl::redirectFileEnd
 
 # Outputs
-write_db $::env(OUT)/final.odb
-source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(OUT)/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog $::env(OUT)/final.v -remove_cells $physical
+source $flow/eco_outputs.tcl
+write_eco_outputs $::env(OUT)/final.odb

@@ -71,16 +71,5 @@ if { $tight < 0 } {
 }
 
 # Outputs
-write_db $::env(OUT)/$::env(NAME).odb
-source $::env(FLOW_HOME)/scripts/deleteRoutingObstructions.tcl
-deleteRoutingObstructions
-write_def $::env(OUT)/final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog $::env(OUT)/final.v -remove_cells $physical
+source $flow/../common/eco_outputs.tcl
+write_eco_outputs $::env(OUT)/$::env(NAME).odb
