@@ -36,10 +36,14 @@ SOURCED_SDC = $(wildcard constraints/hilo_electrical.sdc constraints/hilo_slice_
 EXTRA_VARS_hilo_top = print-SLEW_MARGIN print-CAP_MARGIN
 CTS_EXTRA_hilo_top = flow/common/clock_pads.tcl
 ROUTE_EXTRA_hilo_top = flow/hilo_top/channels.tcl
-ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/common/extract.tcl flow/hilo_top/channels.tcl flow/hilo_top/crossings.tcl
+ROUTE_EXTRA_hilo_slice = flow/hilo_slice/grt_split.tcl
+ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/hilo_top/channels.tcl flow/hilo_top/crossings.tcl
 
 SLICE ?= build/hilo_slice
-ECO_SDC_hilo_slice = $(SLICE_SDC)
+# The slice's ECO times the functional SDC, the mode in which sign-off's setup is tightest,
+# so that its Vt floor is a path that sign-off judges: with the flow SDC's free scan_en it
+# took a -41.3 ps scan_en path as its floor and moved 800 cells to LVT on it (slice_final_8).
+ECO_SDC_hilo_slice = constraints/hilo_slice_func.sdc
 ECO_SDC_hilo_top = constraints/hilo_top_func.sdc
 TOP ?= build/hilo_top
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hilo_slice/config.mk WORK_HOME=$(CURDIR)/$(SLICE)/orfs \
@@ -116,13 +120,17 @@ $(2)/routed.odb: $(2)/stamp/route
 # ECO on the routed database, then the layout
 $(2)/stamp/eco: $(2)/routed.odb FORCE
 	@$(3) $$(call stage_vars,final) | $$(STAMP) $$@ $(2)/routed.odb $(5) $(8) $(ECO_SDC_$(1)) flow/common/vt_swap.tcl flow/common/libraries.tcl \
-	  flow/common/eco.tcl flow/common/eco_outputs.tcl $$(wildcard flow/$(1)/eco*.tcl) $$(ECO_EXTRA_$(1))
+	  flow/common/eco.tcl flow/common/eco_outputs.tcl flow/common/extract.tcl $$(wildcard flow/$(1)/eco*.tcl) \
+	  $$(ECO_EXTRA_$(1))
 
 # A level with its own ECO driver (eco.sh) runs its rounds through it; the others take one pass.
 $(2)/final.odb: $(2)/stamp/eco
 	$(if $(wildcard flow/$(1)/eco.sh),flow/$(1)/eco.sh $(2)/routed.odb $(2)/eco $(THREADS) $(CURDIR)/$(SLICE)/abstract \
 	  > $(2)/eco.log 2>&1 || { tail -20 $(2)/eco.log; exit 1; },\
-	ODB=$(2)/routed.odb SPEF=$$($(1)_RESULTS)/6_final.spef OUT=$(2)/eco LEVEL=$(1) SDC=$(ECO_SDC_$(1)) \
+	mkdir -p $(2)/eco && ODB=$(2)/routed.odb SPEF=$(2)/eco/routed.spef \
+	  openroad -no_init -threads $(THREADS) -exit flow/common/extract.tcl > $(2)/eco_extract.log 2>&1 || \
+	  { tail -20 $(2)/eco_extract.log; exit 1; }; \
+	ODB=$(2)/routed.odb SPEF=$(2)/eco/routed.spef OUT=$(2)/eco LEVEL=$(1) SDC=$(ECO_SDC_$(1)) \
 	  SLICE_ABSTRACT=$(CURDIR)/$(SLICE)/abstract \
 	  openroad -no_init -threads $(THREADS) -exit flow/common/eco.tcl > $(2)/eco.log 2>&1 || \
 	  { tail -20 $(2)/eco.log; exit 1; })

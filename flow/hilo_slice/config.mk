@@ -45,6 +45,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HILO_FLOW)/common/global_place_hook.tcl
 export POST_DETAIL_PLACE_TCL = $(HILO_FLOW)/common/report_place.tcl
 
+# Routing
+# Long nets near their slew limit on the global-route parasitics get a buffer before
+# detailed routing (grt_split.tcl), which then writes the route report.
+export POST_GLOBAL_ROUTE_TCL = $(HILO_FLOW)/hilo_slice/grt_split.tcl
+
 # Clock tree
 # Timing is repaired in the POST_CTS_TCL hook, after the SDC is read against the built tree.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
