@@ -38,3 +38,4 @@ top_final_9,hilo_top,signoff (release build),5.0,0.0,6.9,0 in global route,clean
 top_eco_trials_10,hilo_top,eco trial,5.1,,6.9,,not judged,,stream-input pass by hand on top_final_9 round1_vt at six threads: stream inputs timed 15 ps late; 2 cells sized and 4 nets rerouted; flat setup from -1.0 ps (fill_valid) to +3.2 ps (inside u_slice6); shift and capture FF hold +10.0 ps; no sign-off
 slice_final_7,hilo_slice,signoff (slice alone),3.3,0.0,-0.25,,clean,13200,make signoff from a clean clone of 66f41b1 (DR-20 fix) stopped after the slice; signoff run gives SIGNOFF FAIL on electrical (59 scan enable leaves up to 0.307 ns) and slack (hold -0.25 ps at FF on one scan link); slew and hold margins raised in 21e4fe8
 slice_final_8,hilo_slice,signoff (slice alone),4.5,0.0,3.7,,clean,13200,the clone of slice_final_7 at 21e4fe8 (slew margin 20% and hold margin 8 ps) rebuilt from its floorplan; SIGNOFF FAIL on electrical only: 11 pins up to 0.268 ns at FF on the scan enable tree into the forwarding buffer (59 up to 0.307 ns before); the ECO Vt floor is a flow-only scan_en path at -41.3 ps
+slice_split_trials_9,hilo_slice,trial (global route and ECO),4.5,,3.7,,not judged,,on slice_final_8: far loads of net4465 at 246 ps on the global-route estimate with 37 ps at the BUFx16f; a split in the ECO stops in detailed routing on DRT-1231 even with nothing changed; a split after global route (grt_split.tcl) left no load pin over 200 ps; ECO Vt floor from the functional SDC (setup +4.5 ps)

@@ -44,12 +44,14 @@ A crossing on M6 still read 4.3 kohm and 47 fF in sign-off's slow SPEF, and abou
 
 The placement estimate also lumps a long net's wire into one load, which hides the slew that builds up along it. A single-load net on one side of the column that is at least 60 um long and reads over 0.2 ns on the extraction therefore gets a buffer halfway along. A clock net gets a clock buffer halfway to such a load when the load is not a register clock pin, such as the copied core root in the south band, which the trunk fed over 361 um (0.361 ns on the routed database of 56f79cd).
 
+In the slice the same build-up sits on the scan enable's distribution: on slice_final_8's global route the far loads of a BUFx16f's 43-load net read 246 ps at the fast corner with 37 ps at the driver, past the 20% margin that ``repair_design`` keeps at the driver, and 11 pins ended over 250 ps at FF on the extraction. A routed slice cannot take a buffer afterwards, since a detailed route started again on it stops on a pin without an access point (DRT-1231) even with nothing changed (runs/slice_split_trials_9.rst). The slice's post-global-route step, ``flow/hilo_slice/grt_split.tcl``, therefore gives each net with a load pin over the margin a buffer halfway between its driver and the centroid of those pins, which then drives them, and reroutes the new nets globally before detailed routing. A net fed through an input that is itself over the margin waits for the next round, up to three. In the trial on slice_final_8's global route it split two nets and left no load pin over 200 ps.
+
 After global routing ``flow/common/report_route.tcl`` writes the walker loop, the worst paths and the slack at each corner.
 
 ECO
 ---
 
-``flow/common/eco.tcl`` is the last stage on the routed database, run as a script from the extracted SPEF at both corners. It first changes Vt only, since ASAP7's flavours share one footprint and a swap needs no new placement or routing. Cells on failing setup paths go to SLVT first. Then SLVT cells with at least 30 ps of setup slack go to LVT in batches of up to 400, most slack first, and a batch that takes setup below the slack left after the first step is undone, until 30% of the cells are SLVT. The level's own changes, if any, are in ``flow/LEVEL/eco.tcl``. The stage writes the final database, DEF and netlist, and the GDS is streamed from that DEF.
+``flow/common/eco.tcl`` is the last stage on the routed database, run as a script from the extracted SPEF at both corners. It first changes Vt only, since ASAP7's flavours share one footprint and a swap needs no new placement or routing. Cells on failing setup paths go to SLVT first. Then SLVT cells with at least 30 ps of setup slack go to LVT in batches of up to 400, most slack first, and a batch that takes setup below the slack left after the first step is undone, until 30% of the cells are SLVT. The level's own changes, if any, are in ``flow/LEVEL/eco.tcl``. The slice's ECO times the functional SDC, the mode in which its sign-off setup is tightest, on its own extraction: with the flow SDC, in which ``scan_en`` is free, the Vt step took a ``scan_en`` path that sign-off never times (-41.3 ps on slice_final_8) as its floor. The stage writes the final database, DEF and netlist, and the GDS is streamed from that DEF.
 
 Every ECO session reads parasitics extracted from the database it starts from by ``flow/common/extract.tcl``, which sets the platform's cut resistances first (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). The technology LEF has none, so an extraction without them has every via at zero ohms. With the flow's own SPEF of the routed stage, which also predates the ECO, the top's shift hold at the APB inputs read 25 ps better than at sign-off (top_final_3), and a session on sign-off's own SPEF reproduced sign-off to the picosecond.
 
