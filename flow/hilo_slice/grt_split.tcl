@@ -30,13 +30,15 @@ if { ![info exists ::env(SLEW_MARGIN)] || ![string is double -strict $::env(SLEW
 }
 set slew_target [expr { $slew_limit * (1.0 - $::env(SLEW_MARGIN) / 100.0) }]
 
-# Pins over a slew limit, on the present parasitics, from the violator report
-proc split_slew_pins { limit } {
+# Pins over a slew limit, on the present parasitics, from the violator report; the SDC's
+# limit is set back after the count. The flow sources this file inside a procedure, so the
+# limit is handed over as an argument, not read from a global.
+proc split_slew_pins { limit sdc_limit } {
   set_max_transition $limit [current_design]
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set text [utl::redirectStringEnd]
-  set_max_transition $::slew_limit [current_design]
+  set_max_transition $sdc_limit [current_design]
   set pins {}
   foreach line [split $text "\n"] {
     if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin] } {
@@ -60,8 +62,8 @@ proc split_pin_point { pin } {
 
 # Nets to split: load pins over the margin, by net, without the nets fed through an input
 # that is itself over the margin
-proc split_groups { target } {
-  set over [split_slew_pins $target]
+proc split_groups { target sdc_limit } {
+  set over [split_slew_pins $target $sdc_limit]
   set over_names [dict create]
   foreach name $over {
     dict set over_names $name 1
@@ -105,7 +107,7 @@ detailed_placement
 # A net downstream of a split one is judged again in the next round.
 estimate_parasitics -global_routing
 for { set round 1 } { $round <= 3 } { incr round } {
-  set groups [split_groups $slew_target]
+  set groups [split_groups $slew_target $slew_limit]
   if { [dict size $groups] == 0 } {
     break
   }
@@ -132,7 +134,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-puts "grt_split: [llength [split_slew_pins $slew_target]] pins over [format %.0f $slew_target] ps,\
-  [llength [split_slew_pins $slew_limit]] over [format %.0f $slew_limit] ps"
+puts "grt_split: [llength [split_slew_pins $slew_target $slew_limit]] pins over [format %.0f $slew_target] ps,\
+  [llength [split_slew_pins $slew_limit $slew_limit]] over [format %.0f $slew_limit] ps"
 
 source [file dirname [file normalize [info script]]]/../common/report_route.tcl
