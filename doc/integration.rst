@@ -5,7 +5,7 @@ Hilo-RMAP is handed over as one hard block, ``hilo_top``, of 220.32 x 725.76 um 
 
 This page collects what the chip team needs at the block's boundary. What the ports and registers do is specified in the interface document (Hilo-RMAP interface), and this page points to its sections rather than repeating them. Figures name the run that made them. The runs are recorded in ``runs/``, and the last pair built by ``make signoff`` from a clean checkout is slice_final_6 and top_final_9 (commit c45cec7), which ``signoff run --release`` passed on both levels.
 
-That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The RTL is fixed, its slice is built and still misses the slew limit on 11 scan enable pins (slice_final_8), and its top has not been built, so no views of the current RTL are signed off. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
+That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The fixed RTL was built as top_final_10 (slice_final_9), by one ``make signoff`` in a clean clone that was resumed once at the slice's global route. Its slice gives SIGNOFF PASS and its top SIGNOFF OPEN, with five register clock pins of one leaf net over the 60 ps clock pin slew at the typical corner, so the views of the current RTL are built and not signed off at the top. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
 
 Ports
 -----
@@ -565,7 +565,7 @@ The kit's ``fakeram_256x64`` has no layout, so both GDS files keep the 40 macros
 Open items
 ----------
 
-The README's table Targets and results gives every target with its measured figure. Each of these but the top of the fix stands in ``signoff/pending`` with its figure and cause.
+The README's table Targets and results gives every target with its measured figure. Each of these stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -574,12 +574,9 @@ The README's table Targets and results gives every target with its measured figu
    * - item
      - figure (run)
      - what it means at the boundary
-   * - layout of the DR-20 fix
-     - slice built, 11 pins of its scan enable tree up to 0.268 ns at FF against 0.25 ns (slice_final_8); top not built
-     - the views of top_final_9 carry the fault. A fill that reaches a slice in the cycle in which ``ENABLE`` rises there is lost from the map, and its TLBI then names neither the entry nor the VMID
-   * - flat setup on ``fill_valid``
-     - -1.0 ps at SS in ``func`` (top_final_9), +3.2 ps flat worst after the ECO's stream-input pass by hand on that database (top_eco_trials_10)
-     - the top alone meets the 450 ps input budget. Over the whole block, whose mean clock arrival lies 7.5 ps later than the top's own, ``fill_valid`` was 1.0 ps short
+   * - clock pin slew at the top
+     - 87.2 ps at TT against 60 ps on five register clock pins of one leaf net, ``clknet_leaf_70_core_clk_west_1_out10791`` (top_final_10)
+     - inside the top, in the core clock's tree to ``u_distribute`` and ``u_cmd_decode``. Setup and hold are met at sign-off in every mode and corner (+24.7 ps and +9.8 ps), and flat timing across the boundary too (+3.5 ps setup, +1.6 ps hold, 73.7 ps skew in ``func``)
    * - slice clock tree
      - 203.6 ps against 200 ps at zero pin slew, 215.6 ps with the pin at 100 ps (slice_final_6)
-     - inside the slice. Insertion and skew across the hierarchy stay within their limits (431.4 ps and 81.7 ps in ``func``, top_final_9)
+     - inside the slice. Insertion and skew across the hierarchy stay within their limits (422.6 ps and 73.7 ps in ``func``, top_final_10)

@@ -8,7 +8,15 @@ Sign-off
 
 ``hilo_slice``: SIGNOFF PASS in the make's record run (28 checks) and in the release run (29 checks with the lock).
 
-``hilo_top``: RESULT_TOP
+``hilo_top`` in the make's record run::
+
+  FAIL  clocks       15 of 18 items passed
+        fail slew/func/TT: 87.236 ps (at most 60), u_distribute/queue_entries[0][0]$_DFFE_PP_/CLK; 5 of 3753 pins over [open: ...]
+        fail slew/shift/TT: 87.236 ps (at most 60), ...; 5 of 3753 pins over [open: ...]
+        fail slew/capture/TT: 87.236 ps (at most 60), ...; 5 of 3753 pins over [open: ...]
+  SIGNOFF OPEN hilo_top (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +24.7 ps at SS and hold +9.8 ps at FF (every mode and corner), the worst slew 0.2391 ns at SS on ``u_merge/wire10452/A``, and the static drop 1.430% at the workload against 2.0%.
 
 The top meets setup and hold in every mode and corner at sign-off, and no pin is over its slew limit; what it misses is the clock pin slew at the typical corner on one leaf net of the core tree's west branch, found on the ECO's last check and listed in ``signoff/pending`` (``hilo_top:clocks``) before the sign-off runs::
 
@@ -63,7 +71,7 @@ The worst hold, +1.6 ps, is the slice's own scan link from ``status[0]`` to ``u_
 Other own checks
 ----------------
 
-The floorplan and chain checks pass (74 chains, 371 to 374 flops, 0.8% apart), memory BIST passes on the final netlists (``BIST_RESULT`` 0x0000ff00 after 2,590 cycles), and the SLVT share is 27.91% over the block (29.7% in the slice, 15.3% at the top). OWN_REST
+The floorplan and chain checks pass (74 chains, 371 to 374 flops, 0.8% apart), memory BIST passes on the final netlists (``BIST_RESULT`` 0x0000ff00 after 2,590 cycles), and the SLVT share is 27.91% over the block (29.7% in the slice, 15.3% at the top). Scan shift passes through all 74 chains, the four-state reset simulation passes, DR-14 passes from seeds 1 to 3, and the slice's own IR map reads 0.166% at the functional peak (VDD) against 0.4%. The top's IR maps and the cell count were still running when this record was written.
 
 Release runs
 ------------

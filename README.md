@@ -2,50 +2,50 @@
 
 Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every stage-2 leaf that the TLB has used, it keeps the list of combined stage-1/stage-2 entries built from that leaf. A stage-2 TLBI by IPA then invalidates just those entries instead of the whole VMID, and each CMD_SYNC completes only after they have left the block. It is built in ASAP7 at 900 MHz as eight hardened slices (`hilo_slice`, five 256x64 SRAM macros each) stacked in one column under a top level (`hilo_top`), with staggered-clock scan in functional, shift and capture modes.
 
-![Routed slice](runs/slice_final_6.png) ![Routed top](runs/top_final_9.png)
+![Routed slice](runs/slice_final_9.png) ![Routed top](runs/top_final_10.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**Release 1.0 is withdrawn.** The release build was top_final_9 (runs/top_final_9.rst): one `make signoff THREADS=8` from a clean clone of commit c45cec7 into an empty build folder, 239 minutes without a restart, with `signoff run --release` giving SIGNOFF PASS on both levels at 3b570ec (30 checks at the top, 29 in the slice). After it, a formal bad case found a design fault in the slice (DR-20 in the review table). In the cycle in which `ENABLE` rose, the slice tracked for one cycle before its initialiser emptied the map, so a fill taken in that cycle was cleared and its TLBI later named neither the entry nor the VMID. The RTL is fixed at 66f41b1, and the proofs and the slice simulation that show the fault and the fix run in CI. The slice of the fixed RTL is built and misses sign-off on the slew of 11 scan enable pins (slice_final_8), and its top has not been built, so no build of the current RTL is signed off. Every figure below from top_final_9 or slice_final_6 is of the RTL before the fix.
+**Release 1.0 is not made.** The first release build, top_final_9, was of the RTL before the DR-20 fix (a slice tracked for one cycle at the rise of `ENABLE` before its initialiser emptied the map, so a fill taken then was cleared and its TLBI later named neither the entry nor the VMID), and that release is withdrawn. The fixed RTL (66f41b1) was built by `make signoff THREADS=8` in a clean clone into an empty build folder, started at 60e0d65 and resumed once in the same folder at 29678bf after a scripting fault in the slice's new post-global-route step (top_final_10, runs/top_final_10.rst). The slice gives SIGNOFF PASS, in the release run too (29 checks). The top gives SIGNOFF OPEN: it passes 28 checks and misses the clock pin slew at the typical corner on one leaf net, five register clock pins at 66 to 87 ps against 60 ps, listed in `signoff/pending`. So no build of the current RTL is signed off at the top, and release 1.0 waits for that leaf and for one uninterrupted build.
 
 **RTL freeze.** The RTL of both levels was frozen at commit e17f992 (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). The one change since, 66f41b1, is the DR-20 fix, and the freeze now stands at that commit. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named beside them, all at `FWD_DEPTH` 11 and on the RTL before the DR-20 fix. Slice figures are from `signoff run --record` on slice_final_6, which top_final_9 reproduced (`runs/signoff.csv`), the top's from top_final_9 (`make signoff` at c45cec7) where that run gave them and from earlier runs otherwise, the bench figures from the top's sign-off runs, and the rest from the run records in `runs/`.
+Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice and top figures are from top_final_10, the build of the fixed RTL (its slice is slice_final_9), from `signoff run --record` in that build (`runs/signoff.csv`) and its own checks, where that build gave them, and from earlier runs of the RTL before the DR-20 fix otherwise, which the run column names.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| first invalidation, uncontended TLBI | at most 12 cycles | 12 | bench `latency`, top_final_9 (signoff) |
-| nodes walked per slice | at least 98 per 100 cycles | 98.6 | bench `workload`, top_final_9 (signoff) |
-| fills alone into one slice | at least 495 per 1,000 cycles | 500 | bench `fill_rate`, top_final_9 (signoff) |
-| fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_9 (signoff) |
+| first invalidation, uncontended TLBI | at most 12 cycles | 12 | bench `latency`, top_final_10 (signoff) |
+| nodes walked per slice | at least 98 per 100 cycles | 98.6 | bench `workload`, top_final_10 (signoff) |
+| fills alone into one slice | at least 495 per 1,000 cycles | 500 | bench `fill_rate`, top_final_10 (signoff) |
+| fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_10 (signoff) |
 | placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 1,832 hold and 582 clock cells a slice and 1,074 hold and 434 clock cells at the top | slice_place_8, top_place_6, top_final_9 (`report-cells`) |
-| slice setup and hold, every mode and corner | met | setup +3.2 ps, hold +0.7 ps | slice_final_6 (signoff) |
+| slice setup and hold, every mode and corner | met | setup +4.9 ps, hold +1.7 ps | slice_final_9 (signoff) |
 | slice's own clock tree | at most 200 ps | 203.6 ps from the pin at the slow corner at zero pin slew, 215.6 ps with the pin at 100 ps (abstract's clock-tree path) | slice_final_6, top_final_9 |
-| slice static drop at the workload | 0.4% | 0.187% | slice_final_6 (signoff) |
-| slice DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | slice_final_6 (signoff) |
-| scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_9 (`check-final-chains`) |
-| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_9 (`check-scan-shift`) |
-| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes in 2,590 cycles (top_final_9); the stuck-bit case fails (top_final_3) | top_final_9 and top_final_3 netlists (`check-bist`) |
-| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds, every SE net low | top_final_9 netlists (`check-dr14`) |
-| four-state reset simulation, final netlists | no control output unknown | passes | top_final_9 (`check-reset`) |
-| slice starting utilisation | 53% | 53.3% | top_final_9 (`check-final-floorplan`) |
-| channels between slices | at most 10 um | 5.15 um | top_final_9 (`check-final-floorplan`) |
-| top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_9 (signoff) |
+| slice static drop at the workload | 0.4% | 0.179% (own map 0.166% functional) | slice_final_9 (signoff, `check-ir`) |
+| slice DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | slice_final_9 (signoff) |
+| scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_10 (`check-final-chains`) |
+| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_10 (`check-scan-shift`) |
+| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes in 2,590 cycles (top_final_10); the stuck-bit case fails (top_final_3) | top_final_10 and top_final_3 netlists (`check-bist`) |
+| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds | top_final_10 netlists (`check-dr14`) |
+| four-state reset simulation, final netlists | no control output unknown | passes | top_final_10 (`check-reset`) |
+| slice starting utilisation | 53% | 53.3% | top_final_10 (`check-final-floorplan`) |
+| channels between slices | at most 10 um | 5.19 um | top_final_10 (`check-final-floorplan`) |
+| top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_10 (signoff) |
 | `clk` to a slice clock pin | at most 350 ps | 212 ps (tree stage estimate) | top_final_3 |
 | `test_clk` to a slice clock pin | at most 450 ps | 415 ps to `u_slice7` (routed, top only) | top_final_2 |
-| top setup, functional | met | +5.0 ps at SS (sign-off); flat timing +88.8 ps out of a slice and +217.9 ps into one, -1.0 ps on the `fill_valid` port path; +3.2 ps flat worst after the ECO's stream-input pass, by hand on that database | top_final_9 (signoff; flat timing), top_eco_trials_10 |
-| top hold and removal, every mode | met | +6.9 ps (sign-off, every mode and corner); +10.0 ps in shift and capture at FF on the ECO's checks; flat timing +0.5 ps worst, +9.1 ps into a slice in func and +13.2 ps in shift and capture | top_final_9 (signoff; flat timing) |
-| slew at the top | 250 ps | none over, worst 0.2217 ns at SS (`u_merge/wire10419/A`); 3 pins at 0.266 ns on top_final_8 | top_final_9 (signoff) |
-| clock pin slew at the typical corner | 60 ps | met, 37.0 ps | top_final_9 (signoff) |
-| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 431.4 ps func, 639.5 ps shift (latest phase) | top_final_9 (flat timing) |
-| clock skew across the hierarchy | at most 100 ps | 81.7 ps func, 75.5 ps shift and capture (spread of one analysis's arrivals) | top_final_9 (flat timing) |
-| SLVT share over the block | at most 32% | 28.99% (31.0% in the slice, 15.1% at the top) | top_final_9 (`check-slvt`) |
-| top static drop at the workload | 2.0% | 1.434% VDD and 1.057% VSS at the workload; own map 1.629% functional and 1.223% shift | top_final_9 (signoff, `check-ir`) |
-| top DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | top_final_9 (signoff) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); slice 93.3% and 90% | top_final_9 (release runs at 3b570ec) |
-| coverage | 90% of lines and branches | passes on both levels | top_final_9 (signoff) |
+| top setup, functional | met | +24.7 ps at SS (sign-off); flat timing +3.5 ps worst (inside a slice), +128.6 ps out of a slice and +154.3 ps into one | top_final_10 (signoff; flat timing) |
+| top hold and removal, every mode | met | +9.8 ps (sign-off, every mode and corner); flat timing +1.6 ps worst (a slice's own scan link), +11.3 ps into a slice | top_final_10 (signoff; flat timing) |
+| slew at the top | 250 ps | none over, worst 0.2391 ns at SS (`u_merge/wire10452/A`) | top_final_10 (signoff) |
+| clock pin slew at the typical corner | 60 ps | **missed**: 87.2 ps, 5 of 3,753 pins over, all on one leaf net of the core tree (listed in `signoff/pending`); 37.0 ps on top_final_9 | top_final_10 (signoff) |
+| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 422.6 ps func, 614.2 ps shift (latest phase) | top_final_10 (flat timing) |
+| clock skew across the hierarchy | at most 100 ps | 73.7 ps func, 73.1 ps shift and capture (spread of one analysis's arrivals) | top_final_10 (flat timing) |
+| SLVT share over the block | at most 32% | 27.91% (29.7% in the slice, 15.3% at the top) | top_final_10 (`check-slvt`) |
+| top static drop at the workload | 2.0% | 1.430% at the workload (sign-off); own maps not finished when this was written | top_final_10 (signoff) |
+| top DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | top_final_10 (signoff) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); slice 93.3% and 90% | top_final_10 (signoff record runs) |
+| coverage | 90% of lines and branches | top 98.0% and 95.9%, slice 97.0% and 94.3% | top_final_10 (signoff) |
 
 ## Closed and open
 
@@ -65,19 +65,20 @@ Closed in this state of the design:
 - Setup and hold at the top in every mode and corner (top_final_6). The ECO now repairs capture hold as well as shift hold.
 - The crossings between the spines route on M6, with M2 and M4 closed in the channels (`flow/hilo_top/channels.tcl`).
 - The equivalence proof of the surviving head-slot mutant runs in CI (`make proofs`).
-- Slew and clock pin slew at the top: the crossings' end cells stand at the channel mouths, long nets, a multi-load net's far loads and the copied core root's clock branch are buffered halfway (`flow/hilo_top/crossings.tcl`), and no pin is over on top_final_9 (worst 0.2217 ns).
+- Slew and clock pin slew at the top: the crossings' end cells stand at the channel mouths, long nets, a multi-load net's far loads and the copied core root's clock branch are buffered halfway (`flow/hilo_top/crossings.tcl`), and no pin is over on top_final_9 (worst 0.2217 ns). Clock pin slew is missed again on top_final_10, on one leaf (under Open).
 - The ECO settles setup and hold on the extraction of its own rerouted database (one round, 68 minutes on top_final_9).
 - One `make signoff` from one commit into an empty build folder, without a restart (top_final_9 at c45cec7, 239 minutes).
 - Flat timing at the slice boundary and flat skew: the slice views are written on propagated clocks at the pin's slew (runs/slice_views_7.rst), and top_final_9 meets setup, hold and skew across the boundary in every mode.
 - `signoff run --release` gave SIGNOFF PASS on both levels of top_final_9 at 3b570ec, and every own check passed but the flat setup check. That build is of the RTL before the DR-20 fix.
 - DR-20 in the RTL, with an unbounded proof that nothing leaves the fill queue and the walker starts nothing from the rise of `ENABLE` until the initialiser has run, and a slice simulation of a fill, probe and evict at each cycle around the rise (`make proofs`, `make enable-window`).
+- The slice of the fixed RTL at sign-off (slice_final_9): SIGNOFF PASS, with no pin over its slew limit. The scan enable's far loads are split after global route (`flow/hilo_slice/grt_split.tcl`), where the flow's 20% margin at the driver had left the wire at 246 ps, and the slice's ECO takes its Vt floor from the functional SDC on its own extraction.
+- Flat setup: +3.5 ps on top_final_10 with the ECO's stream-input pass, where top_final_9 missed by 1.0 ps on the `fill_valid` port path; every flat check passes in every mode.
 
 Open:
 
-- A build of the fixed RTL through `make signoff`, and release 1.0 from it. Its slice was built from a clean clone of 66f41b1 (slice_final_7) and again with a 20% slew margin and an 8 ps hold margin (slice_final_8, 21e4fe8). slice_final_8 meets setup (+4.5 ps) and hold (+3.7 ps) at sign-off, and fails only on 11 pins of the scan enable's tree into the forwarding buffer, up to 0.268 ns at FF against 0.25 ns (listed in `signoff/pending`). The top has not been built on it.
-- The slice ECO's Vt step takes the worst setup path of the flow's SDC as its floor, and on slice_final_8 that is a `scan_en` path that sign-off does not time (-41.3 ps), so it moved 800 cells to LVT against it. Sign-off's setup is met, but the floor should come from the functional SDC.
-- Flat setup -1.0 ps on the `fill_valid` port path on top_final_9, listed in `signoff/pending`. The port budgets count from the register nearest the mean clock arrival, which lies at 390.7 ps for the top alone and at 398.2 ps over the whole block, and the path carries two hold cells of the shift pass. The ECO now has a stream-input pass that times the stream inputs 15 ps later than the SDC and sizes what then misses (beb61d3). By hand on top_final_9's database it took flat setup to +3.2 ps (top_eco_trials_10). It has not yet run in a whole `make signoff`.
-- The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers, listed in `signoff/pending`.
+- The top's clock pin slew at the typical corner on top_final_10: five register clock pins at 66 to 87 ps against 60 ps, all on one leaf net of the core tree's west branch whose 14 flops lie 130 um apart (four in `u_distribute` 80 um south of ten in `u_cmd_decode`), listed in `signoff/pending` (`hilo_top:clocks`). The top passes its 28 other checks. A clock buffer for a leaf's far sinks, in the tree stage or in the ECO, is the next change, and it was not tried. Release 1.0 waits for it and for one `make signoff` without a restart: top_final_10 was resumed once, at the slice's global route, after a scripting fault in the new step there.
+- A routed slice cannot be rerouted: a detailed route started again on slice_final_8's routed database stopped on a pin without an access point (DRT-1231) even with nothing changed, and the cause was not traced (runs/slice_split_trials_9.rst). The slice's ECO therefore changes only Vt, and any repair that needs a new cell must come before detailed routing.
+- The slice's own clock tree, 203.6 ps against 200 ps at zero pin slew, and 215.6 ps with the pin at the 100 ps that the top delivers, listed in `signoff/pending`. These figures are from slice_final_6 and were not measured again on slice_final_9.
 
 Open in the bench, and not sign-off items:
 
