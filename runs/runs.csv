@@ -39,3 +39,5 @@ top_eco_trials_10,hilo_top,eco trial,5.1,,6.9,,not judged,,stream-input pass by 
 slice_final_7,hilo_slice,signoff (slice alone),3.3,0.0,-0.25,,clean,13200,make signoff from a clean clone of 66f41b1 (DR-20 fix) stopped after the slice; signoff run gives SIGNOFF FAIL on electrical (59 scan enable leaves up to 0.307 ns) and slack (hold -0.25 ps at FF on one scan link); slew and hold margins raised in 21e4fe8
 slice_final_8,hilo_slice,signoff (slice alone),4.5,0.0,3.7,,clean,13200,the clone of slice_final_7 at 21e4fe8 (slew margin 20% and hold margin 8 ps) rebuilt from its floorplan; SIGNOFF FAIL on electrical only: 11 pins up to 0.268 ns at FF on the scan enable tree into the forwarding buffer (59 up to 0.307 ns before); the ECO Vt floor is a flow-only scan_en path at -41.3 ps
 slice_split_trials_9,hilo_slice,trial (global route and ECO),4.5,,3.7,,not judged,,on slice_final_8: far loads of net4465 at 246 ps on the global-route estimate with 37 ps at the BUFx16f; a split in the ECO stops in detailed routing on DRT-1231 even with nothing changed; a split after global route (grt_split.tcl) left no load pin over 200 ps; ECO Vt floor from the functional SDC (setup +4.5 ps)
+slice_final_9,hilo_slice,signoff (release run),4.9,0.0,1.7,0 in global route,clean,13200,slice of top_final_10 (DR-20 RTL; 60e0d65 resumed at 29678bf): three scan enable nets split after global route leave no load pin over 200 ps; no pin over the slew limit at sign-off (worst 0.2265 ns SS); ECO Vt floor from the functional SDC; SIGNOFF PASS (29 checks with the lock); drop 0.179%
+top_final_10,hilo_top,signoff (make record run),24.7,0.0,9.8,0 in global route,clean,159899,make signoff THREADS=8 in a clean clone of 60e0d65 resumed once at 29678bf; one ECO round with the stream-input pass in the build (stream inputs +11.4 ps at 15 ps late); SIGNOFF OPEN on clocks: 5 clock pins of one leaf net at up to 87.2 ps at TT against 60 ps; flat setup +3.5 ps and hold +1.6 ps; flat skew 73.7 ps func and 73.1 ps shift; SLVT 27.91%

@@ -45,7 +45,7 @@ The row was removed in f012c77, which changes nothing that the layout reads, and
   PASS  slack        54 of 54 items passed
   SIGNOFF PASS hilo_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-That run had no lock to compare, since the build folder's parent held none; the lock comparison is in the release run of top_final_10.
+That run had no lock to compare, since the build folder's parent held none. With the limits put beside the clone, the release run was made again and gave ``SIGNOFF PASS hilo_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, and the make's own record run later gave SIGNOFF PASS with 28 checks (its record check has nothing to compare on a first record).
 
 Worst paths, at sign-off::
 

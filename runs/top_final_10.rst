@@ -71,9 +71,36 @@ The worst hold, +1.6 ps, is the slice's own scan link from ``status[0]`` to ``u_
 Other own checks
 ----------------
 
-The floorplan and chain checks pass (74 chains, 371 to 374 flops, 0.8% apart), memory BIST passes on the final netlists (``BIST_RESULT`` 0x0000ff00 after 2,590 cycles), and the SLVT share is 27.91% over the block (29.7% in the slice, 15.3% at the top). Scan shift passes through all 74 chains, the four-state reset simulation passes, DR-14 passes from seeds 1 to 3, and the slice's own IR map reads 0.166% at the functional peak (VDD) against 0.4%. The top's IR maps and the cell count were still running when this record was written.
+The floorplan and chain checks pass (74 chains, 371 to 374 flops, 0.8% apart), memory BIST passes on the final netlists (``BIST_RESULT`` 0x0000ff00 after 2,590 cycles), and the SLVT share is 27.91% over the block (29.7% in the slice, 15.3% at the top). Scan shift passes through all 74 chains, the four-state reset simulation passes, DR-14 passes from seeds 1 to 3, and the slice's own IR map reads 0.166% at the functional peak (VDD) against 0.4%. The own IR maps read the slice at 0.166% (functional peak, VDD) and 0.102% (shift peak, VSS) against 0.4%, and the top at 1.625% (functional peak, VDD) and 1.212% (shift peak) against 2.0%. The map pictures of this build were not committed.
+
+Cells added after placement
+---------------------------
+
+``make signoff`` ended with its cell count::
+
+  CELLS hilo_slice clock        0      586     +586
+  CELLS hilo_slice hold         0     2304    +2304   (1636 to scan inputs, 668 to data, 0 to macros)
+  CELLS hilo_slice total    21757    24681    +2924
+  CELLS hilo_top   clock        0      440     +440
+  CELLS hilo_top   hold         0      899     +899   (609 to scan inputs, 290 to data, 0 to macros)
+  CELLS hilo_top   total    36396    37919    +1523
+
+The slice carries 472 more hold cells than top_final_9's (1,832), from the 8 ps hold margin of 21e4fe8, and the top 175 fewer (1,074).
 
 Release runs
 ------------
 
-RELEASE_RUNS
+Both release runs were made on this build's folder, the slice's at f012c77 and the top's at ad027ca, which differ from 29678bf only in the pending list and the records::
+
+  signoff run signoff/hilo_slice.toml --release -j 4   SIGNOFF PASS hilo_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  signoff run signoff/hilo_top.toml --release -j 6     FAIL  clocks  15 of 18 items passed (the leaf above)
+                                                       SIGNOFF FAIL hilo_top (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults     (63 min, beside the make's own runs)
+
+A release run takes no pending row, so the listed leaf fails it. Its record check compared every figure with ``runs/signoff.csv`` as the make wrote it (21 of 21).
+
+The draw of mutants through the top catches 28 of 30 general mutants (93.3%) and 19 of 20 control mutants (95%). The survivors are mutant 27 (slot 0's key bit in the bank-0 drain word), mutant 28 (the head-slot compare, proved equivalent) and mutant 108 (the walker's inverted taint), as on top_final_9.
+
+Not run or not recorded
+-----------------------
+
+The top's clock pin slew was not repaired in this session. No ``make signoff`` of the current RTL has run without a restart.

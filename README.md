@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**Release 1.0 is not made.** The first release build, top_final_9, was of the RTL before the DR-20 fix (a slice tracked for one cycle at the rise of `ENABLE` before its initialiser emptied the map, so a fill taken then was cleared and its TLBI later named neither the entry nor the VMID), and that release is withdrawn. The fixed RTL (66f41b1) was built by `make signoff THREADS=8` in a clean clone into an empty build folder, started at 60e0d65 and resumed once in the same folder at 29678bf after a scripting fault in the slice's new post-global-route step (top_final_10, runs/top_final_10.rst). The slice gives SIGNOFF PASS, in the release run too (29 checks). The top gives SIGNOFF OPEN: it passes 28 checks and misses the clock pin slew at the typical corner on one leaf net, five register clock pins at 66 to 87 ps against 60 ps, listed in `signoff/pending`. So no build of the current RTL is signed off at the top, and release 1.0 waits for that leaf and for one uninterrupted build.
+**Release 1.0 is not made.** The first release build, top_final_9, was of the RTL before the DR-20 fix (a slice tracked for one cycle at the rise of `ENABLE` before its initialiser emptied the map, so a fill taken then was cleared and its TLBI later named neither the entry nor the VMID), and that release is withdrawn. The fixed RTL (66f41b1) was built by `make signoff THREADS=8` in a clean clone into an empty build folder, started at 60e0d65 and resumed once in the same folder at 29678bf after a scripting fault in the slice's new post-global-route step (top_final_10, runs/top_final_10.rst). The slice gives SIGNOFF PASS, in the release run too (29 checks). The top gives SIGNOFF OPEN in the make's record run (28 checks pass) and SIGNOFF FAIL in the release run (29 pass), since both miss the clock pin slew at the typical corner on one leaf net, five register clock pins at 66 to 87 ps against 60 ps, listed in `signoff/pending`. So no build of the current RTL is signed off at the top, and release 1.0 waits for that leaf and for one uninterrupted build.
 
 **RTL freeze.** The RTL of both levels was frozen at commit e17f992 (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). The one change since, 66f41b1, is the DR-20 fix, and the freeze now stands at that commit. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -42,7 +42,7 @@ Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice and t
 | insertion delay across the hierarchy | 600 ps func, 700 ps shift | 422.6 ps func, 614.2 ps shift (latest phase) | top_final_10 (flat timing) |
 | clock skew across the hierarchy | at most 100 ps | 73.7 ps func, 73.1 ps shift and capture (spread of one analysis's arrivals) | top_final_10 (flat timing) |
 | SLVT share over the block | at most 32% | 27.91% (29.7% in the slice, 15.3% at the top) | top_final_10 (`check-slvt`) |
-| top static drop at the workload | 2.0% | 1.430% at the workload (sign-off); own maps not finished when this was written | top_final_10 (signoff) |
+| top static drop at the workload | 2.0% | 1.430% at the workload (sign-off); own map 1.625% functional and 1.212% shift | top_final_10 (signoff, `check-ir`) |
 | top DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | top_final_10 (signoff) |
 | mutants caught | 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); slice 93.3% and 90% | top_final_10 (signoff record runs) |
 | coverage | 90% of lines and branches | top 98.0% and 95.9%, slice 97.0% and 94.3% | top_final_10 (signoff) |
