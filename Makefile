@@ -34,7 +34,7 @@ SOURCED_SDC = $(wildcard constraints/hilo_electrical.sdc constraints/hilo_slice_
 # Stage inputs that only the top has: repair margins, the clock pads, and the ECO driver with
 # its extraction
 EXTRA_VARS_hilo_top = print-SLEW_MARGIN print-CAP_MARGIN
-CTS_EXTRA_hilo_top = flow/common/clock_pads.tcl
+CTS_EXTRA_hilo_top = flow/common/clock_pads.tcl flow/hilo_top/leaf_split.tcl
 ROUTE_EXTRA_hilo_top = flow/hilo_top/channels.tcl
 ROUTE_EXTRA_hilo_slice = flow/hilo_slice/grt_split.tcl
 ECO_EXTRA_hilo_top = flow/hilo_top/eco.sh flow/hilo_top/channels.tcl flow/hilo_top/crossings.tcl

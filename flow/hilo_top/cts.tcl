@@ -84,6 +84,13 @@ foreach group $::core_groups {
   lappend core_roots [group_root $group]
 }
 
+# Leaves with far sinks, ahead of the balance, which then counts their new buffers
+# 45 ps at the slow corner on a global route is three quarters of sign-off's 60 ps at the
+# typical corner: the one leaf over it in top_final_10 read 94.0 ps here and 87.2 ps typical
+# on the routed extraction.
+source $::env(HILO_FLOW)/hilo_top/leaf_split.tcl
+set ::leaf_split_left [hilo_leaf_split 45.0]
+
 # Functional clocks: the core trees against the slices
 set_case_analysis 0 [get_ports test_mode]
 balance func [concat $core_roots $copies] { expr { [mean_arrival $::slice_pins] + $::slice_tree_mean } }
@@ -132,6 +139,10 @@ foreach inst [$block getInsts] {
   puts [format "%-12s min %6.1f  max %6.1f" [$inst getName] [get_property $pin arrival_min_rise] \
     [get_property $pin arrival_max_rise]]
 }
+
+puts "== register clock pin slew, slow corner, placement estimate"
+hilo_leaf_slews 45.0
+puts "leaves over 45 ps on the global route after the split: [llength $::leaf_split_left] $::leaf_split_left"
 
 puts "== clock latency at the top's register clock pins"
 foreach clock {clk apb_pclk scan_ph0} {

@@ -1,0 +1,181 @@
+# Top: a clock buffer for a leaf's far sinks
+#
+# Sourced by the tree stage after the tree builder, ahead of the latency balance.
+#
+# The tree builder clusters the top's registers into leaves of up to 14, and a leaf can take
+# registers from two places. In top_final_10 the leaf clknet_leaf_70_core_clk_west_1_out10791
+# had its BUFx16f at (11, 291) um, ten u_cmd_decode flops 40 um north of it and four
+# u_distribute/queue_entries[0] flops 85 um south: the south flops' clock pins read 79.4 ps
+# at the typical corner on the placement estimate and 87.2 ps on the routed extraction,
+# against the 60 ps that sign-off allows at that corner. Every other leaf read 30 ps or less.
+# The clock-pin slew of such a net is mostly wire, so it changes little with the corner
+# (89.8 ps slow, 87.2 typical, 87.0 fast on that extraction), and it is judged here at the
+# slow corner on a global route.
+#
+# A leaf with a register clock pin over the threshold has its sinks split at the widest gap
+# along the longer side of their box. The group whose centre lies farther from the leaf
+# buffer gets a clock buffer of its own at that centre. The leaf is read again after each
+# round, since either side of the gap can still be spread.
+
+set ::hilo_leaf_buffer BUFx16f_ASAP7_75t_SL
+
+# Clock nets that drive a register or clock gate clock pin (CLK) over threshold_ps, with
+# the worst figure of each, on the parasitics in force.
+proc hilo_leaf_slews { threshold_ps } {
+  set worst [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      continue
+    }
+    set slew 0.0
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if { $value == "" } {
+        error "hilo_leaf_slews: no $property on [get_full_name $pin]"
+      }
+      # In seconds, whatever the time unit
+      set value [expr { [sta::time_ui_sta $value] * 1e12 }]
+      if { $value > $slew } {
+        set slew $value
+      }
+    }
+    set name [get_full_name $net]
+    if { ![dict exists $worst $name] || [dict get $worst $name] < $slew } {
+      dict set worst $name $slew
+    }
+  }
+  set over [dict create]
+  set top 0.0
+  dict for {name slew} $worst {
+    if { $slew > $top } {
+      set top $slew
+    }
+    if { $slew > $threshold_ps } {
+      dict set over $name $slew
+    }
+  }
+  puts [format "leaf_split: worst register clock pin slew %.1f ps, %d nets over %.1f ps" $top \
+    [dict size $over] $threshold_ps]
+  return $over
+}
+
+# Splits one leaf net; returns 1 if a buffer was inserted.
+proc hilo_leaf_split_net { net_name } {
+  set block [ord::get_db_block]
+  set dnet [$block findNet $net_name]
+  if { $dnet == "NULL" } {
+    error "hilo_leaf_split: no net $net_name"
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$dnet getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if { !$ok } {
+      error "hilo_leaf_split: no location for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if { [$iterm isOutputSignal] } {
+      set driver [list $x $y]
+      set driver_inst [$iterm getInst]
+    } elseif { [[$iterm getMTerm] getName] == "CLK" } {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if { $driver == "" || [llength $sinks] < 2 } {
+    puts "leaf_split: $net_name has [llength $sinks] sinks and [expr { $driver == "" ? "no" : "one" }] driver, left alone"
+    return 0
+  }
+  set xs [lsort -real [lmap sink $sinks { lindex $sink 1 }]]
+  set ys [lsort -real [lmap sink $sinks { lindex $sink 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set sorted [lsort -real -index $axis $sinks]
+  set gap -1
+  set cut 0
+  for { set i 1 } { $i < [llength $sorted] } { incr i } {
+    set step [expr { [lindex $sorted $i $axis] - [lindex $sorted [expr { $i - 1 }] $axis] }]
+    if { $step > $gap } {
+      set gap $step
+      set cut $i
+    }
+  }
+  set groups [list [lrange $sorted 0 [expr { $cut - 1 }]] [lrange $sorted $cut end]]
+  set far {}
+  set far_distance -1
+  set near {}
+  foreach group $groups {
+    set cx 0.0
+    set cy 0.0
+    foreach sink $group {
+      set cx [expr { $cx + [lindex $sink 1] / double([llength $group]) }]
+      set cy [expr { $cy + [lindex $sink 2] / double([llength $group]) }]
+    }
+    set distance [expr { abs($cx - [lindex $driver 0]) + abs($cy - [lindex $driver 1]) }]
+    if { $distance > $far_distance } {
+      if { $far != {} } {
+        set near $far
+      }
+      set far_distance $distance
+      set far [list $group $cx $cy]
+    } else {
+      set near [list $group $cx $cy]
+    }
+  }
+  lassign $far group cx cy
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach sink $group {
+    set iterm [lindex $sink 0]
+    lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set inst [insert_buffer -load_pins $pins -buffer_cell $::hilo_leaf_buffer \
+    -location [list [expr { $cx / $dbu }] [expr { $cy / $dbu }]] \
+    -buffer_name hilo_leaf_split -net_name hilo_leaf_split_net]
+  set new [$block findInst [get_full_name $inst]]
+  foreach iterm [$new getITerms] {
+    if { [$iterm isOutputSignal] } {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  puts [format "leaf_split: %s, %d of %d sinks to %s at (%.1f, %.1f) um, %.1f um from the leaf buffer, gap %.1f um" \
+    $net_name [llength $group] [llength $sinks] [$new getName] [expr { $cx / $dbu }] [expr { $cy / $dbu }] \
+    [expr { $far_distance / $dbu }] [expr { $gap / $dbu }]]
+
+  # The leaf buffer moves to the centre of the sinks that it keeps, if the tree builder placed
+  # it: left between the two groups, it drove the near group through the far group's wire
+  # (55 ps at the near flops with the far group already split off).
+  lassign $near group nx ny
+  if { [$driver_inst getPlacementStatus] == "PLACED" && [string match BUF* [[$driver_inst getMaster] getName]] } {
+    set master [$driver_inst getMaster]
+    $driver_inst setLocation [expr { int($nx - [$master getWidth] / 2) }] [expr { int($ny - [$master getHeight] / 2) }]
+    puts [format "leaf_split: %s moved to (%.1f, %.1f) um, the centre of its %d other sinks" [$driver_inst getName] \
+      [expr { $nx / $dbu }] [expr { $ny / $dbu }] [llength $group]]
+  }
+  return 1
+}
+
+# Up to three rounds, each read on a global route; the buffers go in against the placement
+# estimate, which insert_buffer needs. Returns the nets still over the threshold.
+proc hilo_leaf_split { threshold_ps { rounds 3 } } {
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    routed_parasitics
+    set over [hilo_leaf_slews $threshold_ps]
+    if { [dict size $over] == 0 } {
+      return {}
+    }
+    estimate_parasitics -placement
+    set split 0
+    dict for {name slew} $over {
+      puts [format "leaf_split: round %d, %s at %.1f ps" $round $name $slew]
+      incr split [hilo_leaf_split_net $name]
+    }
+    if { $split == 0 } {
+      break
+    }
+  }
+  routed_parasitics
+  set over [hilo_leaf_slews $threshold_ps]
+  dict for {name slew} $over {
+    puts [format "leaf_split: %s still at %.1f ps after %d rounds" $name $slew $rounds]
+  }
+  return [dict keys $over]
+}
