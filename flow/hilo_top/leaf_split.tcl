@@ -1,4 +1,4 @@
-# Top: a clock buffer for a leaf's far sinks
+# Top: far sinks of a leaf clock net moved to a nearer leaf
 #
 # Sourced by the tree stage after the tree builder, ahead of the latency balance.
 #
@@ -13,11 +13,56 @@
 # slow corner on a global route.
 #
 # A leaf with a register clock pin over the threshold has its sinks split at the widest gap
-# along the longer side of their box. The group whose centre lies farther from the leaf
-# buffer gets a clock buffer of its own at that centre. The leaf is read again after each
-# round, since either side of the gap can still be spread.
+# along the longer side of their box, and the group whose centre lies farther from the leaf
+# buffer is taken off it. Each of those sinks joins the nearest other leaf of the same clocks
+# within reach that has room, so that it takes that leaf's latency. A first version gave the
+# far group a clock buffer of its own at its centre and moved the leaf buffer to the near
+# group: the slew was met (94.0 ps down to 42.3 ps on a global route), but the far flops came
+# 70 ps later than the tree's mean at the slow corner, after 115 um of wire into their buffer,
+# which would have added that much to the skew. That buffer is kept only for sinks that find
+# no leaf within reach. The leaf is read again after each round.
 
 set ::hilo_leaf_buffer BUFx16f_ASAP7_75t_SL
+# A leaf that takes a sink keeps at most this many; the tree builder gave most leaves 14.
+set ::hilo_leaf_room 16
+# Farthest leaf buffer, in microns, that a sink may join
+set ::hilo_leaf_reach 30.0
+
+# Sorted clock names at a pin, as the timer propagates them
+proc hilo_pin_clocks { pin } {
+  return [lsort [lmap clock [get_property $pin clocks] { get_full_name $clock }]]
+}
+
+# Leaf nets: clock nets driven by a buffer with at least one register or clock gate clock pin
+# (CLK) among their loads. Each is {net x y count clocks} with its driver's location in dbu.
+proc hilo_leaves { } {
+  set leaves {}
+  foreach dnet [[ord::get_db_block] getNets] {
+    if { [$dnet getSigType] != "CLOCK" } {
+      continue
+    }
+    set driver ""
+    set count 0
+    set first ""
+    foreach iterm [$dnet getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } elseif { [[$iterm getMTerm] getName] == "CLK" } {
+        incr count
+        if { $first == "" } {
+          set first $iterm
+        }
+      }
+    }
+    if { $driver == "" || $count == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    lassign [$driver getAvgXY] ok x y
+    set clocks [hilo_pin_clocks [get_pins [[$first getInst] getName]/CLK]]
+    lappend leaves [list $dnet $x $y $count $clocks]
+  }
+  return $leaves
+}
 
 # Clock nets that drive a register or clock gate clock pin (CLK) over threshold_ps, with
 # the worst figure of each, on the parasitics in force.
@@ -60,7 +105,7 @@ proc hilo_leaf_slews { threshold_ps } {
   return $over
 }
 
-# Splits one leaf net; returns 1 if a buffer was inserted.
+# Splits one leaf net; returns 1 if any sink was moved.
 proc hilo_leaf_split_net { net_name } {
   set block [ord::get_db_block]
   set dnet [$block findNet $net_name]
@@ -122,8 +167,54 @@ proc hilo_leaf_split_net { net_name } {
   }
   lassign $far group cx cy
   set dbu [$block getDbUnitsPerMicron]
-  set pins {}
+
+  # Each far sink to the nearest other leaf of its clocks within reach that has room
+  set leaves [hilo_leaves]
+  set left {}
+  set moved 0
   foreach sink $group {
+    lassign $sink iterm sx sy
+    set inst [$iterm getInst]
+    set clocks [hilo_pin_clocks [get_pins [$inst getName]/CLK]]
+    set best ""
+    set best_distance [expr { $::hilo_leaf_reach * $dbu }]
+    foreach leaf $leaves index [lsearch -all $leaves *] {
+      lassign $leaf lnet lx ly count lclocks
+      if { [$lnet getName] == $net_name || $count >= $::hilo_leaf_room || $lclocks != $clocks } {
+        continue
+      }
+      set distance [expr { abs($lx - $sx) + abs($ly - $sy) }]
+      if { $distance < $best_distance } {
+        set best_distance $distance
+        set best $index
+      }
+    }
+    if { $best == "" } {
+      lappend left $sink
+      continue
+    }
+    set lnet [lindex $leaves $best 0]
+    $iterm disconnect
+    $iterm connect $lnet
+    lset leaves $best 3 [expr { [lindex $leaves $best 3] + 1 }]
+    incr moved
+    puts [format "leaf_split: %s/CLK from %s to %s, %.1f um from its buffer" [$inst getName] $net_name \
+      [$lnet getName] [expr { $best_distance / double($dbu) }]]
+  }
+  puts [format "leaf_split: %s, %d of %d sinks split off (gap %.1f um, group centre %.1f um from the leaf buffer), %d moved to nearer leaves, %d without one" \
+    $net_name [llength $group] [llength $sinks] [expr { $gap / double($dbu) }] [expr { $far_distance / double($dbu) }] \
+    $moved [llength $left]]
+  if { $left == {} } {
+    return 1
+  }
+
+  # Sinks with no leaf in reach: a clock buffer of their own at their centre
+  set cx 0.0
+  set cy 0.0
+  set pins {}
+  foreach sink $left {
+    set cx [expr { $cx + [lindex $sink 1] / double([llength $left]) }]
+    set cy [expr { $cy + [lindex $sink 2] / double([llength $left]) }]
     set iterm [lindex $sink 0]
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
@@ -136,13 +227,12 @@ proc hilo_leaf_split_net { net_name } {
       [$iterm getNet] setSigType CLOCK
     }
   }
-  puts [format "leaf_split: %s, %d of %d sinks to %s at (%.1f, %.1f) um, %.1f um from the leaf buffer, gap %.1f um" \
-    $net_name [llength $group] [llength $sinks] [$new getName] [expr { $cx / $dbu }] [expr { $cy / $dbu }] \
-    [expr { $far_distance / $dbu }] [expr { $gap / $dbu }]]
+  puts [format "leaf_split: %d sinks with no leaf within %.0f um to %s at (%.1f, %.1f) um" [llength $left] \
+    $::hilo_leaf_reach [$new getName] [expr { $cx / $dbu }] [expr { $cy / $dbu }]]
 
-  # The leaf buffer moves to the centre of the sinks that it keeps, if the tree builder placed
-  # it: left between the two groups, it drove the near group through the far group's wire
-  # (55 ps at the near flops with the far group already split off).
+  # The leaf buffer then moves to the centre of the sinks that it keeps, if the tree builder
+  # placed it: left between the two groups it drove the near group through the far group's
+  # wire (55 ps at the near flops with the far group on its own buffer).
   lassign $near group nx ny
   if { [$driver_inst getPlacementStatus] == "PLACED" && [string match BUF* [[$driver_inst getMaster] getName]] } {
     set master [$driver_inst getMaster]
@@ -153,7 +243,7 @@ proc hilo_leaf_split_net { net_name } {
   return 1
 }
 
-# Up to three rounds, each read on a global route; the buffers go in against the placement
+# Up to three rounds, each read on a global route; the changes go in against the placement
 # estimate, which insert_buffer needs. Returns the nets still over the threshold.
 proc hilo_leaf_split { threshold_ps { rounds 3 } } {
   for { set round 1 } { $round <= $rounds } { incr round } {
