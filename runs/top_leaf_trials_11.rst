@@ -92,3 +92,16 @@ What is not known from these trials
 -----------------------------------
 
 The placement of the next build differs, and the ECO adds hold buffers, so its sign-off decides. The threshold of 45 ps and the reach of 30 um are taken from this one database, where the next-worst leaf read 30 ps or less.
+
+Third version: the driver stays
+-------------------------------
+
+top_final_11, built at 116c151 with the second version, missed the slew limit on one pin: ``clone_1_core_clk_west_010789/A``, the input of the copied core root, at 416.6 ps at SS on the ECO's last extraction. The leaf split had moved that copy from (152.6, 7.3) um to its one remaining register at (191.2, 6.5) um, so the trunk net that feeds it from a repeater at (20.0, 242.7) um in the west spine ran about 407 um. The ECO's long-net split buffered a pad on that net (368 um, 0.266 ns at ``clone_1_core_clk_west_010789_pad10833/A``) but not the copy's own input. The driver now stays where the tree builder put it. The tree stage run again on top_final_10's placement (6 threads) with that change::
+
+  leaf_split: clonenet_1_core_clk_west_0_out10788, 5 of 6 sinks split off (gap 77.3 um, group centre 39.6 um from the leaf buffer), 0 moved to nearer leaves, 5 without one
+  leaf_split: 5 sinks with no leaf within 30 um to hilo_leaf_split10813 at (113.9, 7.4) um
+  leaf_split: clknet_leaf_70_core_clk_west_1_out10791, 5 of 14 sinks split off (gap 80.2 um, group centre 83.2 um from the leaf buffer), 5 moved to nearer leaves, 0 without one
+  leaf_split: clonenet_1_core_clk_west_0_out10788 has 1 sinks and one driver, left alone
+  leaf_split: clonenet_1_core_clk_west_0_out10788 still at 45.7 ps after 3 rounds
+
+The copy stays at (152.6, 7.3) um with its pads beside it, as on the builds before the leaf split, and its one remaining register, 38 um away, reads 45.7 ps at the slow corner on the global route (31.5 ps worst register clock pin on the placement estimate after the stage's repair). The latest ``clk`` register reads 404.9 ps at the slow corner against a 385 ps mean, as with the second version. This version has not been routed or signed off.

@@ -230,16 +230,12 @@ proc hilo_leaf_split_net { net_name } {
   puts [format "leaf_split: %d sinks with no leaf within %.0f um to %s at (%.1f, %.1f) um" [llength $left] \
     $::hilo_leaf_reach [$new getName] [expr { $cx / $dbu }] [expr { $cy / $dbu }]]
 
-  # The leaf buffer then moves to the centre of the sinks that it keeps, if the tree builder
-  # placed it: left between the two groups it drove the near group through the far group's
-  # wire (55 ps at the near flops with the far group on its own buffer).
-  lassign $near group nx ny
-  if { [$driver_inst getPlacementStatus] == "PLACED" && [string match BUF* [[$driver_inst getMaster] getName]] } {
-    set master [$driver_inst getMaster]
-    $driver_inst setLocation [expr { int($nx - [$master getWidth] / 2) }] [expr { int($ny - [$master getHeight] / 2) }]
-    puts [format "leaf_split: %s moved to (%.1f, %.1f) um, the centre of its %d other sinks" [$driver_inst getName] \
-      [expr { $nx / $dbu }] [expr { $ny / $dbu }] [llength $group]]
-  }
+  # The driver stays where the tree builder put it. At 3431843 it moved to the centre of the
+  # sinks it kept, which in top_final_11 took the copied core root clone_1_core_clk_west_010789
+  # about 38 um east along the south band to its one remaining register: its input, fed from
+  # the west spine, then read 416.6 ps at the slow corner on the ECO's extraction against the
+  # 250 ps limit. Sinks still over the threshold next to an unmoved driver are split in the
+  # next round.
   return 1
 }
 
