@@ -5,7 +5,7 @@ Hilo-RMAP is handed over as one hard block, ``hilo_top``, of 220.32 x 725.76 um 
 
 This page collects what the chip team needs at the block's boundary. What the ports and registers do is specified in the interface document (Hilo-RMAP interface), and this page points to its sections rather than repeating them. Figures name the run that made them. The runs are recorded in ``runs/``, and the last pair built by ``make signoff`` from a clean checkout is slice_final_6 and top_final_9 (commit c45cec7), which ``signoff run --release`` passed on both levels.
 
-That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The fixed RTL was built as top_final_10 (slice_final_9), by one ``make signoff`` in a clean clone that was resumed once at the slice's global route. Its slice gives SIGNOFF PASS and its top SIGNOFF OPEN, with five register clock pins of one leaf net over the 60 ps clock pin slew at the typical corner, so the views of the current RTL are built and not signed off at the top. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
+That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The fixed RTL was last built as top_final_11 (slice_final_10), by one ``make signoff`` in a clean clone that was restarted once at the top's ECO. Its slice gives SIGNOFF PASS and its top SIGNOFF OPEN, with one pin over the 250 ps slew limit inside the top (the copied core root's clock input, 0.4166 ns at SS), so the views of the current RTL are built and not signed off at the top. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
 
 Ports
 -----
@@ -574,9 +574,9 @@ The README's table Targets and results gives every target with its measured figu
    * - item
      - figure (run)
      - what it means at the boundary
-   * - clock pin slew at the top
-     - 87.2 ps at TT against 60 ps on five register clock pins of one leaf net, ``clknet_leaf_70_core_clk_west_1_out10791`` (top_final_10)
-     - inside the top, in the core clock's tree to ``u_distribute`` and ``u_cmd_decode``. Setup and hold are met at sign-off in every mode and corner (+24.7 ps and +9.8 ps), and flat timing across the boundary too (+3.5 ps setup, +1.6 ps hold, 73.7 ps skew in ``func``)
+   * - slew at the top
+     - 0.4166 ns at SS against 250 ps on one pin, ``clone_1_core_clk_west_010789/A``, the input of the copied core root in the south band (top_final_11)
+     - inside the top, in the core clock's trunk to the south band. Setup and hold are met at sign-off in every mode and corner (+24.2 ps and +5.9 ps), the clock pin slew is 31.1 ps at TT, and flat timing across the boundary passes (+2.6 ps setup, +1.4 ps hold, 86.7 ps skew in ``func``)
    * - slice clock tree
-     - 203.6 ps against 200 ps at zero pin slew, 215.6 ps with the pin at 100 ps (slice_final_6)
-     - inside the slice. Insertion and skew across the hierarchy stay within their limits (422.6 ps and 73.7 ps in ``func``, top_final_10)
+     - 207.0 ps against 200 ps with the pin at 100 ps (slice_final_10)
+     - inside the slice. Insertion and skew across the hierarchy stay within their limits (422.6 ps and 86.7 ps in ``func``, top_final_11)

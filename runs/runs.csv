@@ -41,3 +41,6 @@ slice_final_8,hilo_slice,signoff (slice alone),4.5,0.0,3.7,,clean,13200,the clon
 slice_split_trials_9,hilo_slice,trial (global route and ECO),4.5,,3.7,,not judged,,on slice_final_8: far loads of net4465 at 246 ps on the global-route estimate with 37 ps at the BUFx16f; a split in the ECO stops in detailed routing on DRT-1231 even with nothing changed; a split after global route (grt_split.tcl) left no load pin over 200 ps; ECO Vt floor from the functional SDC (setup +4.5 ps)
 slice_final_9,hilo_slice,signoff (release run),4.9,0.0,1.7,0 in global route,clean,13200,slice of top_final_10 (DR-20 RTL; 60e0d65 resumed at 29678bf): three scan enable nets split after global route leave no load pin over 200 ps; no pin over the slew limit at sign-off (worst 0.2265 ns SS); ECO Vt floor from the functional SDC; SIGNOFF PASS (29 checks with the lock); drop 0.179%
 top_final_10,hilo_top,signoff (make record run),24.7,0.0,9.8,0 in global route,clean,159899,make signoff THREADS=8 in a clean clone of 60e0d65 resumed once at 29678bf; one ECO round with the stream-input pass in the build (stream inputs +11.4 ps at 15 ps late); SIGNOFF OPEN on clocks: 5 clock pins of one leaf net at up to 87.2 ps at TT against 60 ps; flat setup +3.5 ps and hold +1.6 ps; flat skew 73.7 ps func and 73.1 ps shift; SLVT 27.91%
+top_leaf_trials_11,hilo_top,trial (tree stage and routing),,,,,not judged,,on top_final_10's placement: leaf clknet_leaf_70 at 94.0 ps slow on global route; a buffer for the far sinks met the slew but put them 70 ps after the tree's mean; far sinks moved to the nearest leaf of the same clocks within 30 um gave 42.3 ps and a latest register at 404.9 ps; routed: 29.2 ps worst clock pin at TT
+slice_final_10,hilo_slice,signoff (release run),4.9,0.0,1.7,0 in global route,clean,13200,slice of top_final_11 (3431843): two scan enable nets split after global route; SIGNOFF PASS (29 checks with the lock at 116c151); drop 0.179%; own tree 207.0 ps with the pin at 100 ps
+top_final_11,hilo_top,signoff (make record run),24.2,0.0,5.9,0 in global route,clean,159899,make signoff THREADS=8 in a clean clone of 3431843 restarted once at 116c151 after DRT-1231 in the ECO; leaf split in the tree stage: clock pin slew 31.1 ps at TT (87.2 before); SIGNOFF OPEN on electrical: the copied core root's input at 0.4166 ns SS after the leaf split moved it; flat setup +2.6 ps hold +1.4 ps skew 86.7 ps func 81.1 ps shift; SLVT 27.91%
