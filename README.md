@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**Release 1.0 is not made.** The first release build, top_final_9, was of the RTL before the DR-20 fix (a slice tracked for one cycle at the rise of `ENABLE` before its initialiser emptied the map, so a fill taken then was cleared and its TLBI later named neither the entry nor the VMID), and that release is withdrawn. The fixed RTL (66f41b1) was last built as top_final_11 (runs/top_final_11.rst): `make signoff THREADS=8` in a clean clone of 3431843 into an empty build folder, restarted once in the same folder at 116c151 after the top's ECO stopped on a pin without an access point (DRT-1231). Its slice gives SIGNOFF PASS, in the release run too (29 checks). Its top no longer misses the clock pin slew (29.1 ps at the typical corner on the ECO's extraction, from 87.2 ps on top_final_10), but misses the slew limit on one pin, the input of the copied core root, at 416.6 ps at SS, because the tree stage's new leaf split had moved that root; it is listed in `signoff/pending`. In the make's record run the top gives SIGNOFF OPEN with 28 checks passing and that one item open; setup, hold, clocks, DRC, routing and drop pass. The change that leaves the root in place (4569c00) has not been built. So no build of the current RTL is signed off at the top, and release 1.0 waits for one build without a restart that passes both levels.
+**Release 1.0 is not made.** The first release build, top_final_9, was of the RTL before the DR-20 fix (a slice tracked for one cycle at the rise of `ENABLE` before its initialiser emptied the map, so a fill taken then was cleared and its TLBI later named neither the entry nor the VMID), and that release is withdrawn. The fixed RTL (66f41b1) was last built as top_final_11 (runs/top_final_11.rst): `make signoff THREADS=8` in a clean clone of 3431843 into an empty build folder, restarted once in the same folder at 116c151 after the top's ECO stopped on a pin without an access point (DRT-1231). Its slice gives SIGNOFF PASS, in the release run too (29 checks). Its top no longer misses the clock pin slew (31.1 ps at the typical corner at sign-off, from 87.2 ps on top_final_10), but misses the slew limit on one pin, the input of the copied core root, at 416.6 ps at SS, because the tree stage's new leaf split had moved that root; it is listed in `signoff/pending`. In the make's record run the top gives SIGNOFF OPEN with 28 checks passing and that one item open; setup, hold, clocks, DRC, routing and drop pass. The change that leaves the root in place (4569c00) has not been built. So no build of the current RTL is signed off at the top, and release 1.0 waits for one build without a restart that passes both levels.
 
 **RTL freeze.** The RTL of both levels was frozen at commit e17f992 (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). The one change since, 66f41b1, is the DR-20 fix, and the freeze now stands at that commit. Later RTL changes need a reason from a report, a review or a failing test.
 
