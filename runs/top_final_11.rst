@@ -79,10 +79,21 @@ Other own checks
 
 All pass: the floorplan checks (53.3% starting utilisation, channels 5.19 um), the chains (74 at the ports, 371 to 374 flops, 0.8% apart, two synchroniser first stages on chains, none at a chain's end), scan shift through all 74 chains on the final netlists, the four-state reset simulation, memory BIST (``BIST_RESULT`` 0x0000ff00 after 2,590 cycles), DR-14 from seeds 1 to 3, the SLVT share (27.91% over the block: 29.7% in the slice, 15.3% at the top), and the IR maps (slice 0.166% functional and 0.102% shift against 0.4%; top 1.625% functional against 2.0%).
 
+Cells added after placement
+---------------------------
+
+``make signoff`` ended (exit 0) with its cell count::
+
+  CELLS hilo_slice clock        0      586     +586
+  CELLS hilo_slice hold         0     2304    +2304   (1636 to scan inputs, 668 to data, 0 to macros)
+  CELLS hilo_slice total    21757    24681    +2924
+  CELLS hilo_top   clock        0      438     +438
+  CELLS hilo_top   hold         0      904     +904   (610 to scan inputs, 294 to data, 0 to macros)
+  CELLS hilo_top   total    36396    37926    +1530
+
 Not run or not recorded
 -----------------------
 
 - No release run of the top (see above), and no sign-off of 4569c00's tree stage, which is not built.
-- The cell count after placement (``make report-cells``) ran after this record was written, and its figures are not given here.
 - The ECO reads no violation count from the router: here the functional pass left 45 violations that a later pass cleared. A check of the router's report after each pass was written and tried on its parser alone, and is not in the flow.
 - The IR map pictures of this build were not committed.
