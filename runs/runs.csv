@@ -44,3 +44,4 @@ top_final_10,hilo_top,signoff (make record run),24.7,0.0,9.8,0 in global route,c
 top_leaf_trials_11,hilo_top,trial (tree stage and routing),,,,,not judged,,on top_final_10's placement: leaf clknet_leaf_70 at 94.0 ps slow on global route; a buffer for the far sinks met the slew but put them 70 ps after the tree's mean; far sinks moved to the nearest leaf of the same clocks within 30 um gave 42.3 ps and a latest register at 404.9 ps; routed: 29.2 ps worst clock pin at TT
 slice_final_10,hilo_slice,signoff (release run),4.9,0.0,1.7,0 in global route,clean,13200,slice of top_final_11 (3431843): two scan enable nets split after global route; SIGNOFF PASS (29 checks with the lock at 116c151); drop 0.179%; own tree 207.0 ps with the pin at 100 ps
 top_final_11,hilo_top,signoff (make record run),24.2,0.0,5.9,0 in global route,clean,159899,make signoff THREADS=8 in a clean clone of 3431843 restarted once at 116c151 after DRT-1231 in the ECO; leaf split in the tree stage: clock pin slew 31.1 ps at TT (87.2 before); SIGNOFF OPEN on electrical: the copied core root's input at 0.4166 ns SS after the leaf split moved it; flat setup +2.6 ps hold +1.4 ps skew 86.7 ps func 81.1 ps shift; SLVT 27.91%
+top_final_12,hilo_top,ECO (cut before its sign-off was read),24.3,,8.8,,not judged,159899,make signoff THREADS=8 in a clean clone of 087e24e without a restart; the copied core root left in place; ECO check on its own extraction: no pin over the slew limit (416.6 ps on top_final_11); machine replaced during the own checks; no database or log kept
