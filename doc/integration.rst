@@ -3,9 +3,9 @@ Hilo-RMAP integration notes
 
 Hilo-RMAP is handed over as one hard block, ``hilo_top``, of 220.32 x 725.76 um in ASAP7. It holds eight hardened slices (``hilo_slice``, ``u_slice0`` in the south to ``u_slice7`` in the north) in one column, each with five ``fakeram_256x64`` macros, and the top's own logic in a west spine, an east spine and a south band. It runs at 900 MHz on ``clk`` with an APB3 register file on its own clock, and it has full scan on four staggered shift phases. The block has one supply pair, VDD and VSS, on M9.
 
-This page collects what the chip team needs at the block's boundary. What the ports and registers do is specified in the interface document (Hilo-RMAP interface), and this page points to its sections rather than repeating them. Figures name the run that made them. The runs are recorded in ``runs/``, and the last pair built by ``make signoff`` from a clean checkout is slice_final_6 and top_final_9 (commit c45cec7), which ``signoff run --release`` passed on both levels.
+This page collects what the chip team needs at the block's boundary. What the ports and registers do is specified in the interface document (Hilo-RMAP interface), and this page points to its sections rather than repeating them. Figures name the run that made them. The runs are recorded in ``runs/``. Release 1.0 is top_final_13 (slice_final_11), built by one ``make signoff`` from a clean checkout of commit 087e24e, and ``signoff run --release`` passes it on both levels. Its views in ``build/views`` are the hand-off views.
 
-That pair is of the RTL before the fix of DR-20 in the review table. In the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The fixed RTL was last built as top_final_11 (slice_final_10), by one ``make signoff`` in a clean clone that was restarted once at the top's ECO. Its slice gives SIGNOFF PASS and its top SIGNOFF OPEN, with one pin over the 250 ps slew limit inside the top (the copied core root's clock input, 0.4166 ns at SS), so the views of the current RTL are built and not signed off at the top. The boundary, the pins, the clocks and the timing budgets do not change with the fix.
+The RTL is that of the DR-20 fix in the review table. Before it, in the cycle in which ``ENABLE`` rose, a slice tracked for one cycle before its initialiser emptied the map, and a fill taken in that cycle was lost from the map. The earlier pair slice_final_6 and top_final_9 is of the RTL before the fix and is withdrawn. The boundary, the pins, the clocks and the timing budgets did not change with the fix.
 
 Ports
 -----
@@ -96,7 +96,7 @@ Clocks
 
 ``clk`` and ``apb_pclk`` meet only in the register handshake, through two-flop synchronisers (Hilo-RMAP plan, section Top, Crossings). Functional clocks and test clocks never reach the same register, because a clock mux in front of each slice and in front of the top's core and APB trees passes one set or the other as ``test_mode`` selects. These muxes are plain multiplexers, so ``test_mode`` must only change while ``clk``, ``apb_pclk`` and ``test_clk`` are stopped.
 
-Setup uncertainty is 3% of each period and hold uncertainty 10 ps in every mode, with 5% derates on cells and nets. Insertion from the pin to the latest register, read across the hierarchy by flat timing at the slow corner in top_final_3:
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps in every mode, with 5% derates on cells and nets. Insertion from the pin to the latest register and the skew over the registers of each clock, read across the hierarchy by flat timing at the slow corner in top_final_13:
 
 .. list-table::
    :header-rows: 1
@@ -105,29 +105,25 @@ Setup uncertainty is 3% of each period and hold uncertainty 10 ps in every mode,
    * - clock
      - insertion (ps)
      - limit (ps)
-     - note
+     - skew (ps), limit 100
    * - ``clk``
-     - 436.5
+     - 422.1
      - 600
-     - skew 124.7 ps against 100, open
+     - 69.1 (73.8 at the fast corner)
    * - ``apb_pclk``
-     - 77.7
+     - 76.6
      - 600
      -
    * - ``test_clk`` to its own registers
-     - 181.0
-     - 700
+     - 168.0
+     - 600
      -
-   * - ``scan_ph0`` to ``scan_ph3``, shift
-     - 639.8, 632.2, 644.1, 639.9
+   * - ``scan_ph0`` to ``scan_ph3``, shift and capture
+     - 611.9, 606.4, 596.4, 595.4
      - 700
-     - skew 152.5 ps, open
-   * - ``scan_ph0`` to ``scan_ph3``, capture
-     - 641.4, 635.2, 647.2, 643.1
-     - 700
-     - skew 155.6 ps, open
+     - 66.2 over the four phases (71.6 at the fast corner)
 
-A phase's insertion is counted from the ``test_clk`` pin. The top's trunks reach the slice pins 415 ps after ``test_clk`` (top_final_2, routed top alone) and 212 ps after ``clk`` (top_final_3, tree stage estimate). The slice's own tree takes 218.5 ps from its pin with 34.5 ps of skew (slice_final_3, rebuilt unchanged as slice_final_5), against a budget of 200 ps.
+A phase's insertion is counted from the ``test_clk`` pin. The slice's own tree takes 207.0 ps from its pin at the slow corner with the pin at 100 ps of slew (slice_final_11, the slow view's clock-tree path), against a budget of 200 ps, and 165.1 ps to its earliest register.
 
 Resets
 ------
@@ -565,7 +561,7 @@ The kit's ``fakeram_256x64`` has no layout, so both GDS files keep the 40 macros
 Open items
 ----------
 
-The README's table Targets and results gives every target with its measured figure. Each of these stands in ``signoff/pending`` with its figure and cause.
+The README's table Targets and results gives every target with its measured figure. The one item open in release 1.0 stands in ``signoff/pending`` with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +570,6 @@ The README's table Targets and results gives every target with its measured figu
    * - item
      - figure (run)
      - what it means at the boundary
-   * - slew at the top
-     - 0.4166 ns at SS against 250 ps on one pin, ``clone_1_core_clk_west_010789/A``, the input of the copied core root in the south band (top_final_11)
-     - inside the top, in the core clock's trunk to the south band. Setup and hold are met at sign-off in every mode and corner (+24.2 ps and +5.9 ps), the clock pin slew is 31.1 ps at TT, and flat timing across the boundary passes (+2.6 ps setup, +1.4 ps hold, 86.7 ps skew in ``func``)
    * - slice clock tree
-     - 207.0 ps against 200 ps with the pin at 100 ps (slice_final_10)
-     - inside the slice. Insertion and skew across the hierarchy stay within their limits (422.6 ps and 86.7 ps in ``func``, top_final_11)
+     - 207.0 ps against 200 ps with the pin at 100 ps (slice_final_11)
+     - inside the slice. Insertion and skew across the hierarchy stay within their limits (422.1 ps and 69.1 ps in ``func``, top_final_13), and setup and hold pass at sign-off and in flat timing

@@ -45,3 +45,5 @@ top_leaf_trials_11,hilo_top,trial (tree stage and routing),,,,,not judged,,on to
 slice_final_10,hilo_slice,signoff (release run),4.9,0.0,1.7,0 in global route,clean,13200,slice of top_final_11 (3431843): two scan enable nets split after global route; SIGNOFF PASS (29 checks with the lock at 116c151); drop 0.179%; own tree 207.0 ps with the pin at 100 ps
 top_final_11,hilo_top,signoff (make record run),24.2,0.0,5.9,0 in global route,clean,159899,make signoff THREADS=8 in a clean clone of 3431843 restarted once at 116c151 after DRT-1231 in the ECO; leaf split in the tree stage: clock pin slew 31.1 ps at TT (87.2 before); SIGNOFF OPEN on electrical: the copied core root's input at 0.4166 ns SS after the leaf split moved it; flat setup +2.6 ps hold +1.4 ps skew 86.7 ps func 81.1 ps shift; SLVT 27.91%
 top_final_12,hilo_top,ECO (cut before its sign-off was read),24.3,,8.8,,not judged,159899,make signoff THREADS=8 in a clean clone of 087e24e without a restart; the copied core root left in place; ECO check on its own extraction: no pin over the slew limit (416.6 ps on top_final_11); machine replaced during the own checks; no database or log kept
+slice_final_11,hilo_slice,signoff (release run),4.9,0.0,1.7,0 in global route,clean,13200,slice of top_final_13 (087e24e): the figures and layout picture of slice_final_10; SIGNOFF PASS (29 checks with the lock); drop 0.179%; own tree 207.0 ps with the pin at 100 ps
+top_final_13,hilo_top,signoff (release run),24.3,0.0,8.8,0 in global route,clean,159899,release 1.0: make signoff THREADS=8 in a clean clone of 087e24e without a restart (235 min); the copied core root left in place; SIGNOFF PASS (30 checks with the lock); worst slew 239.2 ps SS; clock pin slew 29.5 ps TT; flat setup +2.9 ps hold +1.6 ps skew 69.1 ps func 66.2 ps shift; SLVT 27.91%; drop 1.430%

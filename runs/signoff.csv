@@ -23,16 +23,16 @@ hilo_top,bench_slice_pairs_per_1000_cycles,170.7
 hilo_top,bench_walk_nodes_per_100_cycles,98.6
 hilo_top,bench_workload_from_ns,5084.6
 hilo_top,bench_workload_to_ns,8619.7
-hilo_top,cell_area_um2,3516.01
+hilo_top,cell_area_um2,3517.12
 hilo_top,core_area_um2,155831
 hilo_top,die_area_um2,159899
 hilo_top,excepted_endpoints,94
 hilo_top,exceptions,12
-hilo_top,hold_slack_ns,0.005879
+hilo_top,hold_slack_ns,0.008821
 hilo_top,max_delays_ns,1.111
 hilo_top,period_ns,1.111
-hilo_top,power_mw,138.763
-hilo_top,setup_slack_ns,0.024186
+hilo_top,power_mw,138.725
+hilo_top,setup_slack_ns,0.024318
 hilo_top,synth_cells,23181
 hilo_top,timed_endpoints,26034
-hilo_top,wire_length_um,344077
+hilo_top,wire_length_um,344187

@@ -2,50 +2,50 @@
 
 Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every stage-2 leaf that the TLB has used, it keeps the list of combined stage-1/stage-2 entries built from that leaf. A stage-2 TLBI by IPA then invalidates just those entries instead of the whole VMID, and each CMD_SYNC completes only after they have left the block. It is built in ASAP7 at 900 MHz as eight hardened slices (`hilo_slice`, five 256x64 SRAM macros each) stacked in one column under a top level (`hilo_top`), with staggered-clock scan in functional, shift and capture modes.
 
-![Routed slice](runs/slice_final_10.png) ![Routed top](runs/top_final_11.png)
+![Routed slice](runs/slice_final_10.png) ![Routed top](runs/top_final_13.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**Release 1.0 is not made.** The first release build, top_final_9, was of the RTL before the DR-20 fix (a slice tracked for one cycle at the rise of `ENABLE` before its initialiser emptied the map, so a fill taken then was cleared and its TLBI later named neither the entry nor the VMID), and that release is withdrawn. The fixed RTL (66f41b1) was last built as top_final_11 (runs/top_final_11.rst): `make signoff THREADS=8` in a clean clone of 3431843 into an empty build folder, restarted once in the same folder at 116c151 after the top's ECO stopped on a pin without an access point (DRT-1231). Its slice gives SIGNOFF PASS, in the release run too (29 checks). Its top no longer misses the clock pin slew (31.1 ps at the typical corner at sign-off, from 87.2 ps on top_final_10), but misses the slew limit on one pin, the input of the copied core root, at 416.6 ps at SS, because the tree stage's new leaf split had moved that root; it is listed in `signoff/pending`. In the make's record run the top gives SIGNOFF OPEN with 28 checks passing and that one item open; setup, hold, clocks, DRC, routing and drop pass. The change that leaves the root in place (4569c00) has not been built. So no build of the current RTL is signed off at the top, and release 1.0 waits for one build without a restart that passes both levels.
+**Release 1.0** is the build top_final_13 of commit 087e24e (runs/release_1.0.rst and runs/top_final_13.rst): one `make signoff THREADS=8` in a clean clone into an empty build folder, without a restart, in 235 minutes. `signoff run --release` gives SIGNOFF PASS on both levels of that build (29 checks on `hilo_slice`, 30 on `hilo_top`), and every own check passes. The slice of that build, slice_final_11, has the figures and the layout picture of slice_final_10. One item stays open and is listed in `signoff/pending`: the slice's own clock tree, 207.0 ps against the plan's 200 ps. Later commits change records, documents and the testbench, not the RTL or the flow.
 
-**RTL freeze.** The RTL of both levels was frozen at commit e17f992 (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). The one change since, 66f41b1, is the DR-20 fix, and the freeze now stands at that commit. Later RTL changes need a reason from a report, a review or a failing test.
+**RTL freeze.** The RTL of both levels was frozen at commit e17f992 (test mode takes the reset out of the output handshake, from the shift-mode path `rst_n` to `inv_valid` in top_final_1's sign-off). The one change since, 66f41b1, is the DR-20 fix, and the freeze now stands at that commit. The release commit is 087e24e. Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice and top figures are from top_final_11, the last build of the fixed RTL (its slice is slice_final_10), from `signoff run --record` in that build (`runs/signoff.csv`) and its own checks, where that build gave them, and from earlier runs otherwise, which the run column names.
+Figures come from the runs named beside them, all at `FWD_DEPTH` 11. Slice and top figures are from top_final_13, the release build (its slice is slice_final_11), from `signoff run --record` and `--release` in that build (`runs/signoff.csv`) and its own checks, where that build gave them, and from earlier runs otherwise, which the run column names.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| first invalidation, uncontended TLBI | at most 12 cycles | 12 | bench `latency`, top_final_11 (signoff) |
-| nodes walked per slice | at least 98 per 100 cycles | 98.6 | bench `workload`, top_final_11 (signoff) |
-| fills alone into one slice | at least 495 per 1,000 cycles | 500 | bench `fill_rate`, top_final_11 (signoff) |
-| fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_11 (signoff) |
-| placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 1,832 hold and 582 clock cells a slice and 1,074 hold and 434 clock cells at the top | slice_place_8, top_place_6, top_final_9 (`report-cells`) |
-| slice setup and hold, every mode and corner | met | setup +4.9 ps, hold +1.7 ps | slice_final_10 (signoff, release run) |
-| slice's own clock tree | at most 200 ps | **missed**: 207.0 ps from the pin at the slow corner with the pin at 100 ps (abstract's clock-tree path; listed in `signoff/pending`) | slice_final_10 |
-| slice static drop at the workload | 0.4% | 0.179% (own map 0.166% functional) | slice_final_10 (signoff, `check-ir`) |
-| slice DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | slice_final_10 (signoff) |
-| scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_11 (`check-final-chains`) |
-| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_11 (`check-scan-shift`) |
-| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes in 2,590 cycles (top_final_11); the stuck-bit case fails (top_final_3) | top_final_11 and top_final_3 netlists (`check-bist`) |
-| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds | top_final_11 netlists (`check-dr14`) |
-| four-state reset simulation, final netlists | no control output unknown | passes | top_final_11 (`check-reset`) |
-| slice starting utilisation | 53% | 53.3% | top_final_11 (`check-final-floorplan`) |
-| channels between slices | at most 10 um | 5.19 um | top_final_11 (`check-final-floorplan`) |
-| top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_11 (signoff) |
+| first invalidation, uncontended TLBI | at most 12 cycles | 12 | bench `latency`, top_final_13 (signoff) |
+| nodes walked per slice | at least 98 per 100 cycles | 98.6 | bench `workload`, top_final_13 (signoff) |
+| fills alone into one slice | at least 495 per 1,000 cycles | 500 | bench `fill_rate`, top_final_13 (signoff) |
+| fill-with-evict pairs into one slice | stated | 170.7 per 1,000 cycles | bench `fill_rate`, top_final_13 (signoff) |
+| placed cells, eight slices and the top | about 183,000 | 182,448 at placement (8 x 19,886 + 23,360); in the final block 2,304 hold and 586 clock cells a slice and 922 hold and 441 clock cells at the top, 207,310 cells with taps | slice_place_8, top_place_6, top_final_13 (`report-cells`) |
+| slice setup and hold, every mode and corner | met | setup +4.9 ps, hold +1.7 ps | slice_final_11 (signoff, release run) |
+| slice's own clock tree | at most 200 ps | **missed**: 207.0 ps from the pin at the slow corner with the pin at 100 ps (abstract's clock-tree path; listed in `signoff/pending`) | slice_final_11 |
+| slice static drop at the workload | 0.4% | 0.179% (own map 0.166% functional) | slice_final_11 (signoff, `check-ir`) |
+| slice DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | slice_final_11 (signoff) |
+| scan chains | at most 400 flops, within 10% | 371 to 372 in a slice, 374 at the top, 0.8% apart over all 74 | top_final_13 (`check-final-chains`) |
+| scan shift through every chain, final netlists | all chains | all 74 pass | top_final_13 (`check-scan-shift`) |
+| memory BIST through APB, final netlists | passes, fails on a stuck bit | March C- over all 40 macros passes in 2,590 cycles; the stuck-bit case fails with slice 5's flag alone | top_final_13 netlists (`check-bist`, `tests/cases/checks/netlist_sim_bad.sh`) |
+| functional mode with `test_clk` stopped, random start (DR-14) | works | passes from three seeds | top_final_13 netlists (`check-dr14`) |
+| four-state reset simulation, final netlists | no control output unknown | passes | top_final_13 (`check-reset`) |
+| slice starting utilisation | 53% | 53.3% | top_final_13 (`check-final-floorplan`) |
+| channels between slices | at most 10 um | 5.19 um | top_final_13 (`check-final-floorplan`) |
+| top die | at most 160,000 um2 | 220.32 x 725.76 um (159,899 um2) | top_final_13 (signoff) |
 | `clk` to a slice clock pin | at most 350 ps | 212 ps (tree stage estimate) | top_final_3 |
 | `test_clk` to a slice clock pin | at most 450 ps | 415 ps to `u_slice7` (routed, top only) | top_final_2 |
-| top setup, functional | met | +24.2 ps at SS (sign-off); flat timing +2.6 ps worst (inside a slice), +114.0 ps out of a slice and +160.9 ps into one | top_final_11 (signoff; flat timing) |
-| top hold and removal, every mode | met | +5.9 ps (sign-off, every mode and corner); flat timing +1.4 ps worst (a slice's own scan link) | top_final_11 (signoff; flat timing) |
-| slew at the top | 250 ps | **missed** on one pin: 0.4166 ns at SS on `clone_1_core_clk_west_010789/A`, the copied core root's input (listed in `signoff/pending`); none other over | top_final_11 (signoff) |
-| clock pin slew at the typical corner | 60 ps | 31.1 ps (87.2 ps on top_final_10) | top_final_11 (signoff) |
-| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 422.6 ps func, 610.0 ps shift (latest phase) | top_final_11 (flat timing) |
-| clock skew across the hierarchy | at most 100 ps | 86.7 ps func, 81.1 ps shift (spread of one analysis's arrivals) | top_final_11 (flat timing) |
-| SLVT share over the block | at most 32% | 27.91% (29.7% in the slice, 15.3% at the top) | top_final_11 (`check-slvt`) |
-| top static drop at the workload | 2.0% | 1.430% at the workload (sign-off); own map 1.625% functional | top_final_11 (signoff, `check-ir`) |
-| top DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | top_final_11 (signoff) |
-| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); slice 93.3% and 90% | top_final_11 (signoff record runs) |
-| coverage | 90% of lines and branches | top 98.0% and 95.9%, slice 97.0% and 94.3% | top_final_11 (signoff) |
+| top setup, functional | met | +24.3 ps at SS (sign-off); flat timing +2.9 ps worst, +85.7 ps out of a slice and +180.5 ps into one | top_final_13 (signoff; flat timing) |
+| top hold and removal, every mode | met | +8.8 ps (sign-off, every mode and corner); flat timing +1.6 ps worst | top_final_13 (signoff; flat timing) |
+| slew at the top | 250 ps | 239.2 ps worst, at SS on `u_merge/wire10468/A`; no pin over (416.6 ps on top_final_11) | top_final_13 (signoff) |
+| clock pin slew at the typical corner | 60 ps | 29.5 ps (31.1 ps on top_final_11, 87.2 ps on top_final_10) | top_final_13 (signoff) |
+| insertion delay across the hierarchy | 600 ps func, 700 ps shift | 422.1 ps func, 611.9 ps shift (latest phase) | top_final_13 (flat timing) |
+| clock skew across the hierarchy | at most 100 ps | 69.1 ps func, 66.2 ps shift at the slow corner, 73.8 ps and 71.6 ps at the fast one (spread of one analysis's arrivals) | top_final_13 (flat timing) |
+| SLVT share over the block | at most 32% | 27.91% (29.7% in the slice, 15.3% at the top) | top_final_13 (`check-slvt`) |
+| top static drop at the workload | 2.0% | 1.430% at the workload (sign-off); own map 1.625% functional, 1.214% shift | top_final_13 (signoff, `check-ir`) |
+| top DRC, LVS, routing | clean | clean (LVS traces metal to the cells' pins; the kit has no LVS deck) | top_final_13 (signoff) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 93.3% (28 of 30) and 95% (19 of 20); slice 93.3% and 90% | top_final_13 (signoff record and release runs) |
+| coverage | 90% of lines and branches | top 98.0% and 95.9%, slice 97.0% and 94.3% | top_final_13 (signoff) |
 
 ## Closed and open
 
@@ -73,13 +73,14 @@ Closed in this state of the design:
 - DR-20 in the RTL, with an unbounded proof that nothing leaves the fill queue and the walker starts nothing from the rise of `ENABLE` until the initialiser has run, and a slice simulation of a fill, probe and evict at each cycle around the rise (`make proofs`, `make enable-window`).
 - The slice of the fixed RTL at sign-off (slice_final_9): SIGNOFF PASS, with no pin over its slew limit. The scan enable's far loads are split after global route (`flow/hilo_slice/grt_split.tcl`), where the flow's 20% margin at the driver had left the wire at 246 ps, and the slice's ECO takes its Vt floor from the functional SDC on its own extraction.
 - Flat setup: +3.5 ps on top_final_10 with the ECO's stream-input pass, where top_final_9 missed by 1.0 ps on the `fill_valid` port path; every flat check passes in every mode.
+- Slew at the top on every pin: the leaf split leaves the copied core root where the tree builder put it (4569c00), and top_final_13 reads 239.2 ps worst at SS, where top_final_11 had the copied root's input at 416.6 ps.
+- Release 1.0: one `make signoff` from a clean clone of 087e24e into an empty build folder without a restart (top_final_13, 235 minutes), SIGNOFF PASS on both levels in the make's record runs and in `signoff run --release`, and every own check passing (runs/release_1.0.rst).
 
 Open:
 
-- The top's slew on one pin in top_final_11: `clone_1_core_clk_west_010789/A`, the input of the copied core root in the south band, at 0.4166 ns at SS against 250 ps, listed in `signoff/pending` (`hilo_top:electrical`). The leaf split of that build moved the copy about 38 um east to its one remaining register, so the trunk net feeding it from the west spine ran about 407 um, and the ECO buffered a pad on that net but not the copy's input. 4569c00 leaves the driver in place; the tree stage run again on top_final_10's placement keeps the copy where the tree builder put it, but that change has not been routed or signed off. Release 1.0 waits for it and for one `make signoff` without a restart: top_final_11 was restarted once, at the top's ECO, after a pin without an access point (DRT-1231).
-- The ECO reads no violation count from the detailed router. In top_final_11 its functional pass ended with 45 routing violations, which the next pass's route cleared; a last pass that left some would reach sign-off's DRC unseen.
+- The ECO reads no violation count from the detailed router. In top_final_11 and top_final_13 its functional pass ended with 45 routing violations, which the next pass's route cleared; a last pass that left some would reach sign-off's DRC unseen. A check that reads the router's report after each pass was written and tried on a slice's global-route database, not on the ECO. It was lost with top_final_12's machine and is not in the flow.
 - A routed slice cannot be rerouted: a detailed route started again on slice_final_8's routed database stopped on a pin without an access point (DRT-1231) even with nothing changed, and the cause was not traced (runs/slice_split_trials_9.rst). The slice's ECO therefore changes only Vt, and any repair that needs a new cell must come before detailed routing.
-- The slice's own clock tree, 207.0 ps against 200 ps with the pin at the 100 ps that the top delivers (slice_final_10, the slow abstract's clock-tree path), listed in `signoff/pending`. slice_final_6 read 203.6 ps at zero pin slew.
+- The slice's own clock tree, 207.0 ps against 200 ps with the pin at the 100 ps that the top delivers (slice_final_10 and slice_final_11, the slow abstract's clock-tree path), listed in `signoff/pending` after three attempts (SLVT clock gates, a smaller sink cluster diameter, padding each clock gate). slice_final_6 read 203.6 ps at zero pin slew.
 
 Open in the bench, and not sign-off items:
 
