@@ -783,6 +783,75 @@ module hilo_tb;
     sync_and_drain(20000, "fill rate check");
     check_slice_counts(0, 0, 0);
     read_expect(REG_OVERFLOW, 0, 32'hff);
+
+    pair_periods();
+  endtask
+
+  // Evict and fill pairs into one slice at a time, with every victim at place k of its
+  // chain and every fill into an empty bucket. While free records are available the
+  // evict path takes k + 4 cycles a pair, so a fill that misses the cycle in which it
+  // may start, or a freed record released late, shows as a longer period.
+  task automatic pair_periods();
+    localparam int PAIRS = 32;
+    localparam int SKIP = 6;
+    localparam logic [15:0] VMID = 16'h0042;
+    int victims[SLICES][2][$];
+    leaf_key_t fresh[SLICES][2][$];
+
+    flush_tlb(20000);
+    fill_gap_pct = 0;
+
+    // the first record filled into a bucket ends up last in its chain
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int buckets[$];
+      for (int bucket = 0; bucket < BUCKETS; bucket++)
+        buckets.push_back(bucket);
+      buckets.shuffle();
+      for (int place = 1; place <= 2; place++) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          int bucket;
+          bucket = buckets.pop_front();
+          for (int node = 0; node < place; node++) begin
+            int index;
+            index = tlb_fill(key_in(SIZE_4K, VMID, slice, bucket));
+            if (node == 0)
+              victims[slice][place - 1].push_back(index);
+          end
+          fresh[slice][place - 1].push_back(key_in(SIZE_4K, VMID, slice, buckets.pop_front()));
+        end
+      end
+    end
+    drain(8000, "pair period setup");
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int place = 1; place <= 2; place++) begin
+        real period;
+        wait_cycles(20);
+        fill_cycles.delete();
+        record_fills = 1;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          tlb_evict(victims[slice][place - 1][pair]);
+          void'(tlb_fill(fresh[slice][place - 1][pair]));
+        end
+        wait_fills(20 * PAIRS, "pair period");
+        record_fills = 0;
+        if (fill_cycles.size() != PAIRS) begin
+          fail($sformatf("pair period: %0d fills seen, %0d sent", fill_cycles.size(), PAIRS));
+        end else begin
+          period = real'(fill_cycles[PAIRS - 1] - fill_cycles[SKIP]) / (PAIRS - 1 - SKIP);
+          $display("pair period: slice %0d, victims at place %0d: %0.2f cycles a pair", slice, place, period);
+          if (period > place + 4)
+            fail($sformatf("pair period: slice %0d took %0.2f cycles a pair with victims at place %0d, expected %0d",
+                           slice, period, place, place + 4));
+        end
+      end
+    end
+
+    foreach (fresh[slice, place, k])
+      tlbi(fresh[slice][place][k]);
+    sync_and_drain(8000, "pair period check");
+    flush_tlb(8000);
+    check_all_counts_zero();
   endtask
 
   // First invalidation latency for a TLBI whose first probed record matches, with
