@@ -972,6 +972,7 @@ module hilo_tb;
       bank_pressure(slice, $sformatf("bank pressure in slice %0d", slice));
     for (int slice = 0; slice < SLICES; slice++)
       head_and_bank_pressure(slice, $sformatf("head and bank pressure in slice %0d", slice));
+    search_turns();
     order_walks_under_fills();
   endtask
 
@@ -984,6 +985,62 @@ module hilo_tb;
     walk_chains(448, 4, "walks under fills", window);
     if (window > 0)
       $display("walks under fills: 3 rounds over chains of 448 records in %0d cycles", window);
+  endtask
+
+  // An evict arrives while eight probes queued ahead of it walk a long chain. Its search
+  // gets the walker after the running walk and at most one more probe, so the fills
+  // behind it are all taken within three walks, where a search that let every queued
+  // probe go first would hold them for eight. The probe key names nothing, so every
+  // TLBI walks the whole chain and causes no evict of its own.
+  task automatic search_turns();
+    localparam int CHAIN = 64;
+    localparam int PROBES = 8;
+    localparam int FILLS = 16;
+    localparam logic [15:0] CHAIN_VMID = 16'h00f0;
+    localparam logic [15:0] PROBE_VMID = 16'h00f1;
+    localparam logic [15:0] STREAM_VMID = 16'h00f2;
+    leaf_key_t probe[SLICES];
+    int victim[SLICES];
+    leaf_key_t stream[$];
+
+    fill_gap_pct = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      do
+        probe[slice] = key_in(SIZE_4K, PROBE_VMID, slice, $urandom_range(BUCKETS - 1));
+      while (key_slice(key_with_size(probe[slice], SIZE_2M)) == slice || key_slice(key_with_size(probe[slice], SIZE_1G)) == slice);
+    for (int node = 0; node < CHAIN; node++)
+      for (int slice = 0; slice < SLICES; slice++)
+        void'(tlb_fill(key_in(SIZE_4K, CHAIN_VMID, slice, key_bucket(probe[slice]))));
+    for (int slice = 0; slice < SLICES; slice++)
+      victim[slice] = tlb_fill(key_outside(STREAM_VMID, slice, '{key_bucket(probe[slice])}));
+    drain(8000, "search turn setup");
+
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint start;
+      longint elapsed;
+      wait_cycles(20);
+      repeat (PROBES)
+        tlbi(probe[slice]);
+      wait_commands();
+      start = cycle;
+      tlb_evict(victim[slice]);
+      repeat (FILLS) begin
+        stream.push_back(key_outside(STREAM_VMID, slice, '{key_bucket(probe[slice])}));
+        void'(tlb_fill(stream[$]));
+      end
+      wait_fills(PROBES * (CHAIN + 20), "search turn");
+      elapsed = cycle - start;
+      $display("search turn: slice %0d took the fills behind the evict in %0d cycles", slice, elapsed);
+      if (elapsed > 3 * (CHAIN + 8) + 4 * FILLS)
+        fail($sformatf("search turn: slice %0d held the evict and its fills for %0d cycles behind walks of %0d records",
+                       slice, elapsed, CHAIN));
+    end
+
+    foreach (stream[k])
+      tlbi(stream[k]);
+    sync_and_drain(8000, "search turn");
   endtask
 
   task automatic order_saturated_slice();
