@@ -1618,6 +1618,23 @@ module hilo_tb;
     read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1c);
     read_expect(REG_BIST_RESULT, 32'h0000_ff00, 32'hffff);
 
+    // ENABLE set and cleared again while a test runs, so no initialiser may follow the test
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_write(REG_CTRL, 32'h1);
+    apb_write(REG_CTRL, 32'h0);
+    done = 0;
+    for (int poll = 0; poll < 400 && !done; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_INIT_BUSY])
+        fail("INIT_BUSY set after ENABLE was set and cleared during a memory test");
+      done = !status[STATUS_BIST_BUSY];
+    end
+    if (!done)
+      fail("memory test with ENABLE toggled did not finish");
+    for (int poll = 0; poll < 8; poll++)
+      read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1f);
+    read_expect(REG_BIST_RESULT, 32'h0000_ff00, 32'hffff);
+
     // refused while tracking, and DONE stays set because no test started
     start_tracking();
     apb_expect(1, REG_BIST_CTRL, 32'h1, 1, 0, 0);
