@@ -973,6 +973,8 @@ module hilo_tb;
     for (int slice = 0; slice < SLICES; slice++)
       head_and_bank_pressure(slice, $sformatf("head and bank pressure in slice %0d", slice));
     search_turns();
+    for (int slice = 0; slice < SLICES; slice++)
+      stale_slot_key(slice);
     order_walks_under_fills();
   endtask
 
@@ -1041,6 +1043,130 @@ module hilo_tb;
     foreach (stream[k])
       tlbi(stream[k]);
     sync_and_drain(8000, "search turn");
+  endtask
+
+  // A slot keeps the word address of its last write after it drains. Here slot 4 is left
+  // holding a record of bank 0 that is then given to the sixth fill of a head and bank
+  // pressure burst, so that fill's head write enters slot 4 with its node write staged
+  // beside it and the free slot's old address equal to the node write's. Both writes
+  // must still reach their tables, so the entry is named when its TLBI comes.
+  task automatic stale_slot_key(int slice);
+    localparam logic [15:0] CHAIN_VMID = 16'h00b8;
+    localparam logic [15:0] PAD_VMID = 16'h00b9;
+    localparam logic [15:0] STREAM_VMID = 16'h00ba;
+    localparam logic [15:0] PROBE_VMID = 16'h00bb;
+    localparam int CHAIN_BLOCKS = 30;
+    localparam int SPARES = 24;
+    localparam int PILE = 14;
+    int buckets[$];
+    leaf_key_t chain_key;
+    leaf_key_t probe;
+    leaf_key_t burst_probe;
+    int spares[$];
+    int piled[$];
+    leaf_key_t keys[$];
+    int words[$];
+
+    // fresh map, so the free list starts at record 0
+    flush_tlb(20000);
+    apb_write(REG_CTRL, 32'h0);
+    start_tracking();
+    model.exact = 1;
+
+    // a chain walk for the pile, and a probe of three buckets for the burst
+    begin
+      int bucket;
+      do begin
+        bucket = $urandom_range(BUCKETS - 1);
+        probe = key_in(SIZE_4K, PROBE_VMID, slice, bucket);
+      end while (key_slice(key_with_size(probe, SIZE_2M)) == slice || key_slice(key_with_size(probe, SIZE_1G)) == slice);
+      buckets.push_back(bucket);
+      chain_key = key_in(SIZE_4K, CHAIN_VMID, slice, bucket);
+    end
+    do
+      burst_probe = slice_only_key(PROBE_VMID, slice);
+    while (key_bucket(burst_probe) inside {buckets} || key_bucket(key_with_size(burst_probe, SIZE_2M)) inside {buckets}
+           || key_bucket(key_with_size(burst_probe, SIZE_1G)) inside {buckets});
+    for (int size = 0; size < 3; size++)
+      buckets.push_back(key_bucket(key_with_size(burst_probe, size[1:0])));
+
+    // chain records in banks 0, 0 and 2, one bank 0 record under each burst bucket, then spares of bank 0
+    fill_gap_pct = 0;
+    for (int block = 0; block < CHAIN_BLOCKS + 3 + SPARES; block++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (block < CHAIN_BLOCKS && (bank == 0 || (bank == 2 && block % 2 == 1)))
+          void'(tlb_fill(chain_key));
+        else if (block >= CHAIN_BLOCKS && block < CHAIN_BLOCKS + 3 && bank == 0)
+          void'(tlb_fill(key_in(SIZE_4K, CHAIN_VMID, slice, buckets[1 + block - CHAIN_BLOCKS])));
+        else if (block >= CHAIN_BLOCKS + 3 && bank == 0)
+          spares.push_back(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+        else
+          void'(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+      end
+    end
+    drain(20000, "stale slot setup");
+    foreach (spares[k])
+      tlb_evict(spares[k]);
+    drain(20000, "stale slot setup");
+
+    // pile: node writes wait behind the walks and take one slot lower each
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    for (int waited = 0; waited < 40; waited++) begin
+      if (cmd_queue.size() < 2)
+        tlbi(probe);
+      @(posedge clk);
+    end
+    while (piled.size() < PILE || fill_queue.size() > 0 || fill_valid) begin
+      if (cmd_queue.size() < 2)
+        tlbi(probe);
+      if (fill_queue.size() == 0 && piled.size() < PILE) begin
+        keys.push_back(key_outside(STREAM_VMID, slice, buckets));
+        buckets.push_back(key_bucket(keys[$]));
+        piled.push_back(tlb_fill(keys[$]));
+      end
+      @(posedge clk);
+    end
+    sync_and_drain(20000, "stale slot pile");
+
+    // The first four pile writes still drain before the walks hold bank 0, so the
+    // eleventh enters slot 4. Freed first, its record comes back sixth, after the two
+    // records that the free list holds ready and three more freed after it.
+    tlb_evict(piled[10]);
+    for (int k = 2; k < 5; k++)
+      tlb_evict(piled[k]);
+    drain(2000, "stale slot evicts");
+    wait_cycles(20);
+
+    // burst: heads wait in slots 0 to 3, the first two fills sharing a head word
+    while (words.size() < 5) begin
+      int word;
+      word = $urandom_range(BUCKETS / 4 - 1);
+      if (!(word inside {words}) && !((4 * word) inside {buckets}) && !((4 * word + 1) inside {buckets})
+          && !((4 * word + 2) inside {buckets}) && !((4 * word + 3) inside {buckets}))
+        words.push_back(word);
+    end
+    repeat (4)
+      tlbi(burst_probe);
+    wait_commands();
+    for (int count = 0; count < 6; count++) begin
+      leaf_key_t key;
+      do
+        key = key_in(SIZE_4K, STREAM_VMID, slice, 4 * words[count == 0 ? 0 : count - 1] + $urandom_range(3));
+      while (key_bucket(key) inside {buckets});
+      buckets.push_back(key_bucket(key));
+      keys.push_back(key);
+      void'(tlb_fill(key));
+    end
+    wait_fills(2000, "stale slot burst");
+    wait_cycles(40);
+
+    foreach (keys[k])
+      tlbi(keys[k]);
+    sync_and_drain(20000, "stale slot");
+    check_slice_counts(slice, 0, 0);
+    flush_tlb(20000);
+    check_slice_counts(slice, 0, 0);
   endtask
 
   task automatic order_saturated_slice();
@@ -2308,7 +2434,7 @@ module hilo_tb;
 
     case (test_name)
       "workload": watchdog_ns = 60000;
-      "ordering": watchdog_ns = 160000;
+      "ordering": watchdog_ns = 200000;
       "overflow", "resets": watchdog_ns = 80000;
       "crossing": watchdog_ns = 160000;
       "random": watchdog_ns = 240000;
