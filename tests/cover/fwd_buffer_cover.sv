@@ -9,12 +9,15 @@ module fwd_buffer_cover
   input logic                 head_staged,
   input logic [FWD_DEPTH-1:0] head_match,
   input logic                 node_staged,
-  input logic [FWD_DEPTH-1:0] node_match
+  input logic [FWD_DEPTH-1:0] node_match,
+  input logic [10:0]          slot_4_key,
+  input logic [10:0]          node_stage_key
 );
 
   int cycles_at[FWD_DEPTH + 1];
   int node_beside_full;
   int head_node_meet;
+  int stale_key_meet;
   logic head_to_4;
   logic node_to_5;
 
@@ -38,22 +41,28 @@ module fwd_buffer_cover
       // new head write into slot 4 beside a node write into slot 5
       if (head_to_4 && node_to_5)
         head_node_meet++;
+
+      // new head write into slot 4 beside a node write to the record that last left it
+      if (head_to_4 && node_staged && (node_match == '0) && (slot_4_key == node_stage_key))
+        stale_key_meet++;
     end
   end
 
   final begin
-    $display("COVER %m node_beside_full %0d head_node_meet %0d cycles_at_9 %0d cycles_at_10 %0d cycles_at_11 %0d",
-             node_beside_full, head_node_meet, cycles_at[9], cycles_at[10], cycles_at[11]);
+    $display("COVER %m node_beside_full %0d head_node_meet %0d stale_key_meet %0d cycles_at_9 %0d cycles_at_10 %0d cycles_at_11 %0d",
+             node_beside_full, head_node_meet, stale_key_meet, cycles_at[9], cycles_at[10], cycles_at[11]);
   end
 
 endmodule
 
 bind hilo_fwd_buffer fwd_buffer_cover u_cover (
-  .clk         (clk),
-  .rst_n       (rst_n),
-  .valid       (valid),
-  .head_staged (head_staged),
-  .head_match  (head_match),
-  .node_staged (node_staged),
-  .node_match  (node_match)
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .valid          (valid),
+  .head_staged    (head_staged),
+  .head_match     (head_match),
+  .node_staged    (node_staged),
+  .node_match     (node_match),
+  .slot_4_key     (key[4]),
+  .node_stage_key (node_stage_key)
 );

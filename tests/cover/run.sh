@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Forwarding buffer occupancy that the bench reaches: each slice must see a node write
-# enter while slots 2 to 10 are taken, and a head write enter slot 4 while a node write
-# enters slot 5.
+# enter while slots 2 to 10 are taken, a head write enter slot 4 while a node write
+# enters slot 5, and a head write enter slot 4 beside a node write to the record whose
+# write last left slot 4.
 #   tests/cover/run.sh BUILD [PLUSARGS...]   (default +test=ordering +seed=4)
 set -euo pipefail
 
@@ -61,6 +62,11 @@ fi
 missing=$(zero head_node_meet)
 if [ -n "$missing" ]; then
   echo "COVER FAIL no head write entered slot 4 beside a node write into slot 5 in $missing"
+  status=1
+fi
+missing=$(zero stale_key_meet)
+if [ -n "$missing" ]; then
+  echo "COVER FAIL no head write entered slot 4 beside the record that last left it in $missing"
   status=1
 fi
 [ $status -ne 0 ] || echo "COVER PASS"

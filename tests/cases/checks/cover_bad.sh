@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Bad inputs for the buffer occupancy check, on which tests/cover/run.sh must fail: the
-# latency run holds no node writes, and in the ordering run with seed 30 the head and
-# bank pressure phase never brings slice 0 to a head write into slot 4 beside a node
-# write into slot 5.
+# latency run holds no node writes, and in the ordering run with seed 11 the stale slot
+# phase never brings slice 3 to a head write into slot 4 beside the record that last
+# left it.
 #   tests/cases/checks/cover_bad.sh BUILD
 set -u
 
@@ -22,18 +22,19 @@ else
   echo "latency: failed as it must ($(grep -m1 '^COVER FAIL' "$BUILD/latency.txt"))"
 fi
 
-# Seed 30 misses the state in slice 0 only, so the occupancy of the bank pressure phase
-# is still reached. A change to the bench can move this, and then another seed that
-# misses it must be chosen.
-if "$ROOT/tests/cover/run.sh" "$BUILD" +test=ordering +seed=30 > "$BUILD/ordering_30.txt" 2>&1; then
-  echo "ordering seed 30: the check passed a bad input"
+# Seed 11 misses the state in slice 3 only, so the other two states are still reached.
+# A change to the bench can move this, and then another seed that misses it must be
+# chosen.
+if "$ROOT/tests/cover/run.sh" "$BUILD" +test=ordering +seed=11 > "$BUILD/ordering_11.txt" 2>&1; then
+  echo "ordering seed 11: the check passed a bad input"
   status=1
-elif ! grep -q '^COVER FAIL no head write entered slot 4' "$BUILD/ordering_30.txt" \
-     || grep -q '^COVER FAIL no node write entered' "$BUILD/ordering_30.txt"; then
-  echo "ordering seed 30: the check failed for another reason, see $BUILD/ordering_30.txt"
+elif ! grep -q '^COVER FAIL no head write entered slot 4 beside the record' "$BUILD/ordering_11.txt" \
+     || grep -q '^COVER FAIL no node write entered' "$BUILD/ordering_11.txt" \
+     || grep -q '^COVER FAIL no head write entered slot 4 beside a node write' "$BUILD/ordering_11.txt"; then
+  echo "ordering seed 11: the check failed for another reason, see $BUILD/ordering_11.txt"
   status=1
 else
-  echo "ordering seed 30: failed as it must ($(grep -m1 '^COVER FAIL' "$BUILD/ordering_30.txt"))"
+  echo "ordering seed 11: failed as it must ($(grep -m1 '^COVER FAIL' "$BUILD/ordering_11.txt"))"
 fi
 
 exit $status
