@@ -71,6 +71,12 @@ Checks
      - After ``apb_presetn`` alone, ``BIST_BUSY`` reads clear within 2,860 ``clk`` cycles (the test's 2,600 with a 10% margin) of the write that could have started the test. A test that ran then reads ``BIST_DONE`` set, ``BIST_FAIL`` clear and ``BIST_RESULT`` 0xff00.
    * - memory test length
      - No done flag of ``BIST_RESULT`` reads set earlier than 2,304 ``clk`` cycles after the write that started the memory test, which is 90% of the 2,560 cycles that March C- needs for ten accesses to each of 256 words. A slice whose test skips reads ends early and fails this check.
+   * - pair period
+     - Evict and fill pairs into one slice, with every victim at place k of its chain, every fill into an empty bucket and free records available, take at most k + 4 cycles a pair, counted between the acceptances of the 7th and the 32nd fill. This is the evict path of the slice chapter: a fill starts in the head write cycle of a head unlink, or in the cycle after a search that ends on a later record.
+   * - search turn
+     - An evict offered behind eight probes that each walk a chain of 64 records, with 16 fills behind it, has all 16 fills taken within 3 x (64 + 8) + 4 x 16 = 280 cycles of being offered. A search gets the walker after the running walk and at most one more probe, so three walks bound its wait.
+   * - ``ENABLE`` during a memory test
+     - When ``ENABLE`` is set and cleared again while a memory test runs, ``STATUS`` reads ``INIT_BUSY`` clear until the test ends and in the eight reads after. The initialiser belongs to the setting of ``ENABLE``, and that setting is withdrawn before the test ends.
    * - unknown values
      - No control output and no field of a taken beat is unknown after the first reset. Verilator has two states, so this check only acts in a four-state simulator.
    * - registers
@@ -92,13 +98,13 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - Each slice holds a chain of 448 records in one bucket, of another VMID than the two target entries at its head. Eight rounds of a TLBI per slice make every slice walk its whole chain eight times while a fill stream of other keys keeps ``fill_valid`` high. A sync follows the first round and another the last. ``walk_nodes_per_100_cycles`` is 100 times the nodes walked per slice in rounds two to eight (7 times 448) over the cycles between the two sync completions, so the pipeline latency at both ends cancels. ``workload_from_ns`` and ``workload_to_ns`` give that window for power.
      -
    * - ``fill_rate``
-     - 900 fills into slice 0 without gaps. ``slice_fills_per_1000_cycles`` counts from the 100th to the last acceptance. Then 300 evict and fill pairs, as a full TLB sends them, give ``slice_pairs_per_1000_cycles``.
+     - 900 fills into slice 0 without gaps. ``slice_fills_per_1000_cycles`` counts from the 100th to the last acceptance. Then 300 evict and fill pairs, as a full TLB sends them, give ``slice_pairs_per_1000_cycles``. Last, each slice in turn takes 32 pairs whose victims are first in their chains and 32 whose victims are second, each fill into an empty bucket, for the pair period.
      - DR-4
    * - ``latency``
      - One entry of each leaf size in every slice, each alone in its bucket, at an address whose other two probes go to other slices. Each count must be exactly the ten register stages of the plan: 10 cycles for 4 KB, 11 for 2 MB and 12 for 1 GB. ``first_inv_cycles`` is the worst count of ``clk`` edges from the TLBI's acceptance to the first entry beat with ``inv_valid`` high and ``inv_ready`` held high. A 4 KB leaf is probed first, so its count is the one the specification bounds, and the 2 MB and 1 GB counts include the one or two cycles their probes follow it.
      -
    * - ``ordering``
-     - 150 fills queued for slice 3, then a TLBI for the last one, accepted after it and also offered with it. Evict and fill back to back on one bucket in both orders, and a fill followed by its own evict. Evicts of the two records at the head of a chain back to back, then probes and refills of that chain. A TLBI of a 300-entry chain, in slice 2 and then in slice 6, with ``inv_ready`` at 15% while all 300 evicts come back. The TLB then takes fewer entries a cycle than the slice finds, so the slice's beat queue fills and wraps while it drains. Then, in each slice in turn, bank pressure on the forwarding buffer: with a fresh map, a chain whose records lie in banks 0, 0 and 2 by turns is walked back to back while new fills take spare records of bank 0, so their node writes wait behind the walk until nine or ten slots are taken, after which every entry is probed and evicted. Then, in each slice in turn, head and bank pressure together: each bucket that the probes of one TLBI read holds one record of bank 0, and four bursts of four TLBIs and six fills follow, the first two fills of a burst on one head word, so that head writes and node writes meet at slots 4 and 5. Every entry is probed afterwards. Last, with the TLB emptied, four rounds of the ``workload`` walks over chains of 448 records while fills stream in.
+     - 150 fills queued for slice 3, then a TLBI for the last one, accepted after it and also offered with it. Evict and fill back to back on one bucket in both orders, and a fill followed by its own evict. Evicts of the two records at the head of a chain back to back, then probes and refills of that chain. A TLBI of a 300-entry chain, in slice 2 and then in slice 6, with ``inv_ready`` at 15% while all 300 evicts come back. The TLB then takes fewer entries a cycle than the slice finds, so the slice's beat queue fills and wraps while it drains. Then, in each slice in turn, bank pressure on the forwarding buffer: with a fresh map, a chain whose records lie in banks 0, 0 and 2 by turns is walked back to back while new fills take spare records of bank 0, so their node writes wait behind the walk until nine or ten slots are taken, after which every entry is probed and evicted. Then, in each slice in turn, head and bank pressure together: each bucket that the probes of one TLBI read holds one record of bank 0, and four bursts of four TLBIs and six fills follow, the first two fills of a burst on one head word, so that head writes and node writes meet at slots 4 and 5. Every entry is probed afterwards. Then, in each slice in turn, an evict with 16 fills behind it follows eight TLBIs that each walk a 64-record chain (search turn). Then, in each slice in turn and with a fresh map, 14 fills pile their node writes up behind the walks of a chain in banks 0, 0 and 2, so that one record's write is the last to enter slot 4. That record is freed and given out again to the sixth fill of a head and bank pressure burst, whose head write then enters slot 4 while the record's write is staged beside it (stale slot key), and every entry is probed. Last, with the TLB emptied, four rounds of the ``workload`` walks over chains of 448 records while fills stream in.
      - DR-1, DR-2, DR-3, DR-9
    * - ``overflow``
      - Slice 0 filled with exactly 1,024 records, shuffled by evicts and refills so that the first and last records given out sit inside chains, and every entry named. Then 1,044 fills, so the last 20 are dropped. ``OVERFLOW``, ``STATUS`` and ``DROPS`` are read, writes to them are refused, a probe of a dropped leaf gives a VMID-wide beat, and the evicts that follow bring the count and the flag back to zero.
@@ -107,7 +113,7 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - Ranges of 1, 16 (``NUM`` 15 and ``SCALE`` 4) and 17 pages across a 2 MB boundary, ``TG`` 2, CMD_TLBI_S12_VMALL, ``TG`` 0 with ``NUM`` and ``SCALE`` set, an unknown opcode, two syncs back to back, entries of a second VMID and a 4 KB alias. Then 300 random commands and fills with ``inv_ready`` at 15%.
      -
    * - ``registers``
-     - Every register, writes to read-only and unmapped offsets, byte address bits 1:0. The memory test started, refused while it runs and while ``ENABLE`` is set, and passed, with each slice's done flag polled for the length check. ENABLE after the test with exact tracking across all slices. Clearing ENABLE gives VMID-wide beats. An evict of an entry that is not in the map counts a protocol error, and the next ENABLE clears it. Fills of size 3 have no effect.
+     - Every register, writes to read-only and unmapped offsets, byte address bits 1:0. The memory test started, refused while it runs and while ``ENABLE`` is set, and passed, with each slice's done flag polled for the length check. A second memory test runs with ``ENABLE`` set and cleared during it. ENABLE after the test with exact tracking across all slices. Clearing ENABLE gives VMID-wide beats. An evict of an entry that is not in the map counts a protocol error, and the next ENABLE clears it. Fills of size 3 have no effect.
      - DR-6
    * - ``resets``
      - ``rst_n`` held while registers are read (``ID`` succeeds, others fail). Each reset alone and both together, 40 ns each from random starts, in mid-traffic with a register read under way, with commands, fills and register reads offered in the first cycle after. VMID-wide beats until ENABLE is set again with the TLB empty. ``apb_presetn`` alone while slice 0 holds 600 records, then 1,024 fills into slice 0 without overflow.
@@ -129,7 +135,7 @@ The record numbers that the slices give out cannot be seen at the ports. The ``o
 Results
 -------
 
-The table gives the runs as listed for sign-off, on the RTL as it stood when this page was written. Before the hot-word and probe-pressure traffic and the memory test length check were added, every run also passed with each of the seeds 1 to 12, which makes 132 runs. The new traffic has been run with the listed seeds only.
+The table gives the runs as listed for sign-off, on the RTL as it stood when this page was written. Before the hot-word and probe-pressure traffic and the memory test length check were added, every run also passed with each of the seeds 1 to 12, which makes 132 runs. The new traffic has been run with the listed seeds only. After the pair period, the search turn, the stale slot key and the memory test with ``ENABLE`` toggled were added, the ``ordering`` run passed with each of the seeds 1 to 41, and the ``fill_rate`` and ``registers`` runs with each of the seeds 1 to 12, with the same pair periods every time.
 
 .. list-table::
    :header-rows: 1
@@ -143,13 +149,13 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
      - ``walk_nodes_per_100_cycles`` 98.6 against a goal of at least 98, from 7 rounds of 448 nodes in 3,179 cycles (454 cycles a round). Over the seeds 1 to 12 the figure lies between 98.0 and 99.2.
    * - ``test=fill_rate,seed=2``
      - pass
-     - ``slice_fills_per_1000_cycles`` 500.0, ``slice_pairs_per_1000_cycles`` 170.7 (166.5 to 172.0 over the seeds)
+     - ``slice_fills_per_1000_cycles`` 500.0, ``slice_pairs_per_1000_cycles`` 170.7 (166.5 to 172.0 over the seeds). The pair period is 4.96 cycles with first victims and 6.00 with second victims in every slice, against 5 and 6 allowed. The run ends at 19 us (5 us before the pair period).
    * - ``test=latency,seed=3``
      - pass
      - ``first_inv_cycles`` 12 (4 KB 10, 2 MB 11, 1 GB 12) with every seed
    * - ``test=ordering,seed=4``
      - pass
-     - The walks under fills take 1,360 cycles for 3 rounds. In every slice a node write enters the forwarding buffer 50 times while slots 2 to 10 are taken, and all 11 slots are full for 50 cycles. A new head write enters slot 4 while a node write enters slot 5 three times in every slice but slice 6, which sees it twice. ``make cover`` fails when a slice misses either state, and it is seen to fail on the ``latency`` run and on the ``ordering`` run at seed 30, whose slice 0 never brings the two writes together. Seeds 1 to 40 give 0 to 3 such meetings a slice, so the phase reaches the state in most slices but not in every slice on every seed.
+     - The walks under fills take 1,354 cycles for 3 rounds. In every slice a node write enters the forwarding buffer 51 times while slots 2 to 10 are taken, and all 11 slots are full for 51 cycles. A new head write enters slot 4 while a node write enters slot 5 four times in every slice but slice 6, which sees it three times. One of these comes from the stale slot key phase, and before that phase the head and bank pressure phase alone gave 0 to 3 such meetings a slice over seeds 1 to 40. The stale slot key state is reached once in every slice. ``make cover`` fails when a slice misses any of the three states, and it is seen to fail on the ``latency`` run and on the ``ordering`` run at seed 11, whose slice 3 misses the stale slot key state. Over seeds 1 to 41 that state is missed in one slice at each of the seeds 11, 23, 28 and 33 and reached everywhere else. The search turn lets the 16 fills through 200 cycles after the evict in every slice, against 280 allowed. The run ends at 143 us (97 us before the search turn and the stale slot key).
    * - ``test=resets,seed=8``, ``test=random,seed=11``, ``test=commands,seed=6``
      - pass
      - 8, 28 and 9 required entries were not named but had their evict accepted before the sync completed, which the interface allows.
@@ -158,19 +164,53 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
      - After ``apb_presetn`` the memory test ran to its end and passed. ``BIST_BUSY`` read clear 2,574 to 2,619 cycles after the write that started it, over all seeds.
    * - ``test=overflow,seed=5``, ``test=registers,seed=7``, ``test=scan,seed=10``
      - pass
-     -
+     - In the ``registers`` run ``INIT_BUSY`` reads clear during and after the memory test with ``ENABLE`` set and cleared.
 
 The changed checks and the checks on names were each seen to fail on a faulty copy of the top, made by wrapping the RTL in a model that alters its ports. Entry beats dropped now and then fail the ``ordering`` and ``resets`` runs with missing names, and beats with one index changed fail the ``commands`` and ``random`` runs with stray and missing names. A ``scan_frame`` that ignores a change of ``scan_en`` fails the ``scan`` run at edges 13 and 29, and one that toggles at every phase fails it at edge 2. A memory test that an APB reset stops and clears fails the ``crossing`` run on ``BIST_DONE`` and ``BIST_RESULT``, and a ``BIST_BUSY`` that stays set fails it 3,190 ns after the write.
 
 The mutant draw of sign-off was run on this bench through the top. It catches 26 of 30 general mutants (86.7%, bar 85%, one more proved equivalent) and, before the size-3 case below, 18 of 20 control mutants. The reset release check catches the core reset skipping its synchroniser, the per-slice latency catches slice 4 clocked on the falling edge, the test-mode entry with ``test_clk`` high catches phase gates that open with ``test_mode`` low, and the buffer pressure phase catches a slot's gate enable. With the ``size3_ahead`` case of the ``latency`` run (in each slice, an evict of a size-3 leaf offered one or two cycles ahead of a TLBI must leave the first invalidation at exactly 10 register stages, with a 12-record chain in the leaf's bucket), the draw through the top catches 26 of 30 general mutants (86.7%, bar 85%) and 19 of 20 control mutants. The ``registers`` run also checks that size-3 fills made while tracking is off and evicted after ENABLE count no protocol error. One surviving general mutant, the compare of a head lookup against a head write entering slot 10, was shown equivalent by an sby proof (abc pdr) that no head write can enter slot 10 after reset, run on ``hilo_update`` and ``hilo_fwd_buffer`` as the slice wires them, with every other input free. The proof is kept in ``tests/proofs/`` and runs with ``make proofs``, which CI runs too. ``gated_copies.py`` writes copies of ``hilo_update.sv`` and ``hilo_fwd_buffer.sv`` into ``build/proofs/gated`` in which every flop behind a clock gate is clocked by ``clk`` and loads when the gate's enable or ``scan_en`` is high, and it stops when it does not find exactly one such block in the update pipeline and three in the buffer. ``proof_top.sv`` joins the two copies as ``hilo_slice`` does, and ``head_grant_rule.sv`` assumes that the head port is granted to the update pipeline only in a cycle of its own read. ``head_slot.sby`` proves the assertion of ``head_slot_check.sv`` with abc pdr in 3 to 7 s, and ``head_slot_cover.sby`` reaches a head write entering slot 9 after 14 cycles with ``scan_en`` low since reset, so the proof is not vacuous. The bad case ``tests/cases/checks/head_slot_no_grant.sby`` leaves out the grant rule and must fail, because a grant without a read then moves an unlink to its head write with the buffer full. ``tests/proofs/run.sh`` fails unless all three give these results. Two limits stay with it: the proof runs on the rewritten copies rather than on the RTL itself, and the grant rule is assumed, not proved against the slice's memory arbiter. The bank pressure phase of the ``ordering`` run catches the node write lost with slots 2 to 10 full, and the head and bank pressure phase that follows it catches slot 5 overwritten beside a head write into slot 4. In each burst of that phase the walker reads a head and a record of bank 0 in every other cycle and the fills read their head words in the cycles between, so head writes wait in slots 0 to 3 and node writes in slots 6 to 10. The sixth fill's two writes then take slots 4 and 5. With the mutant its head write takes slot 5 as well, so its node write is lost and the entry is not named when every entry is probed afterwards. With the change made by hand in a copy of the RTL, and in the draw's own netlist, the ``ordering`` run fails with each of the seeds 1 to 7. The draw through the top then catches 28 of 30 general mutants (93.3%) and 19 of 20 control mutants, and the draw through the slice 28 of 30 and 18 of 20, as before the phase, since its survivors are other mutants. The phase adds 15 us of simulated time to the ``ordering`` run (82 to 97 us).
 
-Two mutants of the draw through the top still survive, and we believe that no input reaches the state that either needs. A bank-0 write drained from slot 0 to the wrong word needs a node write to enter slot 0 with every other slot taken. A fill, an unlink made as its search ends and the writes of a head unlink each start only with two slots free, so only an unlink that waited after its search, or the write of a freed record, can do that. The walker mutant (the next probe's taint, stored inverted) changes an output only when an unlink waits three or more cycles after its search while the next probe is headed. An unlink waits only when a search ends with at most one slot free, and we do not think that can happen. The walker reads no node bank in the cycle before a search starts or in the cycle of its head read, and the free list reads a bank in at most one cycle of any two, so every bank with a node write waiting drains one of them in those two cycles. From the cycle after the head read until the search ends, neither the walker nor the update pipeline reads the head table, so a waiting head write drains in each of those cycles, and a search that finds its record lasts at least three cycles. A fill whose data cycle starts the search began with two slots free and brings two writes, and its head write drains before the search ends. So at least two writes leave between the last check of free slots and the end of the search. The walker reads no bank in the search's last cycle and the next one either, so a record freed straight after its unlink does not find slot 0 as the only free slot. Without a waiting unlink no walk is ever tainted, and the walker mutant then only holds back the release of a freed record, by one cycle or until the next probe ends. That moves later beats in time but changes none of them, and the bench checks no cycle timing there. This argument is not a proof. An unbounded proof of either state (abc pdr, on the slice's walker, update pipeline, forwarding buffer and free list with the macros' read data left free) did not finish in 25 minutes and is not kept, so both mutants stay listed as survivors of the draw.
+Two mutants of the draw through the top survived that draw. For the buffer mutant we believe that no input reaches the state that it needs. A bank-0 write drained from slot 0 to the wrong word needs a node write to enter slot 0 with every other slot taken. A fill, an unlink made as its search ends and the writes of a head unlink each start only with two slots free, so only an unlink that waited after its search, or the write of a freed record, can do that. An unlink waits only when a search ends with at most one slot free, and we do not think that can happen. The walker reads no node bank in the cycle before a search starts or in the cycle of its head read, and the free list reads a bank in at most one cycle of any two, so every bank with a node write waiting drains one of them in those two cycles. From the cycle after the head read until the search ends, neither the walker nor the update pipeline reads the head table, so a waiting head write drains in each of those cycles, and a search that finds its record lasts at least three cycles. A fill whose data cycle starts the search began with two slots free and brings two writes, and its head write drains before the search ends. So at least two writes leave between the last check of free slots and the end of the search. The walker reads no bank in the search's last cycle and the next one either, so a record freed straight after its unlink does not find slot 0 as the only free slot. This argument is not a proof. An unbounded proof of that state (abc pdr, on the slice's walker, update pipeline, forwarding buffer and free list with the macros' read data left free) did not finish in 25 minutes and is not kept. The walker mutant (the next probe's taint, stored inverted) was taken at the time to move outputs only in time, because it holds back the release of a freed record, and the bench then checked no cycle timing there. The pair period check now catches it, as described under the survivors of the last draw below.
 
-A later proof reaches part of that argument. ``slice_occupancy.sby`` shows by k-induction of depth 6 (smtbmc with Yices, about 2 s) that in ``hilo_slice`` a search that finds its record ends with at least two slots free, that slot 0 never holds a node write and that no walk is ever tainted. It runs on the slice with gated copies of the walker, the update pipeline and the buffer. The queues, the macros and their data, the node and head addresses, the walker's compares, the buffer's word compares and the counters of the initialiser and the memory test are cut free in every cycle, which only adds behaviour. ``match_rule.sv`` keeps the one fact of the cut word compares that the proof needs, that a staged write matches only a valid slot of its own target, and the 27 invariants of ``slice_invariants.sv`` are proved together with the checks. ``enable_rule.sv`` assumes that ``ENABLE`` is set once after reset and never cleared, and that it does not rise while a memory test is pending or running. Nothing at the top guarantees that, so the proof covers only that use. ``slice_occupancy_cover.sby`` reaches a node write entering slot 1 with slots 2 to 10 taken after 24 cycles and a search that ends with exactly two slots free after 32, so the checks are not vacuous. Under the rule the buffer mutant is equivalent, since every drain select of slot 0 is low. The walker mutant still holds back the release of a freed record, which moves outputs in time, so it is not shown equivalent. Both stay listed as survivors, because the bench clears and sets ``ENABLE``. abc pdr did not converge on this model in 10 to 15 minutes, and bounded runs in which ``ENABLE`` may also be cleared found no failure in 48 cycles. That case is not proved.
+A later proof reaches part of that argument. ``slice_occupancy.sby`` shows by k-induction of depth 6 (smtbmc with Yices, about 2 s) that in ``hilo_slice`` a search that finds its record ends with at least two slots free, that slot 0 never holds a node write and that no walk is ever tainted. It runs on the slice with gated copies of the walker, the update pipeline and the buffer. The queues, the macros and their data, the node and head addresses, the walker's compares, the buffer's word compares and the counters of the initialiser and the memory test are cut free in every cycle, which only adds behaviour. ``match_rule.sv`` keeps the one fact of the cut word compares that the proof needs, that a staged write matches only a valid slot of its own target, and the 27 invariants of ``slice_invariants.sv`` are proved together with the checks. ``enable_rule.sv`` assumes that ``ENABLE`` is set once after reset and never cleared, and that it does not rise while a memory test is pending or running. Nothing at the top guarantees that, so the proof covers only that use. ``slice_occupancy_cover.sby`` reaches a node write entering slot 1 with slots 2 to 10 taken after 24 cycles and a search that ends with exactly two slots free after 32, so the checks are not vacuous. Under the rule the buffer mutant is equivalent, since every drain select of slot 0 is low. It stays listed as a survivor, because the bench clears and sets ``ENABLE``. abc pdr did not converge on this model in 10 to 15 minutes, and bounded runs in which ``ENABLE`` may also be cleared found no failure in 48 cycles. That case is not proved.
 
 Without the rule the occupancy proof failed after 16 cycles on the frozen RTL, and its trace was a design fault, not a fault of the proof (DR-20). ``init_pending`` was set in the cycle after ``track_enable_input`` rose, so in the rising cycle ``tracking`` was high and ``hold`` low for one cycle before the initialiser emptied the map. In the trace ``ENABLE`` rose while a memory test ran, a search started in that cycle, its head unlink waited in ``UNLINK_READ`` until the test ended, and a later walk was tainted when the unlink went ahead. A slice simulation then showed the ordinary case with no memory test: a fill taken in the rising cycle was written and cleared by the initialiser, and its TLBI later gave neither an entry beat nor a VMID beat. A probe taken in that cycle walked tables that were not yet initialised, and with a loop planted in the macros it never ended. The RTL now holds in the rising cycle as well.
 
 ``enable_window.sby`` proves by k-induction, on the same cut model, that from the rise of ``ENABLE`` until the initialiser has run no fill leaves its queue, the walker starts nothing and the only probe taken is a sync marker. The window is tracked by a monitor of its own rather than by the RTL's ``hold``. ``enable_window_cover.sby`` reaches a marker taken while the slice waits, a probe walk and an evict after the initialiser, and a fill after 8 cycles. The bad cases ``enable_window_planted.sby`` and ``slice_occupancy_planted.sby`` run the window proof and the occupancy checks without the enable rule on a copy of ``hilo_slice.sv`` with the two old lines restored, and fail after 2 and 16 cycles. ``run.sh`` stops unless ``sed`` changed exactly those lines. ``make enable-window`` runs the slice simulation of ``tests/unit/enable_window``, which offers a fill, a probe and an evict at each cycle around the rise of ``ENABLE`` and checks that every fill is named by its TLBI, and then the same bench on the planted copy, which must fail on its own check. Both run in CI. The proof holds nothing about how long the initialiser runs, since its counter is cut, and the interface does not say whether a sync marker may complete while the slice initialises (the RTL lets it). That software cannot reach the window from its side was read from the RTL and not simulated. The control unit sets ``ENABLE`` in the cycle in which it toggles the acknowledge, the acknowledge crosses a two-stage synchroniser into ``apb_pclk`` before ``apb_pready``, and each slice registers ``ENABLE`` once, so every slice holds before the write completes.
+
+Survivors of the last draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw before the checks below left mutants 27 and 108 alive through the top (28 is the head slot compare proved above) and mutants 8, 31, 102 and 104 through the slice, where the draw changes ``dut.u_slice0`` alone. For each one we worked out from the RTL which inputs let it change an output, made the change by hand in a scratch copy of the RTL outside the repository, with the changed slice chosen by a plusarg, and ran the bench on that copy. The draw itself was then run again on both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - mutant
+     - change
+     - check that catches it
+   * - 8, slice
+     - ``may_start`` stuck at 0 in ``STATE_UNLINK_DATA``
+     - Pair period, ``fill_rate`` run. A fill can no longer start in the head write cycle of a head unlink, so pairs with first victims take 6.00 cycles against 5.
+   * - 31, slice
+     - ``valid[4]`` stuck at 1 in ``node_match``
+     - Stale slot key, ``ordering`` run. The staged node write of a record that was the last to leave slot 4 matches that free slot, while the head write beside it takes slot 4 as the lowest free one. The head write wins, the record is never written, and its entry is not named when its TLBI comes.
+   * - 102, slice
+     - ``search_turn`` never set
+     - Search turn, ``ordering`` run. Every ready probe goes ahead of the waiting search, so the 16 fills behind the evict are taken after 453 cycles against the bound of 280.
+   * - 104, slice
+     - ``init_pending`` kept when ``ENABLE`` falls
+     - ``ENABLE`` during a memory test, ``registers`` run. The initialiser of the withdrawn setting starts when the test ends, and ``STATUS`` reads ``INIT_BUSY`` set.
+   * - 108, top
+     - ``next_taint`` of slice 1's walker read inverted
+     - Pair period, ``fill_rate`` run. A victim second in its chain is unlinked through its predecessor, and with the free list's two records ready it waits in the holding register for a node write of its own. The flop's hold path reads the inverted value as well, so from the end of each search it toggles every cycle, the release misses its cycle and the next evict waits. Pairs with second victims take 11.00 cycles against 6.
+
+The record that the stale slot key phase gives out again was found with a monitor in a scratch copy of the RTL. In a fresh map the first four node writes of the pile still drain before the walks hold bank 0, so the eleventh is the last to enter slot 4 in every slice. The same monitor saw the head write enter slot 4 beside that record's write in all eight slices of the ``ordering`` run at seed 4, which is the seed that sign-off runs, and ``make cover`` now counts that state in every slice. The phase runs in every slice so that a draw in another slice meets it too.
+
+With these checks the draw through the slice catches 30 of 30 general mutants and 20 of 20 control mutants. Two more of each part are proved equivalent by sign-off, and it sets aside general mutant 11 (a clock gate's test pin) and control mutant 108 of that draw (the head macro's enable while the walker reads). The draw through the top catches 28 of 30 general mutants (93.3%) and 20 of 20 control mutants, where the draw before caught 19, and its two survivors are mutants 27 and 28. The bench's simulation time as sign-off reports it (``rtl_simulation_s``) went from 10.6 s to 11.6 s through the top and from 9.3 s to 10.2 s through the slice.
+
+Mutant 27 still survives. It changes an output only when a node write of bank 0 drains from slot 0, so a node write must enter slot 0 with every other slot taken. ``slice_occupancy.sby`` proves that this never happens while ``ENABLE`` is set once and never cleared, and the bench also clears and sets it. For that case we have an argument but no proof. While ``ENABLE`` is clear no fill, no search and no release of a freed record starts, so only the writes of operations already under way enter the buffer, and they drain as their ports allow. Setting ``ENABLE`` again starts the initialiser only once the buffer is empty and the walker, the update pipeline and the free list are idle, and the initialiser then empties the map and the free list starts again at record 0, which is the state after the first setting.
 
 Building and running
 --------------------
