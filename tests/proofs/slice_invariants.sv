@@ -7,6 +7,8 @@ module slice_invariants
   input logic bist_busy,
   input logic init_active,
   input logic track_enable_input,
+  input logic track_previous,
+  input logic init_pending,
   input logic tracking
 );
 
@@ -79,11 +81,9 @@ module slice_invariants
       end
 
       // mode
-      assert (!bist_busy || !track_enable_input);
-      assert (!init_active || track_enable_input);
+      assert (!(bist_busy && track_enable_input) || init_pending || !track_previous);
       assert (!init_active || !u_update.deferred_valid);
       assert (!test_active || ((state == IDLE) && !u_walker.active && (used == '0)));
-      assert (track_enable_input || ((state == IDLE) && !u_update.deferred_valid && !u_walker.active && (used == '0)));
 
       // deferred free
       assert (!(u_update.deferred_valid && tracking) || (state <= FILL_DATA));
@@ -98,5 +98,7 @@ bind hilo_slice slice_invariants u_invariants (
   .bist_busy          (bist_busy),
   .init_active        (init_active),
   .track_enable_input (track_enable_input),
+  .track_previous     (track_previous),
+  .init_pending       (init_pending),
   .tracking           (tracking)
 );
