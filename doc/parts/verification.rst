@@ -172,7 +172,7 @@ The mutant draw of sign-off was run on this bench through the top. It catches 26
 
 Two mutants of the draw through the top survived that draw. For the buffer mutant we believe that no input reaches the state that it needs. A bank-0 write drained from slot 0 to the wrong word needs a node write to enter slot 0 with every other slot taken. A fill, an unlink made as its search ends and the writes of a head unlink each start only with two slots free, so only an unlink that waited after its search, or the write of a freed record, can do that. An unlink waits only when a search ends with at most one slot free, and we do not think that can happen. The walker reads no node bank in the cycle before a search starts or in the cycle of its head read, and the free list reads a bank in at most one cycle of any two, so every bank with a node write waiting drains one of them in those two cycles. From the cycle after the head read until the search ends, neither the walker nor the update pipeline reads the head table, so a waiting head write drains in each of those cycles, and a search that finds its record lasts at least three cycles. A fill whose data cycle starts the search began with two slots free and brings two writes, and its head write drains before the search ends. So at least two writes leave between the last check of free slots and the end of the search. The walker reads no bank in the search's last cycle and the next one either, so a record freed straight after its unlink does not find slot 0 as the only free slot. This argument is not a proof. An unbounded proof of that state (abc pdr, on the slice's walker, update pipeline, forwarding buffer and free list with the macros' read data left free) did not finish in 25 minutes and is not kept. The walker mutant (the next probe's taint, stored inverted) was taken at the time to move outputs only in time, because it holds back the release of a freed record, and the bench then checked no cycle timing there. The pair period check now catches it, as described under the survivors of the last draw below.
 
-A later proof reaches part of that argument. ``slice_occupancy.sby`` shows by k-induction of depth 6 (smtbmc with Yices, about 2 s) that in ``hilo_slice`` a search that finds its record ends with at least two slots free, that slot 0 never holds a node write and that no walk is ever tainted. It runs on the slice with gated copies of the walker, the update pipeline and the buffer. The queues, the macros and their data, the node and head addresses, the walker's compares, the buffer's word compares and the counters of the initialiser and the memory test are cut free in every cycle, which only adds behaviour. ``match_rule.sv`` keeps the one fact of the cut word compares that the proof needs, that a staged write matches only a valid slot of its own target, and the 27 invariants of ``slice_invariants.sv`` are proved together with the checks. ``enable_rule.sv`` assumes that ``ENABLE`` is set once after reset and never cleared, and that it does not rise while a memory test is pending or running. Nothing at the top guarantees that, so the proof covers only that use. ``slice_occupancy_cover.sby`` reaches a node write entering slot 1 with slots 2 to 10 taken after 24 cycles and a search that ends with exactly two slots free after 32, so the checks are not vacuous. Under the rule the buffer mutant is equivalent, since every drain select of slot 0 is low. It stays listed as a survivor, because the bench clears and sets ``ENABLE``. abc pdr did not converge on this model in 10 to 15 minutes, and bounded runs in which ``ENABLE`` may also be cleared found no failure in 48 cycles. That case is not proved.
+A later proof takes the place of that argument. ``slice_occupancy.sby`` shows by k-induction of depth 6 (smtbmc with Yices, about 2 s) that in ``hilo_slice`` a search that finds its record ends with at least two slots free, that slot 0 never holds a node write and that no walk is ever tainted. It runs on the slice with gated copies of the walker, the update pipeline and the buffer. The queues, the macros and their data, the node and head addresses, the walker's compares, the buffer's word compares and the counters of the initialiser and the memory test are cut free in every cycle, which only adds behaviour. ``match_rule.sv`` keeps the one fact of the cut word compares that the proof needs, that a staged write matches only a valid slot of its own target, and the 25 invariants of ``slice_invariants.sv`` are proved together with the checks. ``ENABLE`` may rise and fall in any cycle. The proof first assumed, in ``enable_rule.sv``, that ``ENABLE`` is set once after reset and never cleared and that it does not rise while a memory test is pending or running. Three invariants held only under that rule (a clear ``ENABLE`` means an idle slice with an empty buffer, a memory test means a clear ``ENABLE``, the initialiser means a set one), and one now takes their place: while a memory test is pending or running with ``ENABLE`` set, either ``ENABLE`` has just risen or the initialisation is pending, so the slice does not track. Without the rule the proof takes about 2 s. ``slice_occupancy_cover.sby`` still runs under the rule, which only narrows the behaviour that it searches, and reaches a node write entering slot 1 with slots 2 to 10 taken after 24 cycles and a search that ends with exactly two slots free after 32, so the checks are not vacuous. On this model the buffer mutant is equivalent, since every drain select of slot 0 is low. Sign-off's own analysis does not decide it, so the draw still lists it as a survivor.
 
 Without the rule the occupancy proof failed after 16 cycles on the frozen RTL, and its trace was a design fault, not a fault of the proof (DR-20). ``init_pending`` was set in the cycle after ``track_enable_input`` rose, so in the rising cycle ``tracking`` was high and ``hold`` low for one cycle before the initialiser emptied the map. In the trace ``ENABLE`` rose while a memory test ran, a search started in that cycle, its head unlink waited in ``UNLINK_READ`` until the test ended, and a later walk was tainted when the unlink went ahead. A slice simulation then showed the ordinary case with no memory test: a fill taken in the rising cycle was written and cleared by the initialiser, and its TLBI later gave neither an entry beat nor a VMID beat. A probe taken in that cycle walked tables that were not yet initialised, and with a loop planted in the macros it never ended. The RTL now holds in the rising cycle as well.
 
@@ -210,7 +210,7 @@ The record that the stale slot key phase gives out again was found with a monito
 
 With these checks the draw through the slice catches 30 of 30 general mutants and 20 of 20 control mutants. Two more of each part are proved equivalent by sign-off, and it sets aside general mutant 11 (a clock gate's test pin) and control mutant 108 of that draw (the head macro's enable while the walker reads). The draw through the top catches 28 of 30 general mutants (93.3%) and 20 of 20 control mutants, where the draw before caught 19, and its two survivors are mutants 27 and 28. The bench's simulation time as sign-off reports it (``rtl_simulation_s``) went from 10.6 s to 11.6 s through the top and from 9.3 s to 10.2 s through the slice.
 
-Mutant 27 still survives. It changes an output only when a node write of bank 0 drains from slot 0, so a node write must enter slot 0 with every other slot taken. ``slice_occupancy.sby`` proves that this never happens while ``ENABLE`` is set once and never cleared, and the bench also clears and sets it. For that case we have an argument but no proof. While ``ENABLE`` is clear no fill, no search and no release of a freed record starts, so only the writes of operations already under way enter the buffer, and they drain as their ports allow. Setting ``ENABLE`` again starts the initialiser only once the buffer is empty and the walker, the update pipeline and the free list are idle, and the initialiser then empties the map and the free list starts again at record 0, which is the state after the first setting.
+Mutant 27 still survives the draw. It changes an output only when a node write of bank 0 drains from slot 0, so a node write must first enter slot 0 with every other slot taken. ``slice_occupancy.sby`` proves that this never happens, now with ``ENABLE`` free in every cycle, which covers the bench's clearing and setting of ``ENABLE`` and the memory test with ``ENABLE`` toggled. On the proof's model the mutant therefore changes no output, with the limits given above (gated copies rather than the RTL, the assumed match rule, and ``scan_en`` low since reset). Sign-off's own analysis does not finish on it, as for mutant 28.
 
 Building and running
 --------------------
