@@ -155,7 +155,7 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
      - ``first_inv_cycles`` 12 (4 KB 10, 2 MB 11, 1 GB 12) with every seed
    * - ``test=ordering,seed=4``
      - pass
-     - The walks under fills take 1,354 cycles for 3 rounds. In every slice a node write enters the forwarding buffer 51 times while slots 2 to 10 are taken, and all 11 slots are full for 51 cycles. A new head write enters slot 4 while a node write enters slot 5 four times in every slice but slice 6, which sees it three times. One of these comes from the stale slot key phase, and before that phase the head and bank pressure phase alone gave 0 to 3 such meetings a slice over seeds 1 to 40. The stale slot key state is reached once in every slice. ``make cover`` fails when a slice misses any of the three states, and it is seen to fail on the ``latency`` run and on the ``ordering`` run at seed 11, whose slice 3 misses the stale slot key state. Over seeds 1 to 41 that state is missed in one slice at each of the seeds 11, 23, 28 and 33 and reached everywhere else. The search turn lets the 16 fills through 200 cycles after the evict in every slice, against 280 allowed. The run ends at 143 us (97 us before the search turn and the stale slot key).
+     - The walks under fills take 1,354 cycles for 3 rounds. In every slice a node write enters the forwarding buffer 51 times while slots 2 to 10 are taken, and all 11 slots are full for 51 cycles. A new head write enters slot 4 while a node write enters slot 5 four times in every slice but slice 6, which sees it three times. One of these comes from the stale slot key phase, and before that phase the head and bank pressure phase alone gave 0 to 3 such meetings a slice over seeds 1 to 40. The stale slot key state is reached once in every slice. ``make cover`` fails when a slice misses any of the three states. Its check passes on this run and fails, as ``cover_bad.sh`` expects, on the ``latency`` run and on the ``ordering`` run at seed 11, whose slice 3 misses the stale slot key state. Over seeds 1 to 41 that state is missed in one slice at each of the seeds 11, 23, 28 and 33 and reached everywhere else. The search turn lets the 16 fills through 200 cycles after the evict in every slice, against 280 allowed. The run ends at 143 us (97 us before the search turn and the stale slot key).
    * - ``test=resets,seed=8``, ``test=random,seed=11``, ``test=commands,seed=6``
      - pass
      - 8, 28 and 9 required entries were not named but had their evict accepted before the sync completed, which the interface allows.
@@ -210,7 +210,7 @@ The record that the stale slot key phase gives out again was found with a monito
 
 With these checks the draw through the slice catches 30 of 30 general mutants and 20 of 20 control mutants. Two more of each part are proved equivalent by sign-off, and it sets aside general mutant 11 (a clock gate's test pin) and control mutant 108 of that draw (the head macro's enable while the walker reads). The draw through the top catches 28 of 30 general mutants (93.3%) and 20 of 20 control mutants, where the draw before caught 19, and its two survivors are mutants 27 and 28. The bench's simulation time as sign-off reports it (``rtl_simulation_s``) went from 10.6 s to 11.6 s through the top and from 9.3 s to 10.2 s through the slice.
 
-Mutant 27 still survives the draw. It changes an output only when a node write of bank 0 drains from slot 0, so a node write must first enter slot 0 with every other slot taken. ``slice_occupancy.sby`` proves that this never happens, now with ``ENABLE`` free in every cycle, which covers the bench's clearing and setting of ``ENABLE`` and the memory test with ``ENABLE`` toggled. On the proof's model the mutant therefore changes no output, with the limits given above (gated copies rather than the RTL, the assumed match rule, and ``scan_en`` low since reset). Sign-off's own analysis does not finish on it, as for mutant 28.
+Mutant 27 still survives the draw. It changes an output only when a node write of bank 0 drains from slot 0, so a node write must first enter slot 0 with every other slot taken. ``slice_occupancy.sby`` proves that this never happens, now with ``ENABLE`` free in every cycle, which covers the bench's clearing and setting of ``ENABLE`` and the memory test with ``ENABLE`` toggled. On the proof's model the mutant therefore changes no output, with the limits given above (gated copies rather than the RTL, the assumed match rule, and ``scan_en`` low since reset). Sign-off's own analysis does not decide it within its time limit, so it is listed as a survivor, as mutant 28 is.
 
 Building and running
 --------------------
