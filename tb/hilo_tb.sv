@@ -783,6 +783,75 @@ module hilo_tb;
     sync_and_drain(20000, "fill rate check");
     check_slice_counts(0, 0, 0);
     read_expect(REG_OVERFLOW, 0, 32'hff);
+
+    pair_periods();
+  endtask
+
+  // Evict and fill pairs into one slice at a time, with every victim at place k of its
+  // chain and every fill into an empty bucket. While free records are available the
+  // evict path takes k + 4 cycles a pair, so a fill that misses the cycle in which it
+  // may start, or a freed record released late, shows as a longer period.
+  task automatic pair_periods();
+    localparam int PAIRS = 32;
+    localparam int SKIP = 6;
+    localparam logic [15:0] VMID = 16'h0042;
+    int victims[SLICES][2][$];
+    leaf_key_t fresh[SLICES][2][$];
+
+    flush_tlb(20000);
+    fill_gap_pct = 0;
+
+    // the first record filled into a bucket ends up last in its chain
+    for (int slice = 0; slice < SLICES; slice++) begin
+      int buckets[$];
+      for (int bucket = 0; bucket < BUCKETS; bucket++)
+        buckets.push_back(bucket);
+      buckets.shuffle();
+      for (int place = 1; place <= 2; place++) begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          int bucket;
+          bucket = buckets.pop_front();
+          for (int node = 0; node < place; node++) begin
+            int index;
+            index = tlb_fill(key_in(SIZE_4K, VMID, slice, bucket));
+            if (node == 0)
+              victims[slice][place - 1].push_back(index);
+          end
+          fresh[slice][place - 1].push_back(key_in(SIZE_4K, VMID, slice, buckets.pop_front()));
+        end
+      end
+    end
+    drain(8000, "pair period setup");
+
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int place = 1; place <= 2; place++) begin
+        real period;
+        wait_cycles(20);
+        fill_cycles.delete();
+        record_fills = 1;
+        for (int pair = 0; pair < PAIRS; pair++) begin
+          tlb_evict(victims[slice][place - 1][pair]);
+          void'(tlb_fill(fresh[slice][place - 1][pair]));
+        end
+        wait_fills(20 * PAIRS, "pair period");
+        record_fills = 0;
+        if (fill_cycles.size() != PAIRS) begin
+          fail($sformatf("pair period: %0d fills seen, %0d sent", fill_cycles.size(), PAIRS));
+        end else begin
+          period = real'(fill_cycles[PAIRS - 1] - fill_cycles[SKIP]) / (PAIRS - 1 - SKIP);
+          $display("pair period: slice %0d, victims at place %0d: %0.2f cycles a pair", slice, place, period);
+          if (period > place + 4)
+            fail($sformatf("pair period: slice %0d took %0.2f cycles a pair with victims at place %0d, expected %0d",
+                           slice, period, place, place + 4));
+        end
+      end
+    end
+
+    foreach (fresh[slice, place, k])
+      tlbi(fresh[slice][place][k]);
+    sync_and_drain(8000, "pair period check");
+    flush_tlb(8000);
+    check_all_counts_zero();
   endtask
 
   // First invalidation latency for a TLBI whose first probed record matches, with
@@ -903,6 +972,9 @@ module hilo_tb;
       bank_pressure(slice, $sformatf("bank pressure in slice %0d", slice));
     for (int slice = 0; slice < SLICES; slice++)
       head_and_bank_pressure(slice, $sformatf("head and bank pressure in slice %0d", slice));
+    search_turns();
+    for (int slice = 0; slice < SLICES; slice++)
+      stale_slot_key(slice);
     order_walks_under_fills();
   endtask
 
@@ -915,6 +987,186 @@ module hilo_tb;
     walk_chains(448, 4, "walks under fills", window);
     if (window > 0)
       $display("walks under fills: 3 rounds over chains of 448 records in %0d cycles", window);
+  endtask
+
+  // An evict arrives while eight probes queued ahead of it walk a long chain. Its search
+  // gets the walker after the running walk and at most one more probe, so the fills
+  // behind it are all taken within three walks, where a search that let every queued
+  // probe go first would hold them for eight. The probe key names nothing, so every
+  // TLBI walks the whole chain and causes no evict of its own.
+  task automatic search_turns();
+    localparam int CHAIN = 64;
+    localparam int PROBES = 8;
+    localparam int FILLS = 16;
+    localparam logic [15:0] CHAIN_VMID = 16'h00f0;
+    localparam logic [15:0] PROBE_VMID = 16'h00f1;
+    localparam logic [15:0] STREAM_VMID = 16'h00f2;
+    leaf_key_t probe[SLICES];
+    int victim[SLICES];
+    leaf_key_t stream[$];
+
+    fill_gap_pct = 0;
+    for (int slice = 0; slice < SLICES; slice++)
+      do
+        probe[slice] = key_in(SIZE_4K, PROBE_VMID, slice, $urandom_range(BUCKETS - 1));
+      while (key_slice(key_with_size(probe[slice], SIZE_2M)) == slice || key_slice(key_with_size(probe[slice], SIZE_1G)) == slice);
+    for (int node = 0; node < CHAIN; node++)
+      for (int slice = 0; slice < SLICES; slice++)
+        void'(tlb_fill(key_in(SIZE_4K, CHAIN_VMID, slice, key_bucket(probe[slice]))));
+    for (int slice = 0; slice < SLICES; slice++)
+      victim[slice] = tlb_fill(key_outside(STREAM_VMID, slice, '{key_bucket(probe[slice])}));
+    drain(8000, "search turn setup");
+
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      longint start;
+      longint elapsed;
+      wait_cycles(20);
+      repeat (PROBES)
+        tlbi(probe[slice]);
+      wait_commands();
+      start = cycle;
+      tlb_evict(victim[slice]);
+      repeat (FILLS) begin
+        stream.push_back(key_outside(STREAM_VMID, slice, '{key_bucket(probe[slice])}));
+        void'(tlb_fill(stream[$]));
+      end
+      wait_fills(PROBES * (CHAIN + 20), "search turn");
+      elapsed = cycle - start;
+      $display("search turn: slice %0d took the fills behind the evict in %0d cycles", slice, elapsed);
+      if (elapsed > 3 * (CHAIN + 8) + 4 * FILLS)
+        fail($sformatf("search turn: slice %0d held the evict and its fills for %0d cycles behind walks of %0d records",
+                       slice, elapsed, CHAIN));
+    end
+
+    foreach (stream[k])
+      tlbi(stream[k]);
+    sync_and_drain(8000, "search turn");
+  endtask
+
+  // A slot keeps the word address of its last write after it drains. Here slot 4 is left
+  // holding a record of bank 0 that is then given to the sixth fill of a head and bank
+  // pressure burst, so that fill's head write enters slot 4 with its node write staged
+  // beside it and the free slot's old address equal to the node write's. Both writes
+  // must still reach their tables, so the entry is named when its TLBI comes.
+  task automatic stale_slot_key(int slice);
+    localparam logic [15:0] CHAIN_VMID = 16'h00b8;
+    localparam logic [15:0] PAD_VMID = 16'h00b9;
+    localparam logic [15:0] STREAM_VMID = 16'h00ba;
+    localparam logic [15:0] PROBE_VMID = 16'h00bb;
+    localparam int CHAIN_BLOCKS = 30;
+    localparam int SPARES = 24;
+    localparam int PILE = 14;
+    int buckets[$];
+    leaf_key_t chain_key;
+    leaf_key_t probe;
+    leaf_key_t burst_probe;
+    int spares[$];
+    int piled[$];
+    leaf_key_t keys[$];
+    int words[$];
+
+    // fresh map, so the free list starts at record 0
+    flush_tlb(20000);
+    apb_write(REG_CTRL, 32'h0);
+    start_tracking();
+    model.exact = 1;
+
+    // a chain walk for the pile, and a probe of three buckets for the burst
+    begin
+      int bucket;
+      do begin
+        bucket = $urandom_range(BUCKETS - 1);
+        probe = key_in(SIZE_4K, PROBE_VMID, slice, bucket);
+      end while (key_slice(key_with_size(probe, SIZE_2M)) == slice || key_slice(key_with_size(probe, SIZE_1G)) == slice);
+      buckets.push_back(bucket);
+      chain_key = key_in(SIZE_4K, CHAIN_VMID, slice, bucket);
+    end
+    do
+      burst_probe = slice_only_key(PROBE_VMID, slice);
+    while (key_bucket(burst_probe) inside {buckets} || key_bucket(key_with_size(burst_probe, SIZE_2M)) inside {buckets}
+           || key_bucket(key_with_size(burst_probe, SIZE_1G)) inside {buckets});
+    for (int size = 0; size < 3; size++)
+      buckets.push_back(key_bucket(key_with_size(burst_probe, size[1:0])));
+
+    // chain records in banks 0, 0 and 2, one bank 0 record under each burst bucket, then spares of bank 0
+    fill_gap_pct = 0;
+    for (int block = 0; block < CHAIN_BLOCKS + 3 + SPARES; block++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (block < CHAIN_BLOCKS && (bank == 0 || (bank == 2 && block % 2 == 1)))
+          void'(tlb_fill(chain_key));
+        else if (block >= CHAIN_BLOCKS && block < CHAIN_BLOCKS + 3 && bank == 0)
+          void'(tlb_fill(key_in(SIZE_4K, CHAIN_VMID, slice, buckets[1 + block - CHAIN_BLOCKS])));
+        else if (block >= CHAIN_BLOCKS + 3 && bank == 0)
+          spares.push_back(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+        else
+          void'(tlb_fill(key_outside(PAD_VMID, slice, buckets)));
+      end
+    end
+    drain(20000, "stale slot setup");
+    foreach (spares[k])
+      tlb_evict(spares[k]);
+    drain(20000, "stale slot setup");
+
+    // pile: node writes wait behind the walks and take one slot lower each
+    cmd_gap_pct = 0;
+    inv_ready_pct = 100;
+    for (int waited = 0; waited < 40; waited++) begin
+      if (cmd_queue.size() < 2)
+        tlbi(probe);
+      @(posedge clk);
+    end
+    while (piled.size() < PILE || fill_queue.size() > 0 || fill_valid) begin
+      if (cmd_queue.size() < 2)
+        tlbi(probe);
+      if (fill_queue.size() == 0 && piled.size() < PILE) begin
+        keys.push_back(key_outside(STREAM_VMID, slice, buckets));
+        buckets.push_back(key_bucket(keys[$]));
+        piled.push_back(tlb_fill(keys[$]));
+      end
+      @(posedge clk);
+    end
+    sync_and_drain(20000, "stale slot pile");
+
+    // The first four pile writes still drain before the walks hold bank 0, so the
+    // eleventh enters slot 4. Freed first, its record comes back sixth, after the two
+    // records that the free list holds ready and three more freed after it.
+    tlb_evict(piled[10]);
+    for (int k = 2; k < 5; k++)
+      tlb_evict(piled[k]);
+    drain(2000, "stale slot evicts");
+    wait_cycles(20);
+
+    // burst: heads wait in slots 0 to 3, the first two fills sharing a head word
+    while (words.size() < 5) begin
+      int word;
+      word = $urandom_range(BUCKETS / 4 - 1);
+      if (!(word inside {words}) && !((4 * word) inside {buckets}) && !((4 * word + 1) inside {buckets})
+          && !((4 * word + 2) inside {buckets}) && !((4 * word + 3) inside {buckets}))
+        words.push_back(word);
+    end
+    repeat (4)
+      tlbi(burst_probe);
+    wait_commands();
+    for (int count = 0; count < 6; count++) begin
+      leaf_key_t key;
+      do
+        key = key_in(SIZE_4K, STREAM_VMID, slice, 4 * words[count == 0 ? 0 : count - 1] + $urandom_range(3));
+      while (key_bucket(key) inside {buckets});
+      buckets.push_back(key_bucket(key));
+      keys.push_back(key);
+      void'(tlb_fill(key));
+    end
+    wait_fills(2000, "stale slot burst");
+    wait_cycles(40);
+
+    foreach (keys[k])
+      tlbi(keys[k]);
+    sync_and_drain(20000, "stale slot");
+    check_slice_counts(slice, 0, 0);
+    flush_tlb(20000);
+    check_slice_counts(slice, 0, 0);
   endtask
 
   task automatic order_saturated_slice();
@@ -1490,6 +1742,23 @@ module hilo_tb;
     if (!done)
       fail("memory test did not finish");
     read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1c);
+    read_expect(REG_BIST_RESULT, 32'h0000_ff00, 32'hffff);
+
+    // ENABLE set and cleared again while a test runs, so no initialiser may follow the test
+    apb_write(REG_BIST_CTRL, 32'h1);
+    apb_write(REG_CTRL, 32'h1);
+    apb_write(REG_CTRL, 32'h0);
+    done = 0;
+    for (int poll = 0; poll < 400 && !done; poll++) begin
+      apb_read(REG_STATUS, status);
+      if (status[STATUS_INIT_BUSY])
+        fail("INIT_BUSY set after ENABLE was set and cleared during a memory test");
+      done = !status[STATUS_BIST_BUSY];
+    end
+    if (!done)
+      fail("memory test with ENABLE toggled did not finish");
+    for (int poll = 0; poll < 8; poll++)
+      read_expect(REG_STATUS, 32'h1 << STATUS_BIST_DONE, 32'h1f);
     read_expect(REG_BIST_RESULT, 32'h0000_ff00, 32'hffff);
 
     // refused while tracking, and DONE stays set because no test started
@@ -2165,7 +2434,7 @@ module hilo_tb;
 
     case (test_name)
       "workload": watchdog_ns = 60000;
-      "ordering": watchdog_ns = 160000;
+      "ordering": watchdog_ns = 200000;
       "overflow", "resets": watchdog_ns = 80000;
       "crossing": watchdog_ns = 160000;
       "random": watchdog_ns = 240000;
