@@ -84,9 +84,9 @@ Open:
 
 Open in the bench, and not sign-off items:
 
-- One forwarding-buffer mutant and one walker mutant survive the draw through the top, besides the head-slot mutant proved equivalent. A k-induction proof shows that no unlink waits and no walk is tainted, and so that the buffer mutant changes nothing, but only under an assumed use of `ENABLE` (set once after reset, never cleared, and not set during a memory test), which the top does not enforce. The walker mutant still moves outputs in time under that rule. Both stay survivors.
+- Two mutants survive the draw through the top. Mutant 28, the head-slot compare, is proved equivalent (`make proofs`). Mutant 27, a key bit of forwarding-buffer slot 0, changes an output only if a node write enters slot 0 with every other slot taken, which the occupancy proof shows never happens with `ENABLE` free in every cycle. That proof runs on gated copies of the slice's pipeline with a cut model, and sign-off's own analysis does not decide the mutant, so it stays a survivor. The testbench after the release commit catches the other survivors of the release runs' draw (8, 31, 102 and 104 in the slice, 108 at the top) with the pair period, search turn, stale slot key and `ENABLE`-during-test checks (doc/parts/verification.rst).
 - The enable-window proof runs with the initialiser's counter cut, so it says nothing about how long the initialiser runs. The interface does not say whether a sync marker may complete while a slice initialises, and the RTL lets it. That a fill sent after the `CTRL` write completes cannot reach a slice before it holds was read from the RTL, not simulated.
-- The head and bank pressure phase brings a head write into slot 4 beside a node write into slot 5 in most slices but not in every slice on every seed (0 to 3 a slice over seeds 1 to 40). `make cover` checks it at seed 4.
+- The stale slot key phase reaches its state in every slice at seed 4, which sign-off and `make cover` run, but misses it in one slice at each of the seeds 11, 23, 28 and 33 (seeds 1 to 41 tried). The state was found with a monitor in a scratch copy of the RTL, so a change of the buffer's slot choice could move it without the bench noticing anything but the cover check.
 - The shift pass of the ECO puts about 500 hold buffers on met scan links inside `u_distribute`, `u_merge` and `u_cmd_decode` to reach its 10 ps margin (runs/top_final_9.rst). It repairs no miss there, and a smaller margin on scan inputs was not tried.
 
 Changed in the checks: the flat skew is now the spread of the late arrivals and of the early ones, each from one analysis, over every register of the clocks that reach the slices. The old figure, the earliest register's early arrival against the latest one's late arrival, counted the 5% derates and the Liberty's min-max capacitance range as skew, and is still printed beside it.
@@ -111,7 +111,7 @@ Other targets:
 | `make views` | the hand-off views of both levels in `build/views/` (LEF, Liberty per corner, netlists, SPEF, GDS, SDC per mode, chain lists) |
 | `make report-cells` | cells added after placement, per level and kind |
 | `make model` | the two Murphi models and their deliberate-fault variants |
-| `make proofs` | the slice proofs (head slot, occupancy under the enable rule, the enable window), their covers and their bad cases |
+| `make proofs` | the slice proofs (head slot, occupancy with `ENABLE` free, the enable window), their covers and their bad cases |
 | `make enable-window` | the slice simulation of a fill, probe and evict at each cycle around the rise of `ENABLE`, then on a planted copy that must fail |
 | `make cover` | the forwarding buffer's occupancy in the `ordering` run, and its bad case |
 | `make check-floorplan LEVEL=hilo_slice` | the floorplan and scan target check on a placed database |
