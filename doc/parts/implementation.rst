@@ -29,7 +29,7 @@ The core flops are split by place into six trees below a root buffer after the c
 
 The tree builder may copy a core tree's root buffer for a few outlying registers and leave the copy's net without a tree, since that net is not on its list. In top_final_2 six registers in the south band, ``frame_toggle`` among them, were clocked so at 293 ps against 437 ps for the rest, which set the flat functional skew of 143.5 ps. Hung on the nearest leaf of their tree they would be 195 ps late, since that tree's leaves all stand in the west spine, so ``flow/hilo_top/cts.tcl`` keeps each copy where the tree builder put it and pads it like a tree root.
 
-A leaf can still take registers from two places. In top_final_10 one leaf buffer in the west spine drove nine ``u_cmd_decode`` flops 40 um north of it and five ``u_distribute`` flops 40 to 85 um south, and those clock pins read 87.2 ps at the typical corner against the 60 ps that sign-off allows; every other leaf read 30 ps or less. Before the balance, ``flow/hilo_top/leaf_split.tcl`` reads every register clock pin at the slow corner on a global route, which gives nearly the typical figure since the slew is in the wire (94.0 ps there for that leaf). A leaf over 45 ps has its sinks split at the widest gap along the longer side of their box, and each sink of the group farther from the leaf buffer joins the nearest other leaf of the same clocks within 30 um that has fewer than 16 sinks, so it takes that leaf's latency. Only sinks with no such leaf get a clock buffer of their own at their centre. The leaf is read again after each round, up to three. The driver stays where the tree builder put it: the build of top_final_11 moved it to the sinks it kept, which took the copied core root 38 um along the south band and left its input at 416.6 ps of slew, and that build was made before this change. A first version gave every far group its own buffer, which met the slew but clocked those flops 70 ps after the tree's mean (runs/top_leaf_trials_11.rst).
+A leaf can still take registers from two places. In top_final_10 one leaf buffer in the west spine drove nine ``u_cmd_decode`` flops 40 um north of it and five ``u_distribute`` flops 40 to 85 um south, and those clock pins read 87.2 ps at the typical corner against the 60 ps that sign-off allows; every other leaf read 30 ps or less. Before the balance, ``flow/hilo_top/leaf_split.tcl`` reads every register clock pin at the slow corner on a global route, which gives nearly the typical figure since the slew is in the wire (94.0 ps there for that leaf). A leaf over 45 ps has its sinks split at the widest gap along the longer side of their box, and each sink of the group farther from the leaf buffer joins the nearest other leaf of the same clocks within 30 um that has fewer than 16 sinks, so it takes that leaf's latency. Only sinks with no such leaf get a clock buffer of their own at their centre. The leaf is read again after each round, up to three. The driver stays where the tree builder put it: the build of top_final_11 moved it to the sinks it kept, which took the copied core root 38 um along the south band and left its input at 416.6 ps of slew, and that build was made before this change. With the driver left in place, top_final_13 reads 239.2 ps on its worst pin at the slow corner and 29.5 ps on its worst register clock pin at the typical one. A first version gave every far group its own buffer, which met the slew but clocked those flops 70 ps after the tree's mean (runs/top_leaf_trials_11.rst).
 
 After the tree builder, ``cts.tcl`` balances the trees against the slices. A slice's registers are taken to be clocked at its pin arrival plus the mean of its abstract's ``min_clock_tree_path`` and ``max_clock_tree_path``. Each core tree, and each copied root, is padded with ``BUFx2`` cells ahead of its root until the mean arrival of its registers at the slow corner meets the slices', with ``test_mode`` held low, and the phase 0 path to the APB clock mux is padded the same way with ``test_mode`` high. Arrivals are read after a global route, because the placement estimate put the long runs about 70 ps late. The balance takes three passes (``flow/common/clock_pads.tcl``). A pad's delay depends on the slew into the root, so the first pass places 60% of the estimate and each later pass counts with the delay that the root's own pads gave. The core trees are also padded on the phase 0 leg of the core clock mux against slices 0 and 1 in test mode, where that leg is not already late. Timing repair from the tree on then reads the functional SDC, because with the phase clocks loaded at both corners the repair chased hold failures into the slices that neither corner has alone.
 
