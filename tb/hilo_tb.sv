@@ -1840,6 +1840,155 @@ module hilo_tb;
   endtask
 
   // Ranges, VMID-wide commands and syncs while the TLB holds back inv_ready.
+  // Merge turns, seen at the inv_ ports. Every slice names a run of RUN entries of one leaf
+  // at once, so the eight beat queues offer more entries than the four lanes take and every
+  // queue stays full. The round-robin pointer moves one past the first slice taken in every
+  // beat, so no slice with entries still to name may miss more than MAX_MISSED entry beats in
+  // a row; with a pointer that stands still, the four slices after it take every lane until
+  // their runs end. VMID-wide commands accepted while the runs stream must come out by turns
+  // with the slices, so each one's beat must leave before any slice has named its whole run.
+  task automatic merge_turns();
+    localparam logic [15:0] VMID = 16'h0035;
+    localparam logic [15:0] WIDE_VMID = 16'h0036;
+    localparam int RUN = 40;
+    localparam int WIDE = 4;
+    localparam int MAX_MISSED = 8;
+    int bucket[SLICES];
+    leaf_key_t target[SLICES];
+    int slice_of[int];
+    int left[SLICES];
+    int missed[SLICES];
+    int worst_missed[SLICES];
+    bit named[SLICES];
+    int wide_seen;
+    int first_done_beat;
+    int entry_beats;
+    int last_wide_beat;
+    int wide_after[$];
+    string label;
+
+    label = "merge turns";
+    for (int slice = 0; slice < SLICES; slice++)
+      bucket[slice] = $urandom_range(BUCKETS - 1);
+    // The 2 MB and 1 GB probes of each target miss every run's bucket, so no probe walks a run
+    // that is not its own.
+    for (int slice = 0; slice < SLICES; slice++) begin
+      bit clash;
+      do begin
+        target[slice] = key_in(SIZE_4K, VMID, slice, bucket[slice]);
+        clash = 0;
+        for (int size = 1; size < 3; size++)
+          if (key_bucket(key_with_size(target[slice], size[1:0])) == bucket[key_slice(key_with_size(target[slice], size[1:0]))])
+            clash = 1;
+      end while (clash);
+    end
+
+    inv_ready_pct = 100;
+    fill_gap_pct = 0;
+    cmd_gap_pct = 0;
+    for (int node = 0; node < RUN; node++)
+      for (int slice = 0; slice < SLICES; slice++)
+        slice_of[tlb_fill(target[slice])] = slice;
+    drain(4000, label);
+
+    // The TLB evicts the named entries afterwards, so that no evict slows a walk.
+    tlb_evicts = 0;
+    beat_log.delete();
+    beat_log_on = 1;
+    for (int slice = 0; slice < SLICES; slice++)
+      tlbi(target[slice]);
+    for (int waited = 0; beat_log.size() < 8; waited++) begin
+      @(posedge clk);
+      if (waited > 400) begin
+        fail($sformatf("%s: %0d beats in 400 cycles", label, beat_log.size()));
+        break;
+      end
+    end
+    for (int k = 0; k < WIDE; k++)
+      cmd_queue.push_back(tlbi_vmall(WIDE_VMID + 16'(k)));
+    cmd_queue.push_back(cmd_sync());
+    drain(4000, label);
+    beat_log_on = 0;
+    tlb_evicts = 1;
+
+    foreach (left[slice]) begin
+      left[slice] = RUN;
+      missed[slice] = 0;
+      worst_missed[slice] = 0;
+      named[slice] = 0;
+    end
+    wide_seen = 0;
+    first_done_beat = -1;
+    entry_beats = 0;
+    last_wide_beat = -1;
+    foreach (beat_log[k]) begin
+      bit in_beat[SLICES];
+      if (beat_log[k].kind == INV_VMID && beat_log[k].vmid >= WIDE_VMID && beat_log[k].vmid < WIDE_VMID + 16'(WIDE)) begin
+        wide_seen++;
+        if (first_done_beat >= 0)
+          fail($sformatf("%s: VMID-wide beat %0d of %0d came out after a slice had named its whole run", label, wide_seen, WIDE));
+        if (last_wide_beat == k - 1 && first_done_beat < 0)
+          fail($sformatf("%s: two VMID-wide beats of the decoder back to back before any slice had named its whole run", label));
+        last_wide_beat = k;
+        wide_after.push_back(entry_beats);
+      end
+      if (beat_log[k].kind != INV_ENTRY)
+        continue;
+      entry_beats++;
+      foreach (in_beat[slice])
+        in_beat[slice] = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        int index;
+        if (!beat_log[k].lanes[lane])
+          continue;
+        index = int'(beat_log[k].entry[16 * lane +: 16]);
+        if (!slice_of.exists(index)) begin
+          fail($sformatf("%s: entry %0d named, not one of the runs", label, index));
+          continue;
+        end
+        in_beat[slice_of[index]] = 1;
+        left[slice_of[index]]--;
+      end
+      foreach (in_beat[slice]) begin
+        if (in_beat[slice]) begin
+          named[slice] = 1;
+          missed[slice] = 0;
+          if (left[slice] == 0 && first_done_beat < 0)
+            first_done_beat = k;
+        end else if (named[slice] && left[slice] > 0) begin
+          missed[slice]++;
+          if (missed[slice] > worst_missed[slice])
+            worst_missed[slice] = missed[slice];
+        end
+      end
+    end
+    if (wide_seen != WIDE)
+      fail($sformatf("%s: %0d of %0d VMID-wide beats", label, wide_seen, WIDE));
+    foreach (left[slice]) begin
+      if (left[slice] != 0)
+        fail($sformatf("%s: slice %0d named %0d of its %0d entries", label, slice, RUN - left[slice], RUN));
+      if (worst_missed[slice] > MAX_MISSED)
+        fail($sformatf("%s: slice %0d missed %0d entry beats in a row with entries still to name", label, slice, worst_missed[slice]));
+    end
+    begin
+      string missed_text;
+      string wide_text;
+      missed_text = "";
+      wide_text = "";
+      foreach (worst_missed[slice])
+        missed_text = {missed_text, $sformatf(" %0d", worst_missed[slice])};
+      foreach (wide_after[k])
+        wide_text = {wide_text, $sformatf(" %0d", wide_after[k])};
+      $display("%s: %0d entry beats for %0d entries; most entry beats missed in a row, slices 0 to 7:%s; VMID-wide beats after entry beats%s; first run complete at beat %0d",
+               label, entry_beats, RUN * SLICES, missed_text, wide_text, first_done_beat);
+    end
+
+    // The TLB now evicts what the runs named.
+    foreach (slice_of[index])
+      tlb_evict(index);
+    drain(4000, label);
+  endtask
+
   task automatic run_commands();
     localparam logic [15:0] VMID = 16'h0033;
     localparam logic [15:0] OTHER_VMID = 16'h0034;
@@ -1934,6 +2083,9 @@ module hilo_tb;
     end
     inv_ready_pct = 50;
     sync_and_drain(20000, "command mix");
+    check_all_counts_zero();
+
+    merge_turns();
     check_all_counts_zero();
   endtask
 
@@ -2338,9 +2490,9 @@ module hilo_tb;
   endtask
 
   // Steps over the test_clk edges after test_mode rises, numbered from 1, and checks
-  // that scan_frame toggles at exactly the phase-0 edges. scan_en is changed halfway
-  // through a frame, at the edges given (0 for none), so the frame after the next
-  // phase 3 stays closed and its phase-0 toggle is missing.
+  // that scan_frame toggles at exactly the phase-0 edges. scan_en is changed just before
+  // the edges given (0 for none), so the frame after the next frame boundary stays closed
+  // and its phase-0 toggle is missing.
   task automatic scan_frame_edges(int edges, int capture_at, int shift_at, string label);
     logic previous;
     int closed_edge[$];
@@ -2384,6 +2536,17 @@ module hilo_tb;
     @(negedge test_clk);
     test_mode = 1;
     scan_frame_edges(38, 11, 27, "entry");
+
+    // scan_en changed at each of the four edges of a frame: whichever edge first sees the
+    // change, it is taken at the frame's last edge, so the same phase 0 is missing
+    for (int offset = 0; offset < 4; offset++) begin
+      test_mode = 0;
+      scan_en = 1;
+      repeat (2)
+        @(negedge test_clk);
+      test_mode = 1;
+      scan_frame_edges(38, 9 + offset, 25 + offset, $sformatf("scan_en changed at edge %0d of a frame", offset + 1));
+    end
 
     // leave test mode inside a frame, so phase 0 must come first again
     test_mode = 0;

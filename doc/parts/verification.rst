@@ -66,7 +66,9 @@ Checks
    * - scan ports
      - ``scan_out`` and ``scan_frame`` are low in every functional cycle.
    * - scan frame
-     - With ``test_mode`` high, ``scan_frame`` toggles at exactly the phase-0 edges of ``test_clk``, counted from the first edge after ``test_mode`` rises. Edges 1, 5, 9 and so on fire phase 0, except the first edge of the frame that follows a change of ``scan_en``.
+     - With ``test_mode`` high, ``scan_frame`` toggles at exactly the phase-0 edges of ``test_clk``, counted from the first edge after ``test_mode`` rises. Edges 1, 5, 9 and so on fire phase 0, except the first edge of the frame that follows a change of ``scan_en``. The change is taken at the last edge of its frame, whichever edge of the frame first sees it.
+   * - merge turns
+     - While all eight slices name runs of entries together, so that every beat queue offers an entry, no slice that has named part of its run misses more than eight entry beats in a row before its run ends. Each VMID-wide beat of a command accepted meanwhile comes out before any slice has named its whole run, and two of them never come out back to back before then. These are the merge's round-robin pointer and the decoder's turn (Top, Merge).
    * - memory test after an APB reset
      - After ``apb_presetn`` alone, ``BIST_BUSY`` reads clear within 2,860 ``clk`` cycles (the test's 2,600 with a 10% margin) of the write that could have started the test. A test that ran then reads ``BIST_DONE`` set, ``BIST_FAIL`` clear and ``BIST_RESULT`` 0xff00.
    * - memory test length
@@ -110,7 +112,7 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - Slice 0 filled with exactly 1,024 records, shuffled by evicts and refills so that the first and last records given out sit inside chains, and every entry named. Then 1,044 fills, so the last 20 are dropped. ``OVERFLOW``, ``STATUS`` and ``DROPS`` are read, writes to them are refused, and a probe of a dropped leaf gives a VMID-wide beat. The evicts that follow bring the drop count to zero, while the flag stays set and a probe of a live leaf still gives a VMID-wide beat. The next setting of ``ENABLE`` clears the flag and the counts, and tracking is exact again. Then three entries A, B and C of one slice are invalidated by a CMD_TLBI_S12_VMALL while the TLB holds back their evicts, and the map is emptied in one of five ways: ``ENABLE`` cleared before the command or after it, ``rst_n`` alone, ``apb_presetn`` alone, or a memory test. After ``ENABLE`` is set again, 1,025 fills into the slice drop the last one, entry D. The evicts of A, B and C then find no record, and ``DROPS`` must read 0, ``ERRORS`` 2 and the slice's ``OVERFLOW`` bit 1. A TLBI of D's leaf with ``TG`` 0 and a CMD_SYNC follow with ``inv_ready`` high. The beats before the completion must be exactly one VMID-wide beat for D's VMID for each probe of the TLBI in the slice, because the others find empty buckets, and D's own evict then raises ``ERRORS`` to 3. The five ways run in slice 0, with D's 2 MB and 1 GB probes placed in the five ways of the ``latency`` run, and one way, chosen by the seed, runs again in another slice with both those probes in the slice.
      - DR-5, DR-6
    * - ``commands``
-     - Ranges of 1, 16 (``NUM`` 15 and ``SCALE`` 4) and 17 pages across a 2 MB boundary, ``TG`` 2, CMD_TLBI_S12_VMALL, ``TG`` 0 with ``NUM`` and ``SCALE`` set, an unknown opcode, two syncs back to back, entries of a second VMID and a 4 KB alias. Then 300 random commands and fills with ``inv_ready`` at 15%.
+     - Ranges of 1, 16 (``NUM`` 15 and ``SCALE`` 4) and 17 pages across a 2 MB boundary, ``TG`` 2, CMD_TLBI_S12_VMALL, ``TG`` 0 with ``NUM`` and ``SCALE`` set, an unknown opcode, two syncs back to back, entries of a second VMID and a 4 KB alias. Then 300 random commands and fills with ``inv_ready`` at 15%. Last, merge turns with ``inv_ready`` high: every slice holds 40 entries of one 4 KB leaf, the 2 MB and 1 GB probes of each leaf miss every such bucket, and the TLB holds back its evicts. One TLBI of each leaf is sent, so all eight slices walk at once, and four CMD_TLBI_S12_VMALL of VMIDs without entries follow once eight beats have come out.
      -
    * - ``registers``
      - Every register, writes to read-only and unmapped offsets, byte address bits 1:0. The memory test started, refused while it runs and while ``ENABLE`` is set, and passed, with each slice's done flag polled for the length check. A second memory test runs with ``ENABLE`` set and cleared during it. ENABLE after the test with exact tracking across all slices. Clearing ENABLE gives VMID-wide beats. An evict of an entry that is not in the map counts a protocol error, and the next ENABLE clears it. Fills of size 3 have no effect.
@@ -122,7 +124,7 @@ The bench reads ``+test=NAME`` and ``+seed=N``. Every run starts with both reset
      - Each reset alone started at every 5 ns step across a write of ``CTRL``, a read of ``STATUS`` and a write of ``BIST_CTRL``. Afterwards ``ENABLE`` is clear. After ``rst_n`` no memory test runs. After ``apb_presetn`` a test that the write started runs to its end and passes. The same holds for ``apb_presetn`` pulsed halfway through a test. A finished memory test does not start again when either reset is pulsed alone, and its result can still be read after ``apb_presetn``.
      - DR-7
    * - ``scan``
-     - ``scan_frame`` and ``scan_out`` stay low with ``test_clk`` running and ``test_mode`` low. ``scan_en`` is set high a cycle before ``test_mode`` rises. ``scan_frame`` must then toggle at edges 1, 5 and 9. ``scan_en`` falls between edges 10 and 11, so edge 13 gives no toggle and capture toggles at 17, 21 and 25. It rises between edges 26 and 27, so edge 29 gives none and shift resumes at 33 and 37. ``test_mode`` then falls inside a frame for three cycles and rises again, and the toggles must start again at edge 1. A third entry raises ``test_mode`` while ``test_clk`` is high and ``clk`` is low, and ``scan_frame`` must stay low until the first ``test_clk`` edge after it, then toggle at edges 1, 5 and 9. Last, functional traffic with ``test_clk`` and ``scan_en`` still moving.
+     - ``scan_frame`` and ``scan_out`` stay low with ``test_clk`` running and ``test_mode`` low. ``scan_en`` is set high a cycle before ``test_mode`` rises. ``scan_frame`` must then toggle at edges 1, 5 and 9. ``scan_en`` falls between edges 10 and 11, so edge 13 gives no toggle and capture toggles at 17, 21 and 25. It rises between edges 26 and 27, so edge 29 gives none and shift resumes at 33 and 37. Four more entries change ``scan_en`` just before edges 9 and 25, 10 and 26, 11 and 27, and 12 and 28, the first to fourth edges of a frame, and each must miss the toggles at edges 13 and 29. ``test_mode`` then falls inside a frame for three cycles and rises again, and the toggles must start again at edge 1. A third entry raises ``test_mode`` while ``test_clk`` is high and ``clk`` is low, and ``scan_frame`` must stay low until the first ``test_clk`` edge after it, then toggle at edges 1, 5 and 9. Last, functional traffic with ``test_clk`` and ``scan_en`` still moving.
      -
    * - ``random``
      - 2,500 random fills, evicts, TLBIs, ranges, VMID-wide and unknown commands and syncs on a small pool of colliding leaves and aliases, with gap and backpressure rates changed every 500 steps. Then hot head words in each slice in turn: 24 leaves in eight buckets (two head words, since buckets 4w to 4w+3 share word w) take 700 steps of fills, evicts and TLBIs without gaps and with ``inv_ready`` high. A chain of 120 records of another VMID under bucket 4w keeps the walks long, and half of the evicts go to the entry filled last, so a freed record is soon written again. Exact tracking catches a head or node write that a later write to the same word lost. Last, each slice in turn gets a TLBI offered in every cycle for 1,500 cycles, which keeps its head table busy with probe reads, while fills to random buckets of the slice and evicts arrive without gaps, so many writes wait in the slice at once. A buffer pressure phase (2,500 cycles a slice) then keeps one slice's head port busy with TLBIs whose three probes all land there, while fills to random buckets and 10% evicts arrive at full rate. The forwarding buffer then holds 9 to 10 of its 11 slots. Every live entry is probed afterwards under exact tracking.
@@ -168,6 +170,9 @@ The table gives the runs as listed for sign-off, on the RTL as it stood when thi
    * - ``test=registers,seed=7``, ``test=scan,seed=10``
      - pass
      - In the ``registers`` run ``INIT_BUSY`` reads clear during and after the memory test with ``ENABLE`` set and cleared.
+   * - ``test=commands,seed=6``, merge turns
+     - pass
+     - The 320 entries come out in 87 entry beats. Every slice misses at most 4 entry beats in a row, the four VMID-wide beats come out after 19, 20, 21 and 22 entry beats, one entry beat between each two, and the first run is complete at beat 68. The figures are the same with each of the seeds 1 to 14.
 
 The changed checks and the checks on names were each seen to fail on a faulty copy of the top, made by wrapping the RTL in a model that alters its ports. Entry beats dropped now and then fail the ``ordering`` and ``resets`` runs with missing names, and beats with one index changed fail the ``commands`` and ``random`` runs with stray and missing names. A ``scan_frame`` that ignores a change of ``scan_en`` fails the ``scan`` run at edges 13 and 29, and one that toggles at every phase fails it at edge 2. A memory test that an APB reset stops and clears fails the ``crossing`` run on ``BIST_DONE`` and ``BIST_RESULT``, and a ``BIST_BUSY`` that stays set fails it 3,190 ns after the write.
 
@@ -212,6 +217,24 @@ The draw before the checks below left mutants 27 and 108 alive through the top (
 The record that the stale slot key phase gives out again was found with a monitor in a scratch copy of the RTL. In a fresh map the first four node writes of the pile still drain before the walks hold bank 0, so the eleventh is the last to enter slot 4 in every slice. The same monitor saw the head write enter slot 4 beside that record's write in all eight slices of the ``ordering`` run at seed 4, which is the seed that sign-off runs, and ``make cover`` now counts that state in every slice. The phase runs in every slice so that a draw in another slice meets it too.
 
 With these checks the draw through the slice catches 30 of 30 general mutants and 20 of 20 control mutants. Two more of each part are proved equivalent by sign-off, and it sets aside general mutant 11 (a clock gate's test pin) and control mutant 108 of that draw (the head macro's enable while the walker reads). The draw through the top catches 28 of 30 general mutants (93.3%) and 20 of 20 control mutants, where the draw before caught 19, and its two survivors are mutants 27 and 28. The bench's simulation time as sign-off reports it (``rtl_simulation_s``) went from 10.6 s to 11.6 s through the top and from 9.3 s to 10.2 s through the slice.
+
+Faults that passed the tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two one-line faults, each visible at the ports of ``hilo_top``, passed every run of the bench and every other test of ``make ci``. Their lines were known when the two checks below were written; the rules come from Hilo-RMAP interface, Test mode, and Top, Merge. Each fault was made by hand in a scratch copy of the RTL outside the repository, and the bench built on that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - check that catches it
+   * - ``hilo_test_clock``: the retiming flop and the hold flop load in every cycle but the frame's last, not only in the last (``!(frame_end)``)
+     - Scan frame, ``scan`` run. A change that first meets the first, second or fourth edge of a frame is taken in that frame, the hold closes a cycle that is not phase 0, and ``scan_frame`` still toggles at edges 13 and 29. A change that first meets the third edge sets the hold over the next phase 0 either way, which is why the earlier entry, changing ``scan_en`` before edges 11 and 27, passed. The run fails with six errors with each of the seeds 1, 2, 3, 5, 7, 9, 10, 12 and 20.
+   * - ``hilo_merge``: the pointer and the decoder's turn move only in cycles without a beat or with the completion (``!(beat_fire && !sync_complete)``)
+     - Merge turns, ``commands`` run. While every queue offers an entry a beat goes out in every cycle, so the pointer stands still and the slices after it take every lane; with 12 of the seeds 1 to 14, one to four slices miss 19 to 49 entry beats in a row. The decoder's turn stays clear, so its four VMID-wide beats wait until every slice queue is empty and come out back to back after the last entry beat, which fails the run with each of the seeds 1 to 14 (four to eight errors).
+
+All eleven runs at their listed seeds were run on both copies. Only the ``scan`` run fails on the first (six errors) and only the ``commands`` run on the second (six errors); every other run passes on both, as all eleven pass on the RTL.
 
 Mutant 27 still survives the draw. It changes an output only when a node write of bank 0 drains from slot 0, so a node write must first enter slot 0 with every other slot taken. ``slice_occupancy.sby`` proves that this never happens, now with ``ENABLE`` free in every cycle, which covers the bench's clearing and setting of ``ENABLE`` and the memory test with ``ENABLE`` toggled. On the proof's model the mutant therefore changes no output, with the limits given above (gated copies rather than the RTL, the assumed match rule, and ``scan_en`` low since reset). Sign-off's own analysis does not decide it within its time limit, so it is listed as a survivor, as mutant 28 is.
 

@@ -79,6 +79,7 @@ Closed in this state of the design:
 - The first invalidation is at most 12 cycles for every placement of a TLBI's three probes: the `latency` run measures 10, 11 and 12 cycles for a 4 KB, 2 MB and 1 GB match over 120 placements, where a 1 GB match whose 2 MB probe shared its slice took 13.
 - The shift-peak drop analyses draw the macros at 0.2 mW, which is now true: the macro wrapper disables every macro while `scan_en` is high.
 - The top is fed from one bump array at a 50 um pitch, the rails alternating, with a VSS and a VDD M9 strap under each column. top_final_14 meets the top's 2.0% share with it (1.545% at sign-off, 1.753% on the functional-peak map).
+- The bench's scan run changes `scan_en` before each of the four edges of a frame, and the `commands` run checks the merge's round-robin pointer and the decoder's turn while all eight slices stream entries; a phase generator that retimes `scan_en` away from the frame's last edge and a merge pointer that stands still while beats go out now fail them (Verification, Faults that passed the tests).
 
 Open:
 
