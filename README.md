@@ -6,7 +6,7 @@ Hilo-RMAP is the stage-2 invalidation reverse mapper of a server SMMU. For every
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), what an integrator needs is in [doc/integration.rst](doc/integration.rst), and the review table is [doc/design_review.rst](doc/design_review.rst). Run records are in [runs/](runs/).
 
-**Current build.** top_final_14 (runs/top_final_14.rst) is one `make signoff THREADS=8` in a clean clone of 658ae4f into an empty build folder, without a restart, in 300 minutes. The clone was fast-forwarded to 2cb8416 before the sign-off runs, which changes only the testbench, documents and models, so no stage ran again. The make's record runs give SIGNOFF PASS on both levels (27 checks on `hilo_slice`, 28 on `hilo_top`, the lock not applicable in the build's clone), and every own check passes. `signoff run --release` gives SIGNOFF PASS on `hilo_slice` (29 checks with the lock), and the top's release run did not finish in this build. One item stays open and is listed in `signoff/pending`: the slice's own clock tree, 202.6 ps against the plan's 200 ps. Release 1.0 is the earlier build top_final_13 of commit 087e24e (runs/release_1.0.rst), of the RTL before the changes below.
+**Current build.** top_final_14 (runs/top_final_14.rst) is one `make signoff THREADS=8` in a clean clone of 658ae4f into an empty build folder, without a restart, in 300 minutes. The clone was fast-forwarded to 2cb8416 before the sign-off runs, which changes only the testbench, documents and models, so no stage ran again. The make's record runs give SIGNOFF PASS on both levels (27 checks on `hilo_slice`, 28 on `hilo_top`, the lock not applicable in the build's clone), and every own check passes. `signoff run --release` gives SIGNOFF PASS on `hilo_slice` (29 checks with the lock), and the top's release run did not finish in this build. One item stays open and is listed in `signoff/pending`: the slice's own clock tree, 202.6 ps against the plan's 200 ps. The testbench gained two checks after that build (the scan run's changes of `scan_en` at each edge of a frame and the `commands` run's merge turns), with the RTL unchanged. Its record runs therefore read the bench before them, and only `signoff run --only lock,design,bench,coverage,mutants` on `hilo_top`, which passes, and CI have run the new bench; the netlist simulations of sign-off have not. Release 1.0 is the earlier build top_final_13 of commit 087e24e (runs/release_1.0.rst), of the RTL before the changes below.
 
 **RTL freeze.** The RTL of both levels was frozen at commit e17f992, and changed since for the DR-20 fix (66f41b1) and at 658ae4f: the overflow flag holds until the next initialisation, a probe in a slice's boundary register can be taken early on a registered stamp compare, and the macros are disabled while `scan_en` is high. Later RTL changes need a reason from a report, a review or a failing test.
 
